@@ -1,0 +1,730 @@
+============================
+Leichhardt-VCD specification
+============================
+
+The Leichhardt-VCD slice turns the tagged log rows of one 100G port into column batches.
+Rows arrive on a 128-bit AXI4-Stream at up to 16 bytes a cycle.
+The ingest splits the bytes into fields, a 16-entry tag map gives each field a column lane, and a crossbar appends each field's varint bytes to that lane's queue.
+Each lane reads its queue, undoes the zigzag coding and adds the deltas into 32-bit running values.
+Four consecutive values of a lane form one word of the column buffer, which holds two batches of 256 rows.
+The packer sends each finished batch out one column after another on a second 128-bit AXI4-Stream.
+Firmware writes the tag map and reads status over a 32-bit APB in a separate clock domain.
+
+The design is one flat block ``lvcd`` in ASAP7 at 1.0 GHz with ``LANES`` = 8 (6 to 8 accepted).
+It has about 50,000 cells, which is an estimate, and 12 SRAM macros.
+Ports and registers are specified in the Leichhardt-VCD interface document.
+
+
+Function
+========
+
+Fields and rows
+---------------
+
+The row stream is a byte stream, taken from each beat as the interface document, section Row stream, describes.
+A field is a tag byte followed by a varint of one to five bytes.
+Tag bit 7 is set on the first field of a row, and bits 6:0 hold the tag number.
+A varint ends at the first byte with bit 7 clear or at its fifth byte, whichever comes first.
+A longer varint is therefore cut after five bytes, and its next byte is read as a tag.
+Fields span beats freely.
+
+A row opens when its first field is complete.
+It ends where the next row's first field is complete, or at the end of a beat with ``s_axis_tlast`` set.
+After a core reset and after ``tlast`` no row is open.
+A first field whose tag is unmapped is dropped, but it still opens its row.
+
+A field is dropped in each of these cases:
+
+* its tag bit 7 is clear and no row is open,
+* it is still incomplete at the end of a ``tlast`` beat (this also sets STATUS.TRUNCATED),
+* its tag matches no entry of the map in use,
+* its row already has a field for the same lane.
+
+Each dropped field increments DROPPED once.
+A truncated first field opens no row and produces no fillers.
+
+Values
+------
+
+The payload ``u`` of a varint is the little-endian concatenation of its 7-bit groups, with bits above 31 discarded.
+The delta is the zigzag decode ``(u >> 1) ^ -(u & 1)``, taken as 32 bits.
+
+A lane enabled in a batch's lane mask receives one delta for each row of the batch.
+It is the delta of the row's field for that lane, or zero when the row has none.
+The zero travels as a filler, the single byte 0x00, which is the varint of zero.
+The value of row r in a lane is the sum of that lane's deltas for rows 0 to r of the batch, modulo 2^32.
+A batch therefore decodes independently of the one before.
+
+Batches and columns
+-------------------
+
+Rows are numbered from 0 after a core reset, and row r belongs to batch r / 256 (integer division).
+Column word w (0 to 63) of lane L holds rows 4w to 4w + 3, with row 4w + k in bits 32k + 31 to 32k.
+A batch is sent as the columns of its enabled lanes in ascending lane order.
+A column leaves only after its lane holds all 256 values of the batch, and a batch of fewer than 256 rows is not sent.
+A batch whose lane mask is empty sends nothing, but it still counts in the batch numbers and in BATCHES.
+
+Because the packer starts a column as soon as its lane is complete, a lane that has its field in row 255 can have its column sent before row 255 closes.
+If the stream then stops inside row 255 without ``tlast``, the columns of such lanes have been sent and the rest of the batch waits.
+
+Maps
+----
+
+Each field slot is looked up in the map of the batch that its row belongs to.
+The fillers of a row come from the lane mask of that row's batch, which is the batch of the row being closed.
+A field group that spans a batch boundary therefore uses both maps.
+The lookup rule and the outcomes of a commit are given in the interface document, section Map and commit.
+
+
+Pipeline
+========
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 52 12
+
+   * - Unit
+     - Module
+     - Work
+     - Cycles
+   * - Input register
+     - ``lvcd_ingest``
+     - skid register on the row stream, so that ``s_axis_tready`` comes from a flop
+     - 1
+   * - Boundary search
+     - ``lvcd_ingest``
+     - window of the held beat from its byte offset plus up to 5 carried bytes, field length at each byte, four chained field starts
+     - 1 a pass
+   * - Field extraction
+     - ``lvcd_ingest``
+     - tag and varint bytes of up to four complete fields, row starts and ends, tag lookup, drop rules, counters
+     - 1
+   * - Ingest register
+     - ``lvcd_ingest``
+     - the field group, per-slot item counts, accept decision, credits
+     - 1
+   * - Crossbar
+     - ``lvcd_crossbar``
+     - registered spine that broadcasts the accepted group to all lanes
+     - 1
+   * - Lane input
+     - ``lvcd_lane_input``
+     - the lane's items into a staging buffer, then the byte packer into 32-byte queue words
+     - 2
+   * - Lane queue
+     - ``lvcd_lane_queue``
+     - one ``fakeram7_64x256`` as a byte FIFO, with a bypass from the word being written and from the last word written
+     - 1 (bypass) to 3
+   * - Lane decode
+     - ``lvcd_lane_decode``
+     - read register, two varints a cycle, zigzag, prefix sum, four-value word into the output FIFO
+     - 3
+   * - Column buffer
+     - ``lvcd_column_buffer``
+     - batch FIFO, one write arbiter per macro driving the macro pins, read path
+     - 1
+   * - Packer
+     - ``lvcd_packer``
+     - reads of the head batch, SRAM output straight into the output register
+     - 2
+   * - Register file
+     - ``lvcd_apb``
+     - APB slave, staged map, control, status and all clock-domain crossings
+     -
+
+The lane is ``lvcd_lane``, which contains ``u_input``, ``u_queue``, ``u_decode`` and the clock gate ``u_gate``.
+Macros, clock gates and synchronizers sit behind the wrappers ``lvcd_sram_queue``, ``lvcd_sram_column``, ``lvcd_clock_gate`` (ICGx1) and ``lvcd_sync``.
+
+The ingest takes at most four fields a cycle.
+A beat that holds more stays in the input register with a byte offset, the input stalls, and the rest is taken in further passes.
+
+Field groups and credits
+------------------------
+
+The extraction stage forms a field group of four field slots and one row-end slot.
+A field slot carries one field with its lane and the fillers of the row that this field closes.
+The row-end slot carries the fillers of a row closed by ``tlast``.
+A slot can carry fillers without a field when its field was dropped but opened a row.
+Within a group each lane receives its items in the order fill 0, field 0, fill 1, field 1, fill 2, field 2, fill 3, field 3, end fill.
+One group gives a lane at most five items, because it touches at most five rows.
+
+For each slot k and each lane, the ingest register holds the number of items that slots 0 to k give that lane.
+Slot k has room when each lane that it targets has at least that many credits.
+A slot that opens the first row of a batch also needs the column buffer's registered ``batch_free`` flag.
+The base revision accepts a group only when all its valid slots have room.
+The ingest register keeps one accept bit per slot, which is the only place that stepping B changes.
+
+Credits count the free staging items of each lane.
+They start at ``STAGE_DEPTH`` after a core reset, fall by the items accepted, and rise by the lane's registered ``credit_release``.
+The credit loop must take four cycles.
+A group accepted in cycle c is on the spine after that cycle, in staging one cycle later, and taken by the byte packer in cycle c + 2, when the release is registered.
+The credit counter adds it at the end of cycle c + 3, in time for the accept decision of cycle c + 4.
+The latency budget below depends on this loop length.
+
+Batches in flight
+-----------------
+
+The column buffer keeps a batch FIFO of ``BATCH_DEPTH`` = 4 entries.
+Each entry holds the batch's lane mask, one done bit per lane and the 12-bit batch number.
+An entry is pushed when the ingest accepts the slot that opens row 256k, with that batch's mask, which may be empty.
+``batch_free`` is 1 when an entry is free even after a push in the current cycle, so that the registered flag errs only on the safe side.
+The packer pops the head entry after reading its last word, and pops a batch with an empty mask without output.
+Batch b uses half b mod 2 of the column buffer.
+A lane writes its words of an entry only while that entry is one of the two oldest, which means that the packer has released its half.
+
+Map swap
+--------
+
+The core holds the active map and at most one next map.
+It copies the staged map from the register file into the next map, and the extraction stage makes the next map active when it meets the first field of row 256k while a next map is held.
+Each batch carries its lane mask to the column buffer, the packer and the lane clock gates.
+
+Lane clock gates
+----------------
+
+Each lane runs on a gated clock from ``u_gate``.
+The gate is enabled while the synchronized core reset is asserted, while a batch in the batch FIFO has the lane enabled, while the lane's credits are below ``STAGE_DEPTH``, and while the lane holds data in staging, byte packer, queue, decode or output FIFO.
+Its test enable is ``scan_en``.
+The enable is computed on the free-running clock, because the gated clock cannot clock the enable that controls it.
+
+Latency
+-------
+
+Latency is counted in clk cycles from the edge that transfers the row-stream beat completing row 255 of a batch to the edge that transfers that batch's first column-stream beat.
+The bound is 20 cycles with the column stream idle and ready and no backlog of earlier beats in any unit.
+Backlog counts as contention.
+
+The first beat belongs to the lowest enabled lane.
+The packer starts that column as soon as the lane has written its 64 words, and while the packer waits for it the lane has write priority on each macro.
+The closing writes of the other lanes therefore do not delay the first beat.
+The base path is that of an item in the first group of the completing beat.
+
+.. list-table:: Base path
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - Input register to ingest register
+     - 4
+   * - Crossbar spine
+     - 1
+   * - Lane input, staging and byte packer
+     - 2
+   * - Lane queue bypass
+     - 1
+   * - Lane decode to the four-value word
+     - 3
+   * - Column write, arbiter to macro
+     - 1
+   * - Packer read and output register
+     - 2
+   * - Base path
+     - 14
+
+A completing beat holds at most eight complete fields, because a field has at least two bytes, and the ingest takes them in at most two groups.
+The worst case is a beat of eight one-field rows of 2-byte fields (rows 248 to 255) ended by ``tlast``, when row 247 is still open at the start of the beat and lacks the lane.
+The lane then receives nine items from that beat, the filler of row 247 and one item for each of rows 248 to 255.
+Unless the beat's fourth field belongs to the lane, four of them come in the first group and five in the second.
+After the first group the lane has four credits, and the second group must wait until the first group's credits return.
+The lane then decodes the second group's five items two at a time, and the item of row 255 comes in the third decode cycle.
+
+.. list-table:: Worst case
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - Base path
+     - 14
+   * - Second group, one cycle behind the first
+     - 1
+   * - Credit wait of the second group (STAGE_DEPTH = 8, four-cycle loop)
+     - 3
+   * - Decode of the second group's five items
+     - 2
+   * - Worst case
+     - 20
+
+The worst case meets the bound of 20 with no margin.
+Each cycle added to the credit loop adds one cycle here and breaks the bound.
+A staging depth of nine items would remove the credit wait and give 18 cycles.
+
+Other cases stay lower.
+When the eighth field opens row 256 instead of ``tlast`` ending the beat, the lane has one item fewer for rows up to 255, and the latency is at most 19 cycles.
+A single row of eight 2-byte fields on eight lanes ended by ``tlast`` gives 15 cycles when the first lane's field is in the second group.
+Eight lanes ending together give at most 15 cycles, since the waiting lane has priority.
+A varint of row 255 that straddles a queue word already written is read through the bypass from the last word written and adds nothing.
+
+These counts rest on the unit cycle counts above and are planned, not measured.
+The latency runs print ``FIGURE batch_latency_cycles`` only when the column stream is idle and ready at the batch close, and the largest value must be 20 or less.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 16 40
+
+   * - Memory
+     - Macro
+     - Count
+     - Words x bits
+     - Instance
+   * - Lane queue
+     - ``fakeram7_64x256``
+     - 8
+     - 64 x 256
+     - ``gen_lane[L].u_lane.u_queue.u_sram.u_macro``
+   * - Column buffer
+     - ``fakeram_256x128``
+     - 4
+     - 256 x 128
+     - ``u_column_buffer.gen_bank[N].u_sram.u_macro``
+
+Both macros are single-port.
+Their only timing views are typical (218 ps clock to output, 50 ps input hold). Their timing is therefore derated by 10%, and any figure that rests on them is an estimate.
+Read data is valid only in the cycle after a cycle with ``ce`` = 1, and a write cycle also reads the old contents.
+Each unit captures read data in that cycle and holds it itself.
+
+Column buffer mapping
+---------------------
+
+Half h (0 or 1) holds the batches b with b mod 2 = h, in macros 2h and 2h + 1.
+Word w of lane L of batch b lies in macro N = 2h + ((w + L) mod 2) at address 32L + w / 2 (integer division).
+Each column alternates between the two macros of its half, so any set of enabled lanes can make two writes a cycle.
+Addresses 32L to 32L + 31 of a lane that the batch does not enable are not written and hold stale data.
+
+From the cycle in which the last enabled lane writes its last word of batch b until the packer reads the last word of batch b, the half holds that batch's logical array at this mapping.
+The transfer of the first beat of the batch's last column lies within that window.
+
+Arbitration
+-----------
+
+Each column macro has a write arbiter of its own, which drives the macro pins directly.
+The packer's read comes first, then the lane whose column the packer is waiting for, then the other lanes in round-robin order.
+A lane write that loses waits in the lane's output FIFO.
+Because the packer reads a column only after its lane has written all 64 words, a lane cannot write the word that the packer reads.
+The packer captures the read data in the cycle after the read, before a lane write to that macro can change the macro output.
+
+
+Rate budget
+===========
+
+The sustained workload has N mapped tags (4 to ``LANES``) and one 4-byte field (tag and 3-byte varint) per tag in each row.
+Each cycle then brings one 16-byte beat with four fields, and a batch of 256 rows takes 64N cycles to arrive and 64N beats to leave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Stage
+     - Capacity
+     - Load at the sustained rate
+   * - Row stream and ingest
+     - 16 bytes and 4 fields a cycle
+     - 16 bytes and 4 fields a cycle
+   * - Lane decode
+     - 2 items a cycle in each lane
+     - 1 item a cycle at N = 4, 0.5 at N = 8
+   * - Column writes
+     - 2 words a cycle into each half
+     - 1 word a cycle in total
+   * - Packer
+     - 1 beat (4 values) a cycle
+     - 1 beat a cycle
+
+Because the lanes decode and write at least twice as fast as the packer drains, they catch up after waiting for a half.
+The packer sends one beat a cycle with no gap between columns or batches, because the next batch's first column is complete when the packer finishes the previous batch.
+In a group of four consecutive fields each lane has at most one item, and the credit loop then holds at most four of its eight credits. Credits therefore do not stall the sustained workload.
+The workload run (``test=workload``) must print ``FIGURE input_bytes_per_cycle`` of 16 and ``FIGURE output_values_per_cycle`` of 4 over its steady state, with eight tags.
+A second rate run does the same with four tags on lanes 0 to 3.
+A single-tag stream gives one lane up to four items a cycle and stalls the input through credits, which is expected.
+
+
+Depths
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Store
+     - Depth
+     - Reason
+   * - Staging, per lane
+     - 8 items
+     - at least the five items of one group, and at least the four items that the sustained rate keeps in the four-cycle credit loop
+   * - Lane queue
+     - 2,048 bytes
+     - about 680 three-byte varints, which is 680 cycles of a lane's input at four lanes and 1,360 at eight, far above the wait for a half at a batch boundary with the column stream ready
+   * - Batch FIFO
+     - 4 batches
+     - two halves in the column buffer plus two batches whose items wait in the queues
+   * - Column buffer
+     - 2 batches
+     - one half read by the packer while the lanes write the other
+   * - Packer output
+     - 3 beats
+     - the packer sees ``m_axis_tready`` through a register, so it stops reading one cycle late with two reads in flight
+
+The queue fills only under back-pressure on the column stream, and the credits then stop the ingest.
+
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Clock
+     - Port
+     - Functional mode ``func``
+     - Scan shift mode ``shift``
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns, in phase with ``clk``
+
+Clock uncertainty is 30 ps for setup and 8 ps for hold on both clocks in both modes.
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+In ``func`` the inputs ``scan_en`` and ``test_mode`` are held at 0, and in ``shift`` at 1.
+
+At 1.0 GHz this leaves about 850 ps of logic in a stage after the flop overheads, or about 20 levels of simple gates.
+Stages next to a macro have less, because the macro's 218 ps clock to output is derated by 10% and its setup is about 25 ps, both estimates.
+The stream ports leave too little of the period for logic outside the block's flops, so stream inputs go straight into flops and stream outputs come straight from flops.
+
+The only signals that cross between the domains are these:
+
+* the map commit, a four-phase handshake whose request level goes from ``pclk`` to ``clk`` and whose acknowledge comes back,
+* the staged MAP registers, read by the core as data qualified by the synchronized request, and stable while it is high,
+* CTRL.ENABLE, a level,
+* the status sample, a continuous four-phase handshake that copies ROWS, BATCHES, DROPPED, KEEP_ERROR and TRUNCATED from core-side snapshot registers,
+* the core's reset state, a level shown as STATUS.CORE_IN_RESET.
+
+Each level and each handshake line passes a two-flop ``lvcd_sync`` in the receiving domain.
+Each handshake returns to idle when either side is reset alone.
+A new commit request is raised only after the acknowledge of the previous one has been seen low.
+
+
+Resets
+======
+
+``rst_n`` and ``presetn`` are asynchronous, active-low inputs.
+Each is sampled as data by a two-flop synchronizer in its domain (``u_reset_core``, ``u_reset_apb``), so that both assertion and release reach the reset registers on a timed edge.
+Every other register that has a reset uses a synchronous, active-high one, because ASAP7 has no scan flop with an asynchronous reset.
+In test mode the synchronizers are bypassed and the reset follows the pin, so that the tester controls reset.
+Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 8 clk cycles
+     - all core registers, including the active and next maps, credits, queues, batches in flight, counters and sticky bits
+     - the APB registers, including MAP, CTRL and COMMIT_PENDING
+   * - ``presetn``
+     - 4 pclk cycles
+     - CTRL, COMMIT_PENDING, the commit request and the APB-side status samples
+     - MAP and all core registers
+
+A core reset alone restarts row and batch numbering at 0 and leaves both maps empty (lane mask 0).
+A commit still pending in the APB domain is copied after the core leaves reset.
+An APB reset alone lowers ENABLE. The core stops taking beats once that change reaches it, and the work already taken drains.
+A commit that an APB reset meets is applied whole or dropped, and the active map is always one whole committed map.
+The port behaviour during each reset is given in the interface document, section Resets.
+
+The synchronizer passes a change after two edges, and one more when the first edge falls on the change.
+A low pulse of 8 clk cycles therefore keeps the synchronized core reset asserted for at least 7 cycles.
+The core needs at most 4 of them, which is one cycle for the lane clock gates to open, one gated edge to reset the lanes, and up to two registers that distribute the reset over the block.
+The other 3 cycles are margin.
+The MAP registers and the synchronizer flops carry no reset and need none.
+
+Four pclk cycles cover the two synchronizer edges, one edge of sampling uncertainty and the edge that clears the APB registers.
+That first edge also clears the commit and sample requests.
+The core sees them fall within three clk cycles, well inside the reset, and cannot copy the staged map once firmware can write MAP again.
+The acknowledges then fall and reach the APB side within three more pclk cycles, and a new request waits until its acknowledge is seen low.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a rectangle of 1.5 to 1 with the long edge south.
+Its size is set for 46% utilization, counted as standard-cell and macro area over core area at the floorplan of the synthesized netlist.
+The core keeps 2.16 um to the die on the west, south and east, and 1.08 um to 3.24 um on the north, which makes the die exactly 1.5 to 1.
+The core height is a multiple of eight rows (2.16 um), because only then do the macros that are flush with the north core edge have their pins on the M4 track grid.
+For each such height the core width follows from the 1.5 to 1 die and a north margin in that range, and the height whose utilization comes nearest 46% is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area or size
+   * - Queue macros, 8 of 33.25 x 46.80 um
+     - 12,448.8 um2
+   * - Column macros, 4 of 16.72 x 84.00 um
+     - 5,617.9 um2
+   * - Standard cells, planned estimate
+     - 8,000 um2
+   * - Sum
+     - 26,066.7 um2
+   * - Core area for 46%
+     - 56,667 um2
+   * - Core, 720 rows by 5,410 sites
+     - 292.14 x 194.40 um, 56,792 um2, 45.9%
+   * - Die, north margin 1.08 um
+     - 296.46 x 197.64 um
+
+The next lower height (712 rows) would give 46.4% at best.
+A core of 1.5 to 1 itself near 292 x 195 um would lie off the row grid.
+When the synthesized cell area differs from the estimate, the outline is recomputed by the same rule and the macro positions follow the placement rules below.
+No floorplan run has been made yet, and these sizes are planned.
+The macros leave 38,725 um2 for standard cells, of which the planned cells take about 21%.
+
+Macro placement
+---------------
+
+Both macro types have all signal pins on their west edge on M4.
+In R0 the pins face west and in MY they face east. Only these two orientations are used.
+Macros sit on the manufacturing grid with their pins on the M4 track grid, flush with a core edge or at least 14 um from it, so that each row keeps its taps.
+The column buffer sits as two facing pairs in the centre of the south half, one pair for each half.
+The queue macros ring it, three on the west side in MY and three on the east side in R0, with their pins facing the column buffer.
+The two on the north side face each other across one shared channel, the west one in MY and the east one in R0.
+
+.. list-table:: Planned positions (lower-left corner in die coordinates)
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Instance
+     - Orient
+     - x (um)
+     - y (um)
+     - Pins face
+   * - ``gen_lane[0]`` queue
+     - MY
+     - 2.16
+     - 56.16
+     - east
+   * - ``gen_lane[1]`` queue
+     - MY
+     - 2.16
+     - 102.96
+     - east
+   * - ``gen_lane[2]`` queue
+     - MY
+     - 2.16
+     - 149.76
+     - east
+   * - ``gen_lane[3]`` queue
+     - MY
+     - 104.976
+     - 149.76
+     - east, into the north channel
+   * - ``gen_lane[4]`` queue
+     - R0
+     - 158.226
+     - 149.76
+     - west, into the north channel
+   * - ``gen_lane[5]`` queue
+     - R0
+     - 261.05
+     - 149.76
+     - west
+   * - ``gen_lane[6]`` queue
+     - R0
+     - 261.05
+     - 102.96
+     - west
+   * - ``gen_lane[7]`` queue
+     - R0
+     - 261.05
+     - 56.16
+     - west
+   * - ``gen_bank[0]`` column
+     - MY
+     - 94.77
+     - 16.176
+     - east, into channel A
+   * - ``gen_bank[1]`` column
+     - R0
+     - 131.49
+     - 16.176
+     - west, into channel A
+   * - ``gen_bank[2]`` column
+     - MY
+     - 148.21
+     - 16.176
+     - east, into channel B
+   * - ``gen_bank[3]`` column
+     - R0
+     - 184.93
+     - 16.176
+     - west, into channel B
+
+The west and east stacks are flush with their core edge and with the north core edge, and their macros abut.
+The north pair is flush with the north core edge and centred on the core, on the site grid.
+Banks 1 and 2 abut back to back at the centre, on the site grid.
+The column macros stand 14.016 um above the south core edge, the first position at least 14 um away that keeps their pins on the M4 track grid, and the strip below them holds the packer.
+
+Channels
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Channel
+     - Width
+     - Derivation
+   * - A and B, between the pins of each column pair
+     - 20.00 um
+     - Each holds two write arbiters and carries about 530 vertical wires (256 read-data wires to the packer and the buses of lanes 3 and 4), under half of its 1,200 vertical tracks on M3, M5 and M7 after the straps.
+   * - North, between the pins of lanes 3 and 4
+     - 20.00 um
+     - The 1,042 signal pins of the two macros leave into it on M4. The wires continue on M3, M5 and M7 in the channel and on M5 and M7 over both macros, about 3,500 vertical tracks after the straps, of which they use under a third.
+   * - In front of the west and east stacks
+     - 59.36 um to the column buffer, 69.57 um to the north pair
+     - These hold each lane's logic between its queue macro and the column buffer. Their width follows from the positions above.
+
+Each channel at a macro pin edge carries a soft placement blockage at least 20 um wide, so that the pins stay reachable.
+In front of the west and east stacks the blockage covers the first 20 um, and the lane logic lies beyond it.
+Lanes 3 and 4 place their logic below the north channel.
+The track counts are estimates from the layer pitches.
+
+Regions and pins
+----------------
+
+The ingest sits in the south-west corner, above the row-stream pins and below the west stack, and the register file sits west of it on the west edge.
+Both regions are placed at no more than 45% density, so that late changes find room.
+The packer sits in the strip below the column buffer and reaches east towards the column-stream pins.
+The crossbar spine register sits at the centre of the lanes, between the column buffer and the north pair.
+Each lane's logic lies between its queue macro and the column buffer.
+
+Both streams are on the south edge in the DMA hub's order.
+The APB, reset and scan pins are on the west edge below the west stack, and the core clock pin is near the middle of the west edge.
+The integration notes, section Pins, give the order and layers.
+Signals are routed on M1 to M7.
+
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Layer
+     - Direction
+     - Width and pitch
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018 um rails on the row boundaries
+     - followpins
+   * - M5
+     - vertical
+     - 0.12 um at 5.4 um
+     - straps over the core, crossing each macro to reach its M4 supply straps
+   * - M6
+     - horizontal
+     - 0.288 um at 5.4 um
+     - straps over the core
+   * - M7
+     - vertical
+     - 0.544 um at 21.6 um
+     - straps joining M6 to M8
+   * - M8
+     - horizontal
+     - 1.6 um at 21.6 um
+     - mesh
+   * - M9
+     - vertical
+     - 1.6 um at 21.6 um
+     - mesh, whose straps are the block's supply pins
+
+Each pitch holds one VDD and one VSS strap.
+The M7 straps take about 5% of the M7 tracks.
+Via arrays between M6 and M7 and between M8 and M9 use a widened cut pitch, because the default arrays break the via spacing rules.
+
+Static IR drop must stay within 3% on each rail, counted from the M9 supply pins.
+The analysis assumes 4 mW for each queue macro and 6 mW for each column macro (56 mW in all) and the standard cells' power at the workload's activity.
+No drop analysis has been run yet.
+
+
+Clock tree
+==========
+
+The core clock enters on the west edge and runs on a trunk to the centre of the core, with double-width and double-spacing rules on the trunk.
+From there a balanced tree on M5 to M7 reaches the flops, the eight lane clock gates and the macros.
+The SRAM clock pins are taken off the macro tree and hung on the register tree about 60 ps ahead of the flops that drive the macro inputs.
+This meets the macros' 50 ps input hold on all 2,664 macro inputs without delay chains.
+It costs setup slack only on paths into the macros, which have most of a period to spare, and adds it on the read paths out of the macros.
+The 60 ps lead rests on the typical-only macro views and is an estimate.
+
+The targets are 30 ps of skew at the port registers and about 300 ps of insertion delay at SS, which a project script measures on the final layout.
+The APB clock drives only the register file and needs no balance against ``clk`` in ``func``.
+No tree has been built yet, and these figures are planned.
+The cell estimate includes the tree, scan, hold and repair buffers, and at most 25% of the cells may be SLVT.
+
+
+Test structures
+===============
+
+All flops are mux-D scan flops (SDFH), swapped in before placement.
+Eight scan chains are stitched by placement order and balanced within 5% of each other.
+ASAP7's SDFHx1 has only a QN output, so a chain can invert between flops, and the shift simulation allows for this.
+The APB-domain flops head one chain, with a lockup latch where that chain enters the core domain.
+No chain ends on the first stage of a synchronizer.
+The lane clock gates take ``scan_en`` on their test-enable pin, and ``test_mode`` bypasses both reset synchronizers.
+
+The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that the shift paths through the gated lanes get hold repair.
+Only the sign-off modes hold them by case analysis.
+A shift simulation flushes each chain, and a short four-state simulation in Icarus checks that no control output is unknown after reset.
+Both are planned.
+
+
+Revisions
+=========
+
+Two functional changes follow as ECOs on the routed database of the revision below.
+Each adds at most 200 cells and moves at most 400, keeps the macros and the clock tree, and hooks new flops onto existing clock-tree leaf buffers and scan chains.
+
+* Stepping B changes acceptance so that the leading slots of a group that have room are accepted and the rest are held in the ingest register.
+* The flag revision, on top of B, adds a sticky flag for each lane, set when that lane's decoder meets a fifth varint byte with bit 7 set, read at OVERLONG and cleared by writing ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Configuration
+     - Revision
+     - Limits
+   * - ``signoff/lvcd.toml``
+     - base
+     - ``signoff/lvcd.limits.toml``
+   * - ``signoff/lvcd_b.toml``
+     - stepping B, ECO on the base
+     - the same limits, its frozen table and ECO targets
+   * - ``signoff/lvcd_b_flag.toml``
+     - B with flag, ECO on B
+     - the same limits, its frozen table and ECO targets
+
+The block implements no coherence, memory-ordering or link-replay protocol, so no protocol model is written.
