@@ -43,6 +43,8 @@ module lvcd_lane
   logic [1:0][5:0]   slot_count;
 
   // the enable is combinational, because a register on the gated clock could never reopen the gate
+  // credit_release cannot stay nonzero behind a closed gate, because the ingest adds it
+  // only at the next edge and keeps credit_full low until then
   assign gate_enable = rst || lane_in_flight || !credit_full || staging_busy || queue_busy || decode_busy;
 
   lvcd_clock_gate u_gate (

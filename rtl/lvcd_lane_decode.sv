@@ -44,7 +44,9 @@ module lvcd_lane_decode
     return (a & b) | (a & c) | (b & c);
   endfunction
 
-  logic [1:0][255:0]     buffer;
+  logic [63:0]           load_mask;
+  logic [63:0][7:0]      load_data;
+  logic [63:0][7:0]      buffer;
   logic [63:0]           ring_more;
   logic [19:0]           ahead;
   logic [63:0]           ring_valid;
@@ -120,21 +122,28 @@ module lvcd_lane_decode
   logic [5:0]            spare_word;
 
   // read register, loaded byte by byte from the queue
+  assign load_mask = slot_mask;
+  assign load_data = slot_data;
+
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int p = 0; p < 32; p++) begin
-        if (slot_mask[s][p]) begin
-          buffer[s][8*p +: 8] <= slot_data[s][8*p +: 8];
-        end
+    for (int b = 0; b < 64; b++) begin
+      if (load_mask[b]) begin
+        buffer[b] <= load_data[b];
       end
     end
   end
 
-  // continuation and valid bits of the next twenty bytes
-  always_comb begin
-    for (int p = 0; p < 64; p++) begin
-      ring_more[p] = buffer[p / 32][8*(p % 32) + 7];
-      ring_valid[p] = 6'(p % 32) < slot_count[p / 32] && (read_pointer[5] == 1'(p / 32) || slot_count[1 - p / 32][5]);
+  // continuation and valid bits, where the second word counts only behind a whole first word
+  for (genvar s = 0; s < 2; s++) begin : gen_slot
+    logic [5:0] count;
+    logic [5:0] other_count;
+
+    assign count = slot_count[s];
+    assign other_count = slot_count[1 - s];
+
+    for (genvar p = 0; p < 32; p++) begin : gen_byte
+      assign ring_more[32*s + p] = buffer[32*s + p][7];
+      assign ring_valid[32*s + p] = 6'(p) < count && (read_pointer[5] == 1'(s) || other_count[5]);
     end
   end
 
