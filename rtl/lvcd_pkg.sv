@@ -1,7 +1,7 @@
 package lvcd_pkg;
 
   // lane count, 6 to 8
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam int LANE_BITS = 3;
 
   // row stream and field groups
