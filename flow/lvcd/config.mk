@@ -1,0 +1,45 @@
+export LVCD_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export LVCD_FLOW = $(LVCD_ROOT)/flow
+
+export DESIGN_NAME = lvcd
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(LVCD_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(LVCD_ROOT)/constraints/lvcd_flow.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export FOOTPRINT_TCL = $(LVCD_FLOW)/lvcd/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LVCD_FLOW)/scan_replace.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(LVCD_FLOW)/lvcd/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LVCD_FLOW)/scan_stitch.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(LVCD_FLOW)/lvcd/layer_rc.tcl

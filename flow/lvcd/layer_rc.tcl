@@ -1,0 +1,4 @@
+# the platform gives M8 and M9 no resistance, which stops the power grid analysis.
+# these are the extraction rules' sheet values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
