@@ -19,7 +19,8 @@
             "seconds": 40,
             "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=rate4", "+test=latency", "+test=random +seed=1", "+test=random +seed=2",
-                         "+test=fields", "+test=commit", "+test=malformed", "+test=stall", "+test=reset_core", "+test=reset_apb"]},
+                         "+test=fields", "+test=commit", "+test=malformed", "+test=stall", "+test=reset_core", "+test=reset_apb",
+                         "+test=backlog"]},
   "spec": "doc/spec.rst",
   "model": "model/lvcd_model.py",
   "macros": ["fakeram7_64x256", "fakeram_256x128"],

@@ -9,6 +9,7 @@ module lvcd_tb;
   localparam int MAX_CYCLES = 4000000;
   localparam int POLL_LIMIT = 600;
   localparam int MAX_ERRORS = 8;
+  localparam int LATENCY_BOUND = 20;
 
   // program operations, as tests/cases/gen_cases.py writes them
   localparam logic [7:0] OP_HEADER = 8'h00;
@@ -21,6 +22,7 @@ module lvcd_tb;
   localparam logic [7:0] OP_MARK_STALL = 8'h08;
   localparam logic [7:0] OP_EXPECT_STALL = 8'h09;
   localparam logic [7:0] OP_EXPECT_NO_INPUT = 8'h0A;
+  localparam logic [7:0] OP_EXPECT_PACE = 8'h0B;
   localparam logic [7:0] OP_APB_WRITE = 8'h10;
   localparam logic [7:0] OP_APB_READ = 8'h11;
   localparam logic [7:0] OP_WAIT_ROWS = 8'h12;
@@ -175,6 +177,7 @@ module lvcd_tb;
   int current_batch;
   int beats_out;
   int batches_checked;
+  int batch_first_cycle [int];
   bit previous_stalled;
   logic [127:0] previous_data;
   logic [15:0] previous_user;
@@ -308,6 +311,7 @@ module lvcd_tb;
     end
     segment_beats = 0;
     current_batch = -1;
+    batch_first_cycle.delete();
     segments++;
   endtask
 
@@ -364,6 +368,7 @@ module lvcd_tb;
     if (batch != current_batch) begin
       current_batch = batch;
       batch_start = expect_pointer;
+      batch_first_cycle[batch] = cycle;
     end
     if (entry[144]) begin
       check_batch_memory(batch_start, expect_pointer, batch);
@@ -375,6 +380,10 @@ module lvcd_tb;
         latency_max = cycle - latency_mark_cycle;
       end
       $display("latency of batch %0d: %0d cycles", batch, cycle - latency_mark_cycle);
+      if (cycle - latency_mark_cycle > LATENCY_BOUND) begin
+        fail($sformatf("latency of batch %0d is %0d cycles, above the bound of %0d", batch,
+                       cycle - latency_mark_cycle, LATENCY_BOUND));
+      end
     end
     segment_beats++;
     expect_pointer++;
@@ -768,6 +777,21 @@ module lvcd_tb;
         end
         if (!source_busy) begin
           fail("no row beat offered while ENABLE is clear");
+        end
+      end
+      OP_EXPECT_PACE: begin
+        int first;
+        int last;
+        first = int'(entry[15:0]);
+        last = int'(entry[31:16]);
+        while (!batch_first_cycle.exists(last) && !finished) begin
+          @(negedge clk);
+        end
+        if (!batch_first_cycle.exists(first)) begin
+          fail($sformatf("pace check from batch %0d, which was not seen", first));
+        end else if (batch_first_cycle[last] - batch_first_cycle[first] > int'(entry[63:32])) begin
+          fail($sformatf("batches %0d to %0d start %0d cycles apart, at most %0d expected", first, last,
+                         batch_first_cycle[last] - batch_first_cycle[first], entry[63:32]));
         end
       end
       OP_APB_WRITE: begin

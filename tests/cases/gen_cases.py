@@ -33,6 +33,7 @@ OP_DRAIN = 0x07
 OP_MARK_STALL = 0x08
 OP_EXPECT_STALL = 0x09
 OP_EXPECT_NO_INPUT = 0x0A
+OP_EXPECT_PACE = 0x0B
 OP_APB_WRITE = 0x10
 OP_APB_READ = 0x11
 OP_WAIT_ROWS = 0x12
@@ -225,6 +226,9 @@ class Run:
 
     def expect_no_input(self, cycles):
         self.emit(record(OP_EXPECT_NO_INPUT, FLAG_NOSYNC, data=cycles))
+
+    def expect_pace(self, first, last, cycles):
+        self.emit(record(OP_EXPECT_PACE, data=(cycles << 32) | (last << 16) | first))
 
     # register file
     def apb_write(self, address, value, error=False, nosync=False):
@@ -866,6 +870,84 @@ def apb_reset_run(lanes):
     return run
 
 
+# every lane backs up into its queue macro behind a held column stream, then drains
+def backlog_run(lanes):
+    run = Run("backlog", lanes, 101, HEADER_LATENCY)
+    rng = run.rng
+    tags = rng.sample(range(1, 128), lanes)
+    queued = [0] * lanes
+    run.source(100)
+    run.sink(100)
+    run.write_map(make_map(list(zip(tags, range(lanes))), rng=rng))
+    run.commit()
+
+    def row(lengths):
+        fields = []
+        for lane, length in enumerate(lengths):
+            if length == 0:
+                queued[lane] += 1
+            else:
+                fields.append((tags[lane], varint(rng.getrandbits(7 * length), length)))
+                queued[lane] += length
+        rng.shuffle(fields)
+        return row_bytes(fields)
+
+    def rows(count):
+        stream = []
+        for _ in range(count):
+            lengths = [rng.choice([0, 1, 2, 3, 4, 5, 5]) for _ in range(lanes)]
+            if not any(lengths):
+                lengths[rng.randrange(lanes)] = 1
+            stream.extend(row(lengths))
+        return stream
+
+    # two halves written, two batches and more waiting in the queues
+    tail = 180
+    run.sink(100, hold=5000)
+    run.mark_stall()
+    run.send(rows(4 * ROWS_PER_BATCH + tail), last=False)
+    run.expect_stall(1000)
+    run.drain()
+
+    # every lane closes the batch with a lone 5-byte varint that spills into its next queue word
+    padding = 8
+    run.send(rows(ROWS_PER_BATCH - tail - padding - 1), last=False)
+    lengths = []
+    for lane in range(lanes):
+        distance = (28 - queued[lane]) % 32
+        if distance < padding:
+            distance += 32
+        extra = distance - padding
+        lengths.append([1 + extra // padding + int(index < extra % padding) for index in range(padding)])
+    stream = []
+    for index in range(padding):
+        stream.extend(row([lengths[lane][index] for lane in range(lanes)]))
+    run.send(stream, last=False)
+    run.wait_clk(100)
+    run.send(row([5] * lanes), last=True, mark=True)
+    run.check()
+
+    # one lane at a time drains a full queue at two values a cycle
+    pattern = [2, 5, 3]
+    period = WORDS_PER_COLUMN * 4 // 2
+    for lane in range(lanes):
+        run.write_map(make_map([(tags[lane], lane)], rng=rng))
+        run.commit()
+        run.sink(100, hold=1500)
+        stream = []
+        for index in range(5 * ROWS_PER_BATCH):
+            length = pattern[index % len(pattern)]
+            stream.extend(row_bytes([(tags[lane], varint(rng.getrandbits(7 * length), length))]))
+        first = run.model.rows_completed // ROWS_PER_BATCH
+        run.send(stream, last=True)
+        run.drain()
+
+        # batches 2 to 4 of the lane leave from its queue, with one cycle a batch for the change
+        run.expect_pace(first + 2, first + 4, 2 * (period + 1))
+    run.check()
+    return run
+
+
 def package_lanes():
     with open(os.path.join(ROOT, "rtl", "lvcd_pkg.sv")) as handle:
         match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", handle.read())
@@ -898,6 +980,7 @@ def main():
         stall_run(lanes),
         core_reset_run(lanes),
         apb_reset_run(lanes),
+        backlog_run(lanes),
     ]
     os.makedirs(CASES, exist_ok=True)
     total = 0
