@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place check-floorplan clean FORCE
+.PHONY: synth floorplan place check-floorplan early function ci clean FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -93,6 +93,17 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_3_place_gp.odb \
 	  --config flow/lvcd/config.mk
+
+# sign-off of the sources: lock, design, bench, coverage and mutants
+function:
+	signoff run signoff/lvcd.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/lvcd.function
+
+# constraints and taps on the placed database
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/lvcd.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
+
+# the landing checks
+ci: function place check-floorplan early
 
 clean:
 	rm -rf $(BUILD)

@@ -171,7 +171,31 @@ def check_macros(results, db, block, core):
     results.item("macro fixed", not unplaced, ", ".join(unplaced) or "every macro is fixed")
     results.item("macro inside core", not outside, ", ".join(outside) or "every macro inside the core")
     results.item("macro edge distance", not edges, "; ".join(edges) or f"flush or at least {EDGE_GAP} um from each core edge")
+
+    overlaps = []
+    for index, first in enumerate(macros):
+        a = first.getBBox()
+        for second in macros[index + 1:]:
+            b = second.getBBox()
+            if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+                overlaps.append(f"{first.getName()} and {second.getName()}")
+    results.item("macro overlap", not overlaps, "; ".join(overlaps) or "no two macros overlap")
     return macros
+
+
+def check_supplies(results, block):
+    """Every supply pin of every instance is on a supply net of its own kind."""
+    loose = []
+    for inst in block.getInsts():
+        for mterm in inst.getMaster().getMTerms():
+            kind = mterm.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = inst.getITerm(mterm).getNet()
+            if net is None or net.getSigType() != kind:
+                loose.append(f"{inst.getName()}/{mterm.getName()}")
+    results.item("supply pins", not loose,
+                 f"{len(loose)} unconnected, first {', '.join(loose[:4])}" if loose else "every supply pin on its net")
 
 
 def check_channels(results, block, macros, core):
@@ -329,6 +353,7 @@ def main():
     db, block = load(arguments.placed, arguments.platform)
     core = check_outline(results, synth_block, block)
     macros = check_macros(results, db, block, core)
+    check_supplies(results, block)
     check_channels(results, block, macros, core)
     pin_layers = check_pins(results, block)
     check_layers(results, block, config, pin_layers)
