@@ -1,0 +1,56 @@
+Runs
+====
+
+Timing is ``func`` at SS with placement parasitics (the flow's own report, ``flow/report_place.tcl``), before
+any repair after placement. Area is standard cells and macros at the stage reached. Hold, overflow and DRC
+are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Source
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 1
+     - r01_eight_lanes.rst
+     - uncommitted RTL, eight lanes
+     - global placement
+     - -270.7
+     - -1252.0
+     - not run
+     - not run
+     - not run
+     - 37,781
+   * - 2
+     - r01_eight_lanes.rst
+     - uncommitted RTL, eight lanes, SYNTH_ARGS = -noabc
+     - global placement
+     - -207.8
+     - -603.0
+     - not run
+     - not run
+     - not run
+     - 38,355
+   * - 3
+     - r02_six_lanes.rst
+     - commit "Add the ci target", six lanes
+     - global placement
+     - -215.1
+     - -644.8
+     - not run
+     - not run
+     - not run
+     - 31,056
+
+Run 3 also passed ``make check-floorplan`` (19 items) and ``signoff run signoff/lvcd.toml --early`` on the
+placed database: lock, taps, constrained (19 items), exceptions (3) and sdc (21) passed in both modes, with
+59,029 timed endpoints and 14 exceptions.
+
+The project's own checks and where each was seen failing on a bad input are in own_checks.rst.
