@@ -15,5 +15,17 @@ macro, ``u_column_buffer.gen_bank[1].u_sram.u_macro``, flipped from ``N`` to ``F
    FAILED: 3 items failed
 
 It exited with status 1. The same DEF without the flip passed, and a missing input file failed with
-status 1. The supply-pin and macro-overlap items were added after this run and have not yet been seen
-failing on a bad input.
+status 1.
+
+The supply-pin and macro-overlap items were seen failing on a copy of run 3's placed database in which an
+OpenROAD Python session had disconnected the VDD pin of ``gen_lane[0]``'s queue macro and moved
+``gen_lane[2]``'s queue macro 1 um east of ``gen_lane[1]``'s origin:
+
+.. code-block:: text
+
+   FAIL macro edge distance: gen_lane\[2\].u_lane.u_queue.u_sram.u_macro is 1.000 um from a core edge
+   FAIL macro overlap: gen_lane\[1\].u_lane.u_queue.u_sram.u_macro and gen_lane\[2\].u_lane.u_queue.u_sram.u_macro
+   FAIL supply pins: 1 unconnected, first gen_lane\[0\].u_lane.u_queue.u_sram.u_macro/VDD
+   FAIL pin channels: gen_lane\[1\].u_lane.u_queue.u_sram.u_macro east channel meets gen_lane\[2\].u_lane.u_queue.u_sram.u_macro
+   FAIL channel blockages: gen_lane\[2\].u_lane.u_queue.u_sram.u_macro east
+   FAILED: 5 items failed
