@@ -5,7 +5,7 @@ Leichhardt-VCD integration notes
 The Leichhardt-VCD slice is a hard ASAP7 block, one of four slices of the streaming-log offload ASIC.
 The DMA hub abuts its south edge, where both AXI4-Stream ports lie.
 The APB port, the clocks, the resets and the scan ports are on the west edge.
-It has a core clock ``clk`` and an APB clock ``pclk``, and it is delivered in three revisions with the same outline, pins, macro placement and clock tree.
+It has a core clock ``clk`` and an APB clock ``pclk``, and it will be delivered in three revisions with the same outline, pins, macro placement and clock tree.
 The outline is derived in the Leichhardt-VCD specification, section Floorplan, and the ports are specified in the Leichhardt-VCD interface document.
 
 
@@ -20,14 +20,15 @@ The south edge carries both streams in the DMA hub's order, from west to east:
 #. ``m_axis_tuser[0]`` to ``m_axis_tuser[15]``,
 #. ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tready`` at the east end.
 
-These 294 pins are on M5, spread from the west end of the core at a pitch of about 0.96 um, and moved by a track where an M5 power strap would cover them.
+These 294 pins are on M5, spread from the west end of the core at a pitch of 1.008 um, and moved by a track where an M5 power strap would cover them.
 
 The west edge carries 103 pins.
-All but ``clk`` are on M4 at a pitch of about 0.48 um, in the part of the edge below the west queue macros, and from south to north they are ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``presetn``, ``pclk``, ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and ``rst_n``, each bus from bit 0 upwards.
+All but ``clk`` are on M4 at a pitch of 0.576 um, in the part of the edge below the west queue macros, and from south to north they are ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``presetn``, ``pclk``, ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and ``rst_n``, each bus from bit 0 upwards.
 ``clk`` is the exception. It enters on M6 near the middle of the west edge, between two M6 straps, so that its trunk runs straight over the west queue macros to the centre of the core.
 
 The supply pins VDD and VSS are the M9 straps of the block's grid.
-The pitches above follow from the planned core, and the LEF gives the exact position of each pin.
+The pitches above follow from the core of run 3.
+No LEF has been built yet, and the placed database of run 3 holds the exact position of each pin.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh. No layer is left for chip wiring over the block.
 
@@ -40,8 +41,12 @@ In scan shift mode the tester drives both clocks in phase.
 Periods, uncertainties and corners are given in the specification, section Clocks and crossings.
 
 ``rst_n`` and ``presetn`` are asynchronous, active-low inputs with no timing relation to either clock or to each other.
-Each is synchronized inside the block, so the chip's reset controller may assert and release them at any time.
+Each is synchronized inside the block, so after power-on the chip's reset controller may assert and release them at any time.
 Each must stay low for its minimum length with both clocks running (specification, section Resets).
+
+At power-up both resets must be asserted together, and ``rst_n`` must be released no earlier than ``presetn`` has been low for its minimum length.
+The registers of the APB domain power up at random, and an unreset commit request could otherwise reach a core that has already left reset.
+The testbench releases both resets together at power-on.
 A short core reset may not show in STATUS.CORE_IN_RESET (interface document, section Resets). Where firmware needs to see the reset, the reset controller holds ``rst_n`` low long enough for it to show.
 With ``test_mode`` = 1 both resets follow their pins directly.
 
@@ -72,7 +77,8 @@ Timing budgets
 
 Each port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
 The delays count from the mean clock arrival at the block's port registers.
-The chip's clock tree must therefore bring ``clk`` to those registers at the same time as to the DMA hub's registers, allowing for the block's insertion delay, which its Liberty view gives.
+The chip's clock tree must therefore bring ``clk`` to those registers at the same time as to the DMA hub's registers, allowing for the block's insertion delay.
+That delay is known only once the block's clock tree has been built.
 The skew and insertion targets are given in the specification, section Clock tree.
 Stream inputs go straight into flops, and only ``s_axis_tready`` and ``m_axis_tready`` pass a few gates first.
 ``rst_n``, ``presetn`` and the crossings inside the block are bounded by the block's constraints and need nothing from the chip.
@@ -83,7 +89,7 @@ Power
 
 The static IR drop of the block, within 3% on each rail, counts from its M9 supply pins.
 The drop in the chip's grid above those pins adds to it and belongs to the chip's budget.
-The block's analysis assumes 4 mW for each of the 8 queue macros and 6 mW for each of the 4 column macros.
+The block's analysis assumes 4 mW for each of the 6 queue macros and 6 mW for each of the 4 column macros.
 No drop figure has been measured yet.
 
 
@@ -93,14 +99,14 @@ Scan and test
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` at 1.
 In functional use both must be tied or driven to 0.
 The scan flops have only an inverting output, and a chain can therefore invert between its ends.
-The chain lengths are known only after stitching and will be listed in the run records.
+Run 3 stitched 1,698 to 1,699 flops into each chain after global placement, and the lengths can change until the layout is final.
 
 
 Hand-off views
 ==============
 
-The Makefile builds all views of each revision from a clean checkout.
-Each view carries the name of its revision, ``lvcd`` for the base, ``lvcd_b`` for stepping B and ``lvcd_b_flag`` for B with the flag.
+None of the views below exists yet, because the flow ends at global placement and the Makefile has no target for them.
+They are to be built from a clean checkout for each revision, and each will carry the name of its revision, ``lvcd`` for the base, ``lvcd_b`` for stepping B and ``lvcd_b_flag`` for B with the flag.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +135,7 @@ Each view carries the name of its revision, ``lvcd`` for the base, ``lvcd_b`` fo
      - the same constraints in all three revisions
 
 The ECOs add no port and change neither the macros nor the clock tree, so any revision can replace another in the chip without a floorplan change.
-None of these views has been built or signed off yet.
+No revision has been signed off.
 
 
 Firmware rules

@@ -163,7 +163,7 @@ Keep bits above the first zero are ignored, and if any of them is 1 the beat set
 
 * CTRL.ENABLE, as synchronized into the core, is 0,
 * the core is in reset,
-* the input register still holds a beat with more than four fields left, which it takes in further passes,
+* the input register holds two beats because the older one is still being taken, in further passes when more than four fields are left, or in the extra cycles of a beat whose keep is not all ones (specification, section Units),
 * the ingest register cannot accept its group, for lack of credits or of a free batch FIFO entry.
 
 A write that clears CTRL.ENABLE stops the stream within 5 clk cycles of the ``pclk`` edge that completes the write.
@@ -239,7 +239,7 @@ Registers
    * - 0x00C
      - BATCHES
      - RO
-     - batches the packer has finished since the core reset, empty ones included, modulo 2^32, sampled
+     - batches the packer has popped since the core reset, empty ones included, modulo 2^32, sampled
    * - 0x010
      - DROPPED
      - RO
@@ -330,6 +330,7 @@ Sampled fields
 KEEP_ERROR, TRUNCATED, ROWS, BATCHES and DROPPED are copied from the core by a continuous four-phase handshake.
 Each sample takes all five at one ``clk`` cycle, and a read returns a sample that is at most 16 ``pclk`` cycles old at the read's setup phase.
 Two reads can return different samples.
+BATCHES counts a batch when the packer pops it, which is up to three beats before the batch's last beat leaves the column stream.
 An APB reset clears the APB-side copies, which read 0 until the next sample arrives.
 
 OVERLONG in the flag revision
@@ -348,7 +349,7 @@ Lookup
 
 A field with tag number t in batch b is looked up in the map of batch b.
 The lowest-numbered entry with VALID = 1, LANE below ``LANES`` and TAG = t gives the field its lane.
-An entry with LANE at or above ``LANES`` is ignored as if VALID were 0, which can happen only when ``LANES`` is below 8.
+An entry with LANE at or above ``LANES`` is ignored as if VALID were 0, which at ``LANES`` = 6 applies to lanes 6 and 7.
 A field that matches no entry is dropped.
 The lane mask of a map is the OR of 1 << LANE over its valid entries.
 A lane named only by an entry that never wins a lookup, because a lower entry has the same tag, is still enabled and receives zero deltas.
@@ -357,11 +358,12 @@ Commit
 ------
 
 Writing CTRL.COMMIT = 1 sets COMMIT_PENDING and raises the commit request.
-In the first ``clk`` cycle in which the core sees the synchronized request while it holds no next map, it copies the 16 staged entries into its next map, and then acknowledges.
-COMMIT_PENDING clears when the acknowledge reaches the APB domain.
-With the core out of reset and holding no next map, this takes at most 5 ``pclk`` cycles from the write.
+In the first ``clk`` cycle in which the core sees the synchronized request while it holds no next map, it copies the 16 staged entries into its next map.
+It then checks the copy for entries hidden by a lower entry with the same tag, one entry a cycle, and acknowledges when the check ends.
+COMMIT_PENDING clears when the acknowledge reaches the APB domain, about 16 ``clk`` cycles and the acknowledge synchronizer after the copy.
+With the core out of reset and holding no next map, this takes at most 6 ``pclk`` cycles from the write.
 
-The next map becomes active at the first batch whose first row is extracted in a cycle after the copy.
+The next map becomes active at the first batch whose first row is extracted in a cycle after the check has ended.
 For a commit made while the row stream is idle, let R be the number of rows opened since the core reset.
 The map applies from batch R / 256 when R is a multiple of 256, and from batch R / 256 + 1 (integer division) otherwise.
 After a core reset with no rows yet, it therefore applies from batch 0.
@@ -371,14 +373,14 @@ After a core reset the active and next maps are empty, so all fields are dropped
 Resets
 ======
 
-The core is in reset from the second ``clk`` edge that samples ``rst_n`` low until the second ``clk`` edge that samples it high.
+The core is in reset from the third ``clk`` edge that samples ``rst_n`` low until the third ``clk`` edge that samples it high.
 The APB domain is in reset over the same span of ``pclk`` edges for ``presetn``.
 Because both pins are asynchronous, the first edge that samples a change can be one edge after the change.
 The minimum lengths and what each reset alone clears are given in the specification, section Resets.
 
 No port accepts a transfer while the logic behind it is in reset.
 
-* ``s_axis_tready`` and ``m_axis_tvalid`` are 0 in each cycle in which the core is in reset, which is from at most three ``clk`` edges after ``rst_n`` falls.
+* ``s_axis_tready`` and ``m_axis_tvalid`` are 0 in each cycle in which the core is in reset and in the first cycle after it. The reset begins at most four ``clk`` edges after ``rst_n`` falls.
 * Work in flight when the core enters reset is discarded, beats already taken included, and a column-stream beat that has not transferred is withdrawn.
 * After the core leaves reset, ``s_axis_tready`` rises when CTRL.ENABLE is 1. A beat offered in the first cycle out of reset waits for it and is processed as the first beat after the reset.
 * ``apb_pready`` is 0 in each cycle in which the APB domain is in reset and in the first cycle after it, and 1 otherwise.
@@ -402,9 +404,9 @@ Concurrent requests
    * - CTRL.COMMIT written while COMMIT_PENDING = 1
      - No further effect. The pending commit carries the same staged map, because MAP writes are refused while it is pending. ENABLE is written normally.
    * - Two commits in a row, the second while the core holds a copied map not yet applied
-     - COMMIT_PENDING stays 1 until the first map has been applied. The core then copies the staged map as it stands and acknowledges, and the second map applies at the next batch boundary after that copy.
+     - COMMIT_PENDING stays 1 until the first map has been applied. The core then copies the staged map as it stands and acknowledges, and the second map applies at the next batch boundary after that copy has been checked.
    * - Commit against a batch boundary while rows arrive
-     - The copy and the first row of a batch can meet in either order, so the new map applies from that batch or from the next one. Each batch uses one whole map, and a group that spans the boundary uses for each slot the map of that slot's row.
+     - The end of the check after the copy and the first row of a batch can meet in either order, so the new map applies from that batch or from the next one. Each batch uses one whole map, and a group that spans the boundary uses for each slot the map of that slot's row.
    * - Core reset during a commit handshake
      - If COMMIT_PENDING is still 1 when the core leaves reset, the staged map is copied then. If the acknowledge reached the APB domain first, the copy was cleared with the maps. Firmware commits again after each core reset.
    * - APB reset during a commit handshake

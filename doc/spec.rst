@@ -10,8 +10,10 @@ Four consecutive values of a lane form one word of the column buffer, which hold
 The packer sends each finished batch out one column after another on a second 128-bit AXI4-Stream.
 Firmware writes the tag map and reads status over a 32-bit APB in a separate clock domain.
 
-The design is one flat block ``lvcd`` in ASAP7 at 1.0 GHz with ``LANES`` = 8 (6 to 8 accepted).
-It has about 50,000 cells, which is an estimate, and 12 SRAM macros.
+The design is one flat block ``lvcd`` in ASAP7 at 1.0 GHz with ``LANES`` = 6 (6 to 8 accepted) and 10 SRAM macros (six lane queues and four column banks).
+The plan estimated about 50,000 cells.
+The first synthesis, at eight lanes, gave 151,877 cells (run 2), and one lane is about 13,000 cells, so ``LANES`` was set to 6.
+At six lanes synthesis gives 120,559 cells (run 3), about 2.4 times the estimate.
 Ports and registers are specified in the Leichhardt-VCD interface document.
 
 
@@ -140,6 +142,8 @@ Macros, clock gates and synchronizers sit behind the wrappers ``lvcd_sram_queue`
 
 The ingest takes at most four fields a cycle.
 A beat that holds more stays in the input register with a byte offset, the input stalls, and the rest is taken in further passes.
+A beat whose keep is not all ones costs one more cycle, because its byte validity is registered before the search.
+A short beat that is not the last also costs a cycle to shift its carried bytes into place.
 
 Field groups and credits
 ------------------------
@@ -172,6 +176,8 @@ Each entry holds the batch's lane mask, one done bit per lane and the 12-bit bat
 An entry is pushed when the ingest accepts the slot that opens row 256k, with that batch's mask, which may be empty.
 ``batch_free`` is 1 when an entry is free even after a push in the current cycle, so that the registered flag errs only on the safe side.
 The packer pops the head entry after reading its last word, and pops a batch with an empty mask without output.
+The column buffer also gives the packer the mask of the entry behind the head (``following_valid``, ``following_mask``), so the packer loads its column order for the next batch at the pop.
+BATCHES counts at the pop, which is up to three beats before that batch's last beat leaves the column stream.
 Batch b uses half b mod 2 of the column buffer.
 A lane writes its words of an entry only while that entry is one of the two oldest, which means that the packer has released its half.
 
@@ -179,7 +185,10 @@ Map swap
 --------
 
 The core holds the active map and at most one next map.
-It copies the staged map from the register file into the next map, and the extraction stage makes the next map active when it meets the first field of row 256k while a next map is held.
+It copies the staged map from the register file into the next map and then checks the copy once, one entry a cycle (16 cycles).
+The check marks each entry that a lower entry with the same tag hides, so that at most one entry can match a tag and the lowest index wins.
+Only when the check ends does the core hold the next map and acknowledge the commit.
+The extraction stage makes the next map active when it meets the first field of row 256k while a next map is held.
 Each batch carries its lane mask to the column buffer, the packer and the lane clock gates.
 
 Lane clock gates
@@ -249,18 +258,24 @@ The lane then decodes the second group's five items two at a time, and the item 
    * - Worst case
      - 20
 
-The worst case meets the bound of 20 with no margin.
+With all 16 bytes kept in the completing beat, the worst case meets the bound of 20 with no margin.
 Each cycle added to the credit loop adds one cycle here and breaks the bound.
 A staging depth of nine items would remove the credit wait and give 18 cycles.
 
 Other cases stay lower.
 When the eighth field opens row 256 instead of ``tlast`` ending the beat, the lane has one item fewer for rows up to 255, and the latency is at most 19 cycles.
-A single row of eight 2-byte fields on eight lanes ended by ``tlast`` gives 15 cycles when the first lane's field is in the second group.
-Eight lanes ending together give at most 15 cycles, since the waiting lane has priority.
+A single row of eight 2-byte fields ended by ``tlast`` gives 15 cycles when the first lane's field is in the second group.
+All lanes ending together give at most 15 cycles, since the waiting lane has priority.
 A varint of row 255 that straddles a queue word already written is read through the bypass from the last word written and adds nothing.
+A completing beat whose keep is not all ones adds one cycle to each case (section Units).
+Such a beat can still complete eight fields when its first byte ends a field carried from the beat before.
+The nine-item case with 15 bytes in its completing beat therefore comes to 21 cycles by this count, one over the bound.
+This case is open.
 
-These counts rest on the unit cycle counts above and are planned, not measured.
-The latency runs print ``FIGURE batch_latency_cycles`` only when the column stream is idle and ready at the batch close, and the largest value must be 20 or less.
+These counts rest on the unit cycle counts above.
+The runs ``test=latency`` and ``test=backlog`` print ``FIGURE batch_latency_cycles`` only when the column stream is idle and ready at the batch close, and the largest value must be 20 or less.
+On the RTL the largest value over all runs was 15 cycles.
+The nine-item case has no latency run yet, with either length of its completing beat.
 
 
 Memories
@@ -277,7 +292,7 @@ Memories
      - Instance
    * - Lane queue
      - ``fakeram7_64x256``
-     - 8
+     - 6
      - 64 x 256
      - ``gen_lane[L].u_lane.u_queue.u_sram.u_macro``
    * - Column buffer
@@ -330,7 +345,7 @@ Each cycle then brings one 16-byte beat with four fields, and a batch of 256 row
      - 16 bytes and 4 fields a cycle
    * - Lane decode
      - 2 items a cycle in each lane
-     - 1 item a cycle at N = 4, 0.5 at N = 8
+     - 4 / N items a cycle, 1 at N = 4 and 0.67 at N = 6
    * - Column writes
      - 2 words a cycle into each half
      - 1 word a cycle in total
@@ -341,9 +356,32 @@ Each cycle then brings one 16-byte beat with four fields, and a batch of 256 row
 Because the lanes decode and write at least twice as fast as the packer drains, they catch up after waiting for a half.
 The packer sends one beat a cycle with no gap between columns or batches, because the next batch's first column is complete when the packer finishes the previous batch.
 In a group of four consecutive fields each lane has at most one item, and the credit loop then holds at most four of its eight credits. Credits therefore do not stall the sustained workload.
-The workload run (``test=workload``) must print ``FIGURE input_bytes_per_cycle`` of 16 and ``FIGURE output_values_per_cycle`` of 4 over its steady state, with eight tags.
-A second rate run does the same with four tags on lanes 0 to 3.
+The workload run (``test=workload``) must print ``FIGURE input_bytes_per_cycle`` of 16 and ``FIGURE output_values_per_cycle`` of 4 over its steady state, with one tag on each lane.
+The run ``test=rate4`` does the same with four tags on lanes 0 to 3.
+Each sends 10 batches and measures from the first output beat of batch 2 to the last of batch 7.
 A single-tag stream gives one lane up to four items a cycle and stalls the input through credits, which is expected.
+
+.. list-table:: Measured on the RTL
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Run
+     - Tags
+     - Input bytes a cycle
+     - Output values a cycle
+   * - ``test=workload``
+     - six, on lanes 0 to 5
+     - 16.000
+     - 4.000
+   * - ``test=rate4``
+     - four, on lanes 0 to 3
+     - 16.000
+     - 4.000
+
+A lane that drains a full queue of 5-byte varints from the SRAM falls short of two values a cycle.
+It gives about 1.65 values a cycle, taking 152 to 156 cycles for a batch instead of 128.
+Queues of 3-byte varints, and data that the decoder takes from the byte packer's word without the SRAM, give 2.0.
+The sustained workload, whose varints have three bytes, is not affected.
 
 
 Depths
@@ -361,7 +399,7 @@ Depths
      - at least the five items of one group, and at least the four items that the sustained rate keeps in the four-cycle credit loop
    * - Lane queue
      - 2,048 bytes
-     - about 680 three-byte varints, which is 680 cycles of a lane's input at four lanes and 1,360 at eight, far above the wait for a half at a batch boundary with the column stream ready
+     - about 680 three-byte varints, which is 680 cycles of a lane's input at four lanes and 1,020 at six, far above the wait for a half at a batch boundary with the column stream ready
    * - Batch FIFO
      - 4 batches
      - two halves in the column buffer plus two batches whose items wait in the queues
@@ -420,10 +458,14 @@ Resets
 ======
 
 ``rst_n`` and ``presetn`` are asynchronous, active-low inputs.
-Each is sampled as data by a two-flop synchronizer in its domain (``u_reset_core``, ``u_reset_apb``), so that both assertion and release reach the reset registers on a timed edge.
+Each is sampled as data by a two-flop synchronizer and one more register in its domain (``u_reset_core``, ``u_reset_apb``), so that both assertion and release reach the reset registers on a timed edge.
+The third stage is the reset of the logic.
+A port reset, asserted while the second or the third stage is, clears the registers that drive ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready``.
+It asserts one cycle ahead of the logic's reset, and these outputs stay low until one cycle after the logic leaves reset, so no transfer completes in a cycle in which the logic behind the port is in reset.
 Every other register that has a reset uses a synchronous, active-high one, because ASAP7 has no scan flop with an asynchronous reset.
 In test mode the synchronizers are bypassed and the reset follows the pin, so that the tester controls reset.
 Both clocks must run during either reset.
+At power-on both resets are asserted together, in the order that the integration notes, section Clocks and resets, give.
 
 .. list-table::
    :header-rows: 1
@@ -448,16 +490,19 @@ An APB reset alone lowers ENABLE. The core stops taking beats once that change r
 A commit that an APB reset meets is applied whole or dropped, and the active map is always one whole committed map.
 The port behaviour during each reset is given in the interface document, section Resets.
 
-The synchronizer passes a change after two edges, and one more when the first edge falls on the change.
-A low pulse of 8 clk cycles therefore keeps the synchronized core reset asserted for at least 7 cycles.
-The core needs at most 4 of them, which is one cycle for the lane clock gates to open, one gated edge to reset the lanes, and up to two registers that distribute the reset over the block.
-The other 3 cycles are margin.
+The chain passes a change after three edges, and one more when the first edge falls on the change.
+A low pulse of 8 clk cycles is sampled low by at least 7 edges, so the logic's reset is asserted for at least 7 cycles and the port reset for at least 8.
+The core needs one of them, because the reset enters each lane's gate enable directly.
+The first edge of the reset therefore clears the ungated registers and, through the opened gates, the lanes.
+The other 6 cycles are margin.
 The MAP registers and the synchronizer flops carry no reset and need none.
+The core-side sample registers ignore the core reset, so that a snapshot never changes while the APB side may still copy it.
 
-Four pclk cycles cover the two synchronizer edges, one edge of sampling uncertainty and the edge that clears the APB registers.
-That first edge also clears the commit and sample requests.
-The core sees them fall within three clk cycles, well inside the reset, and cannot copy the staged map once firmware can write MAP again.
-The acknowledges then fall and reach the APB side within three more pclk cycles, and a new request waits until its acknowledge is seen low.
+A low pulse of 4 pclk cycles keeps the reset of the APB domain asserted for at least 3 cycles.
+Its first edge clears CTRL, COMMIT_PENDING and the commit and sample requests.
+The core sees the requests fall within three clk cycles, well inside the reset, and cannot copy the staged map once firmware can write MAP again.
+The acknowledges then fall and reach the APB side within three pclk cycles of that first edge, before the first access after the reset can complete.
+A new commit request also waits until its acknowledge is seen low.
 
 
 Floorplan
@@ -470,34 +515,36 @@ The die is a rectangle of 1.5 to 1 with the long edge south.
 Its size is set for 46% utilization, counted as standard-cell and macro area over core area at the floorplan of the synthesized netlist.
 The core keeps 2.16 um to the die on the west, south and east, and 1.08 um to 3.24 um on the north, which makes the die exactly 1.5 to 1.
 The core height is a multiple of eight rows (2.16 um), because only then do the macros that are flush with the north core edge have their pins on the M4 track grid.
-For each such height the core width follows from the 1.5 to 1 die and a north margin in that range, and the height whose utilization comes nearest 46% is taken.
+The target core area is the cell and macro area of the synthesized netlist divided by 0.46.
+For each such height the core width is the target area divided by the height, on the site grid, and the height whose 1.5 to 1 die leaves a north margin in that range is taken.
+The flow applies this rule in ``flow/size_core.tcl``.
 
-.. list-table::
+.. list-table:: Outline of run 3
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Area or size
-   * - Queue macros, 8 of 33.25 x 46.80 um
-     - 12,448.8 um2
+   * - Queue macros, 6 of 33.25 x 46.80 um
+     - 9,336.6 um2
    * - Column macros, 4 of 16.72 x 84.00 um
      - 5,617.9 um2
-   * - Standard cells, planned estimate
-     - 8,000 um2
+   * - Standard cells of the synthesized netlist
+     - 14,435.5 um2
    * - Sum
-     - 26,066.7 um2
+     - 29,390.0 um2
    * - Core area for 46%
-     - 56,667 um2
-   * - Core, 720 rows by 5,410 sites
-     - 292.14 x 194.40 um, 56,792 um2, 45.9%
-   * - Die, north margin 1.08 um
-     - 296.46 x 197.64 um
+     - 63,891 um2
+   * - Core, 760 rows by 5,766 sites
+     - 311.364 x 205.200 um, 63,892 um2, 46.00%
+   * - Core in die coordinates
+     - 2.16 to 313.524 by 2.16 to 207.36 um
+   * - Die, north margin 3.096 um
+     - 315.684 x 210.456 um
 
-The next lower height (712 rows) would give 46.4% at best.
-A core of 1.5 to 1 itself near 292 x 195 um would lie off the row grid.
-When the synthesized cell area differs from the estimate, the outline is recomputed by the same rule and the macro positions follow the placement rules below.
-No floorplan run has been made yet, and these sizes are planned.
-The macros leave 38,725 um2 for standard cells, of which the planned cells take about 21%.
+After global placement run 3 holds 31,056 um2 of cells and macros in the same core, which is 48.6%.
+The macros leave 48,937 um2 for standard cells, of which the synthesized cells take 29.5% and the placed cells 32.9%.
+The plan had estimated 8,000 um2 of standard cells and a core of about 57,000 um2 at eight lanes.
 
 Macro placement
 ---------------
@@ -506,10 +553,12 @@ Both macro types have all signal pins on their west edge on M4.
 In R0 the pins face west and in MY they face east. Only these two orientations are used.
 Macros sit on the manufacturing grid with their pins on the M4 track grid, flush with a core edge or at least 14 um from it, so that each row keeps its taps.
 The column buffer sits as two facing pairs in the centre of the south half, one pair for each half.
-The queue macros ring it, three on the west side in MY and three on the east side in R0, with their pins facing the column buffer.
-The two on the north side face each other across one shared channel, the west one in MY and the east one in R0.
+The queue macros stand on either side of it with their pins facing the column buffer.
+Lanes 0 to 2 form a stack flush with the west core edge in MY, and the last three lanes form a stack flush with the east core edge in R0.
+At seven or eight lanes the lanes between them are placed at the north core edge, centred on the core, and a pair faces each other across one shared 20 um channel, the west one in MY and the east one in R0.
+At six lanes there is no north pair.
 
-.. list-table:: Planned positions (lower-left corner in die coordinates)
+.. list-table:: Positions in run 3 (lower-left corner in die coordinates)
    :header-rows: 1
    :widths: 40 12 12 12 24
 
@@ -521,66 +570,55 @@ The two on the north side face each other across one shared channel, the west on
    * - ``gen_lane[0]`` queue
      - MY
      - 2.16
-     - 56.16
+     - 66.96
      - east
    * - ``gen_lane[1]`` queue
      - MY
      - 2.16
-     - 102.96
+     - 113.76
      - east
    * - ``gen_lane[2]`` queue
      - MY
      - 2.16
-     - 149.76
+     - 160.56
      - east
    * - ``gen_lane[3]`` queue
-     - MY
-     - 104.976
-     - 149.76
-     - east, into the north channel
+     - R0
+     - 280.274
+     - 160.56
+     - west
    * - ``gen_lane[4]`` queue
      - R0
-     - 158.226
-     - 149.76
-     - west, into the north channel
+     - 280.274
+     - 113.76
+     - west
    * - ``gen_lane[5]`` queue
      - R0
-     - 261.05
-     - 149.76
-     - west
-   * - ``gen_lane[6]`` queue
-     - R0
-     - 261.05
-     - 102.96
-     - west
-   * - ``gen_lane[7]`` queue
-     - R0
-     - 261.05
-     - 56.16
+     - 280.274
+     - 66.96
      - west
    * - ``gen_bank[0]`` column
      - MY
-     - 94.77
+     - 104.382
      - 16.176
      - east, into channel A
    * - ``gen_bank[1]`` column
      - R0
-     - 131.49
+     - 141.102
      - 16.176
      - west, into channel A
    * - ``gen_bank[2]`` column
      - MY
-     - 148.21
+     - 157.822
      - 16.176
      - east, into channel B
    * - ``gen_bank[3]`` column
      - R0
-     - 184.93
+     - 194.542
      - 16.176
      - west, into channel B
 
-The west and east stacks are flush with their core edge and with the north core edge, and their macros abut.
-The north pair is flush with the north core edge and centred on the core, on the site grid.
+Both stacks are flush with their core edge and with the north core edge, and their macros abut.
 Banks 1 and 2 abut back to back at the centre, on the site grid.
 The column macros stand 14.016 um above the south core edge, the first position at least 14 um away that keeps their pins on the M4 track grid, and the strip below them holds the packer.
 
@@ -596,17 +634,13 @@ Channels
      - Derivation
    * - A and B, between the pins of each column pair
      - 20.00 um
-     - Each holds two write arbiters and carries about 530 vertical wires (256 read-data wires to the packer and the buses of lanes 3 and 4), under half of its 1,200 vertical tracks on M3, M5 and M7 after the straps.
-   * - North, between the pins of lanes 3 and 4
-     - 20.00 um
-     - The 1,042 signal pins of the two macros leave into it on M4. The wires continue on M3, M5 and M7 in the channel and on M5 and M7 over both macros, about 3,500 vertical tracks after the straps, of which they use under a third.
+     - Each holds two write arbiters and carries the 256 read-data wires of its pair down to the packer. The lane buses arrive from the two stacks on horizontal layers, so the vertical wires use about a fifth of the channel's 1,200 vertical tracks on M3, M5 and M7 after the straps.
    * - In front of the west and east stacks
-     - 59.36 um to the column buffer, 69.57 um to the north pair
+     - 68.97 um (west) and 69.01 um (east) to the column buffer
      - These hold each lane's logic between its queue macro and the column buffer. Their width follows from the positions above.
 
 Each channel at a macro pin edge carries a soft placement blockage at least 20 um wide, so that the pins stay reachable.
 In front of the west and east stacks the blockage covers the first 20 um, and the lane logic lies beyond it.
-Lanes 3 and 4 place their logic below the north channel.
 The track counts are estimates from the layer pitches.
 
 Regions and pins
@@ -615,8 +649,9 @@ Regions and pins
 The ingest sits in the south-west corner, above the row-stream pins and below the west stack, and the register file sits west of it on the west edge.
 Both regions are placed at no more than 45% density, so that late changes find room.
 The packer sits in the strip below the column buffer and reaches east towards the column-stream pins.
-The crossbar spine register sits at the centre of the lanes, between the column buffer and the north pair.
+The crossbar spine register sits at the centre of the lanes, above the column buffer and between the two stacks.
 Each lane's logic lies between its queue macro and the column buffer.
+The floorplan of run 3 had no placement region for the lanes, and each lane's logic spread over the north half of the core.
 
 Both streams are on the south edge in the DMA hub's order.
 The APB, reset and scan pins are on the west edge below the west stack, and the core clock pin is near the middle of the west edge.
@@ -665,7 +700,7 @@ The M7 straps take about 5% of the M7 tracks.
 Via arrays between M6 and M7 and between M8 and M9 use a widened cut pitch, because the default arrays break the via spacing rules.
 
 Static IR drop must stay within 3% on each rail, counted from the M9 supply pins.
-The analysis assumes 4 mW for each queue macro and 6 mW for each column macro (56 mW in all) and the standard cells' power at the workload's activity.
+The analysis assumes 4 mW for each queue macro and 6 mW for each column macro (48 mW in all) and the standard cells' power at the workload's activity.
 No drop analysis has been run yet.
 
 
@@ -673,16 +708,17 @@ Clock tree
 ==========
 
 The core clock enters on the west edge and runs on a trunk to the centre of the core, with double-width and double-spacing rules on the trunk.
-From there a balanced tree on M5 to M7 reaches the flops, the eight lane clock gates and the macros.
+From there a balanced tree on M5 to M7 reaches the flops, the six lane clock gates and the macros.
 The SRAM clock pins are taken off the macro tree and hung on the register tree about 60 ps ahead of the flops that drive the macro inputs.
-This meets the macros' 50 ps input hold on all 2,664 macro inputs without delay chains.
+This meets the macros' 50 ps input hold on all 2,136 macro inputs without delay chains.
 It costs setup slack only on paths into the macros, which have most of a period to spare, and adds it on the read paths out of the macros.
 The 60 ps lead rests on the typical-only macro views and is an estimate.
 
 The targets are 30 ps of skew at the port registers and about 300 ps of insertion delay at SS, which a project script measures on the final layout.
 The APB clock drives only the register file and needs no balance against ``clk`` in ``func``.
 No tree has been built yet, and these figures are planned.
-The cell estimate includes the tree, scan, hold and repair buffers, and at most 25% of the cells may be SLVT.
+The plan's cell estimate included the tree, scan, hold and repair buffers.
+At most 25% of the cells may be SLVT, and the flow uses LVT and RVT cells only.
 
 
 Test structures
@@ -690,6 +726,7 @@ Test structures
 
 All flops are mux-D scan flops (SDFH), swapped in before placement.
 Eight scan chains are stitched by placement order and balanced within 5% of each other.
+Run 3 swapped 13,591 flops for scan flops and stitched them after global placement into chains of 1,698 to 1,699 flops.
 ASAP7's SDFHx1 has only a QN output, so a chain can invert between flops, and the shift simulation allows for this.
 The APB-domain flops head one chain, with a lockup latch where that chain enters the core domain.
 No chain ends on the first stage of a synchronizer.
@@ -698,7 +735,7 @@ The lane clock gates take ``scan_en`` on their test-enable pin, and ``test_mode`
 The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that the shift paths through the gated lanes get hold repair.
 Only the sign-off modes hold them by case analysis.
 A shift simulation flushes each chain, and a short four-state simulation in Icarus checks that no control output is unknown after reset.
-Both are planned.
+Both are planned, and the four-state simulation will run on the netlist, because Icarus does not compile the RTL.
 
 
 Revisions
