@@ -48,6 +48,26 @@ are not measured before routing.
      - not run
      - not run
      - 31,056
+   * - 4
+     - r03_lane_fences.rst
+     - run 3 netlist, lane fences
+     - stopped in global placement
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+   * - 5
+     - r03_lane_fences.rst
+     - run 3 netlist, lane fences, blockages lifted
+     - crashed in global placement (RSZ-2008)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
 
 Run 3 also passed ``make check-floorplan`` (19 items) and ``signoff run signoff/lvcd.toml --early`` on the
 placed database: lock, taps, constrained (19 items), exceptions (3) and sdc (21) passed in both modes, with
