@@ -16,7 +16,8 @@ set target [expr {($cell_area + $macro_area) / ($::env(UTILIZATION) / 100.0)}]
 
 # the macros flush with the north core edge sit on the 0.048 um M4 track grid only when
 # the core top does, which takes a multiple of 8 rows above a margin of 2.16 um. The top
-# margin takes up the rest, so that the outline is exactly ASPECT to one.
+# margin takes up the rest, so that the outline is exactly ASPECT to one. One 8-row step
+# moves the top margin by about 4.3 um, so the window for it is 16 rows wide.
 set row 0.270
 set site 0.054
 set margin 2.160
@@ -27,7 +28,7 @@ for {set rows 80} {$rows < 8000} {incr rows 8} {
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {round(1000 * $die_width / $::env(ASPECT)) / 1000.0}]
   set top_margin [expr {$die_height - $margin - $core_height}]
-  if {$top_margin >= 1.080 && $top_margin < 1.080 + 8 * $row} {
+  if {$top_margin >= 1.080 && $top_margin < 1.080 + 16 * $row} {
     set found 1
     break
   }
