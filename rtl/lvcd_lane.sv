@@ -29,6 +29,7 @@ module lvcd_lane
   logic              decode_busy;
 
   logic              queue_ready;
+  logic              shift_ready;
   logic [11:0]       write_pointer;
   logic [5:0]        fill_next;
   logic              word_complete;
@@ -68,6 +69,7 @@ module lvcd_lane
     .spine_end_fill    (spine_end_fill),
     .credit_release    (credit_release),
     .queue_ready       (queue_ready),
+    .shift_ready       (shift_ready),
     .write_pointer     (write_pointer),
     .fill_next         (fill_next),
     .word_complete     (word_complete),
@@ -89,6 +91,7 @@ module lvcd_lane
     .next_data     (next_data),
     .spill_mask    (spill_mask),
     .queue_ready   (queue_ready),
+    .shift_ready   (shift_ready),
     .read_pointer  (read_pointer),
     .crossing      (crossing),
     .slot_mask     (slot_mask),

@@ -16,110 +16,114 @@ module lvcd_lane_decode
 );
 
   localparam int WINDOW = 2 * VARINT_BYTES;
+  localparam int AHEAD = 2 * WINDOW;
   localparam int VARINT_BITS = 8 * VARINT_BYTES;
 
-  function automatic logic [2:0] varint_length(input logic [VARINT_BYTES-1:0] more);
-    varint_length = 3'(VARINT_BYTES);
-    for (int i = VARINT_BYTES - 2; i >= 0; i--) begin
-      if (!more[i]) begin
-        varint_length = 3'(i + 1);
-      end
+  // one-hot last byte of a varint from its continuation bits
+  function automatic logic [VARINT_BYTES-1:0] varint_end(input logic [VARINT_BYTES-1:0] more);
+    logic run;
+    run = 1'b1;
+    for (int j = 0; j < VARINT_BYTES - 1; j++) begin
+      varint_end[j] = run && !more[j];
+      run = run && more[j];
+    end
+    varint_end[VARINT_BYTES-1] = run;
+  endfunction
+
+  function automatic logic [VARINT_BYTES-1:0] through(input logic [VARINT_BYTES-1:0] last);
+    for (int i = 0; i < VARINT_BYTES; i++) begin
+      through[i] = |(last >> i);
     end
   endfunction
 
   // payload bits above 31 are dropped
-  function automatic logic [31:0] varint_payload(input logic [VARINT_BITS-1:0] bytes, input logic [2:0] length);
+  function automatic logic [31:0] zigzag(input logic [VARINT_BITS-1:0] bytes, input logic [VARINT_BYTES-1:0] mask);
     logic [7*VARINT_BYTES-1:0] groups;
     for (int i = 0; i < VARINT_BYTES; i++) begin
-      groups[7*i +: 7] = 3'(i) < length ? bytes[8*i +: 7] : 7'd0;
+      groups[7*i +: 7] = mask[i] ? bytes[8*i +: 7] : 7'd0;
     end
-    return groups[31:0];
+    return {1'b0, groups[31:1]} ^ {32{groups[0]}};
   endfunction
 
-  function automatic logic [31:0] zigzag(input logic [31:0] payload);
-    return {1'b0, payload[31:1]} ^ {32{payload[0]}};
-  endfunction
-
-  function automatic logic [15:0] majority(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+  function automatic logic [31:0] majority(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
     return (a & b) | (a & c) | (b & c);
   endfunction
 
-  logic [63:0]           load_mask;
-  logic [63:0][7:0]      load_data;
-  logic [63:0][7:0]      buffer;
-  logic [63:0]           ring_more;
-  logic [19:0]           ahead;
-  logic [63:0]           ring_valid;
-  logic [19:0]           ahead_valid;
-  logic [9:0]            search_more;
-  logic [9:0]            search_valid;
-  logic [2:0]            first_length;
-  logic [5:1][2:0]       length_at;
-  logic [5:1][3:0]       pair_at;
-  logic [5:1]            pair_fits;
-  logic [2:0]            second_length;
-  logic                  advance;
-  logic                  take_first;
-  logic                  take_second;
-  logic [3:0]            consumed;
-  logic [5:0]            offset_next;
+  logic [63:0]                        load_mask;
+  logic [63:0][7:0]                   load_data;
+  logic [63:0][7:0]                   buffer;
+  logic [63:0]                        ring_more;
+  logic [63:0]                        ring_valid;
+  logic [AHEAD-1:0]                   ahead;
+  logic [AHEAD-1:0]                   ahead_valid;
+  logic [8*WINDOW-1:0]                window;
+  logic [5:0]                         window_pointer;
 
-  logic [8*WINDOW-1:0]   window;
-  logic [VARINT_BITS-1:0] second_bytes;
-  logic [7:0]            value_count;
+  logic                               advance;
+  logic [WINDOW-1:0]                  search_more;
+  logic [WINDOW-1:0]                  search_valid;
+  logic [VARINT_BYTES-1:0]            first_end;
+  logic [VARINT_BYTES:1][VARINT_BYTES-1:0] end_from;
+  logic [WINDOW-1:1]                  second_end;
+  logic [VARINT_BYTES-1:0]            second_last;
+  logic                               take_first;
+  logic                               take_second;
+  logic [WINDOW:0]                    consumed;
+  logic [WINDOW:0][5:0]               offset_step;
+  logic [5:0]                         offset_next;
+  logic [WINDOW-1:0]                  search_more_next;
+  logic [WINDOW-1:0]                  search_valid_next;
+  logic [VARINT_BYTES-1:0][7:0]       second_window;
+  logic [7:0]                         value_count;
 
-  logic [1:0]            delta_valid;
-  logic [31:0]           delta_first;
-  logic [31:0]           delta_second;
-  logic [7:0]            delta_index;
-  logic                  restart_first;
-  logic                  restart_second;
+  logic [1:0]                         delta_valid;
+  logic [VARINT_BITS-1:0]             first_bytes;
+  logic [VARINT_BITS-1:0]             second_bytes;
+  logic [VARINT_BYTES-1:0]            first_mask;
+  logic [VARINT_BYTES-1:0]            second_mask;
+  logic [7:0]                         delta_index;
+  logic                               restart_first;
+  logic                               restart_second;
+  logic [31:0]                        delta_first;
+  logic [31:0]                        delta_second;
 
-  logic [15:0]           running_low;
-  logic [15:0]           base_low;
-  logic [16:0]           first_low;
-  logic [15:0]           low_sum;
-  logic [15:0]           low_majority;
-  logic [17:0]           low_total;
-  logic [17:0]           second_low;
+  logic [31:0]                        running_sum;
+  logic [31:0]                        running_carry;
+  logic [31:0]                        base_sum;
+  logic [31:0]                        base_carry;
+  logic [31:0]                        first_sum;
+  logic [31:0]                        first_majority;
+  logic [31:0]                        first_carry;
+  logic [31:0]                        pair_sum;
+  logic [31:0]                        pair_carry;
+  logic [31:0]                        second_sum;
+  logic [31:0]                        second_majority;
+  logic [31:0]                        second_carry;
 
-  logic [1:0]            upper_valid;
-  logic [15:0]           upper_first_low;
-  logic [15:0]           upper_second_low;
-  logic                  upper_first_carry;
-  logic [1:0]            upper_second_carry;
-  logic [15:0]           upper_first_delta;
-  logic [15:0]           upper_second_delta;
-  logic [7:0]            upper_index;
-  logic                  upper_restart_first;
-  logic                  upper_restart_second;
+  logic [1:0]                         value_valid;
+  logic [7:0]                         value_index;
+  logic [31:0]                        value_first_sum;
+  logic [31:0]                        value_first_carry;
+  logic [31:0]                        value_second_sum;
+  logic [31:0]                        value_second_carry;
+  logic [31:0]                        first_value;
+  logic [31:0]                        second_value;
+  logic [1:0]                         position;
+  logic [2:0][31:0]                   assembly;
+  logic [31:0]                        last_value;
+  logic [31:0]                        third_value;
+  logic                               push;
+  logic [127:0]                       word;
 
-  logic [15:0]           running_high;
-  logic [15:0]           base_high;
-  logic [16:0]           first_high;
-  logic [15:0]           pair_base;
-  logic [15:0]           pair_first;
-  logic [15:0]           row_sum;
-  logic [15:0]           row_majority;
-  logic [15:0]           row_carry;
-  logic [15:0]           row_extra;
-  logic [15:0]           final_sum;
-  logic [15:0]           final_majority;
-  logic [15:0]           final_carry;
-  logic [15:0]           second_high;
-  logic [31:0]           first_value;
-  logic [31:0]           second_value;
-  logic [1:0]            position;
-  logic [2:0][31:0]      assembly;
-  logic [31:0]           last_value;
-  logic [31:0]           third_value;
-  logic                  push;
-  logic [127:0]          word;
-
-  logic [1:0]            fifo_count;
-  logic                  pop;
-  logic [127:0]          spare_data;
-  logic [5:0]            spare_word;
+  logic [1:0]                         fifo_count;
+  logic                               pop;
+  logic                               valid_held;
+  logic                               valid_popped;
+  logic                               full_held;
+  logic                               pipeline_busy;
+  logic [1:0][127:0]                  fifo_data;
+  logic                               fifo_write;
+  logic                               fifo_read;
 
   // read register, loaded byte by byte from the queue
   assign load_mask = slot_mask;
@@ -149,7 +153,7 @@ module lvcd_lane_decode
 
   lvcd_lane_window #(
     .WIDTH (1),
-    .COUNT (20)
+    .COUNT (AHEAD)
   ) u_ahead (
     .ring   (ring_more),
     .start  (read_pointer[5:0]),
@@ -158,38 +162,70 @@ module lvcd_lane_decode
 
   lvcd_lane_window #(
     .WIDTH (1),
-    .COUNT (20)
+    .COUNT (AHEAD)
   ) u_valid (
     .ring   (ring_valid),
     .start  (read_pointer[5:0]),
     .window (ahead_valid)
   );
 
-  // boundary search on the bits registered a cycle earlier, two varints a cycle
+  lvcd_lane_window #(
+    .WIDTH (8),
+    .COUNT (WINDOW)
+  ) u_bytes (
+    .ring   (buffer),
+    .start  (window_pointer),
+    .window (window)
+  );
+
+  // boundary search on the bits registered a cycle earlier, two varints a cycle, all in one-hot form
+  assign first_end = varint_end(search_more[VARINT_BYTES-1:0]);
+
   always_comb begin
     for (int s = 1; s <= VARINT_BYTES; s++) begin
-      length_at[s] = varint_length(search_more[s +: VARINT_BYTES]);
-      pair_at[s] = 4'(s) + 4'(length_at[s]);
-      pair_fits[s] = search_valid[pair_at[s] - 4'd1];
+      end_from[s] = varint_end(search_more[s +: VARINT_BYTES]);
+    end
+    second_end = '0;
+    second_last = '0;
+    for (int i = 0; i < VARINT_BYTES; i++) begin
+      for (int j = 0; j < VARINT_BYTES; j++) begin
+        if (first_end[i] && end_from[i+1][j]) begin
+          second_end[i + 1 + j] = 1'b1;
+          second_last[j] = 1'b1;
+        end
+      end
     end
   end
 
-  assign first_length = varint_length(search_more[VARINT_BYTES-1:0]);
-  assign second_length = length_at[first_length];
-  assign advance = fifo_count != 2'd2;
-  assign take_first = advance && search_valid[4'(first_length) - 4'd1];
-  assign take_second = take_first && pair_fits[first_length];
+  assign take_first = advance && (first_end & search_valid[VARINT_BYTES-1:0]) != '0;
+  assign take_second = take_first && (second_end & search_valid[WINDOW-1:1]) != '0;
 
   always_comb begin
     consumed = '0;
-    if (take_second) begin
-      consumed = pair_at[first_length];
-    end else if (take_first) begin
-      consumed = 4'(first_length);
+    consumed[0] = !take_first;
+    for (int n = 1; n <= VARINT_BYTES; n++) begin
+      consumed[n] = take_first && !take_second && first_end[n-1];
+    end
+    for (int n = 2; n <= WINDOW; n++) begin
+      consumed[n] = consumed[n] || (take_second && second_end[n-1]);
     end
   end
 
-  assign offset_next = 6'(read_pointer[4:0]) + 6'(consumed);
+  // every step is summed ahead of the select, so that the crossing is one and-or behind the search
+  always_comb begin
+    offset_next = '0;
+    search_more_next = '0;
+    search_valid_next = '0;
+    for (int n = 0; n <= WINDOW; n++) begin
+      offset_step[n] = 6'(read_pointer[4:0]) + 6'(n);
+      if (consumed[n]) begin
+        offset_next = offset_next | offset_step[n];
+        search_more_next = search_more_next | WINDOW'(ahead >> n);
+        search_valid_next = search_valid_next | WINDOW'(ahead_valid >> n);
+      end
+    end
+  end
+
   assign crossing = offset_next[5];
 
   always_ff @(posedge clk) begin
@@ -198,25 +234,28 @@ module lvcd_lane_decode
       search_valid <= '0;
     end else begin
       read_pointer <= {crossing ? read_pointer[11:5] + 7'd1 : read_pointer[11:5], offset_next[4:0]};
-      search_valid <= 10'(ahead_valid >> consumed);
+      search_valid <= search_valid_next;
     end
   end
 
+  // the byte window has its own copy of the pointer, kept apart by having no reset, so that its 300 selects
+  // do not load the search. it equals read_pointer[5:0] from the third cycle of reset on.
   always_ff @(posedge clk) begin
-    search_more <= 10'(ahead >> consumed);
+    search_more <= search_more_next;
+    window_pointer <= {read_pointer[5] ^ crossing, offset_next[4:0]};
   end
 
-  // deltas of the pair, taken before the queue can reload their slot
-  lvcd_lane_window #(
-    .WIDTH (8),
-    .COUNT (WINDOW)
-  ) u_bytes (
-    .ring   (buffer),
-    .start  (read_pointer[5:0]),
-    .window (window)
-  );
-
-  assign second_bytes = VARINT_BITS'(window >> (8 * first_length));
+  // bytes of the pair, taken before the queue can reload their slot
+  always_comb begin
+    second_window = '0;
+    for (int i = 0; i < VARINT_BYTES; i++) begin
+      if (first_end[i]) begin
+        for (int j = 0; j < VARINT_BYTES; j++) begin
+          second_window[j] = second_window[j] | window[8*(i + 1 + j) +: 8];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -230,116 +269,125 @@ module lvcd_lane_decode
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      delta_first <= zigzag(varint_payload(window[VARINT_BITS-1:0], first_length));
-      delta_second <= zigzag(varint_payload(second_bytes, second_length));
+      first_bytes <= window[VARINT_BITS-1:0];
+      second_bytes <= second_window;
+      first_mask <= through(first_end);
+      second_mask <= through(second_last);
       delta_index <= value_count;
       restart_first <= value_count == 8'd0;
       restart_second <= value_count == 8'(ROWS_PER_BATCH - 1);
     end
   end
 
-  // prefix sum, low halves first and high halves a cycle later with the carries
-  assign base_low = restart_first ? 16'd0 : running_low;
-  assign first_low = {1'b0, base_low} + {1'b0, delta_first[15:0]};
-  assign low_sum = base_low ^ delta_first[15:0] ^ delta_second[15:0];
-  assign low_majority = majority(base_low, delta_first[15:0], delta_second[15:0]);
-  assign low_total = {2'b0, low_sum} + {1'b0, low_majority, 1'b0};
-  assign second_low = restart_second ? {2'b0, delta_second[15:0]} : low_total;
+  // prefix sum kept in carry-save form, so that the loop is two rows of full adders
+  assign delta_first = zigzag(first_bytes, first_mask);
+  assign delta_second = zigzag(second_bytes, second_mask);
+  assign base_sum = restart_first ? '0 : running_sum;
+  assign base_carry = restart_first ? '0 : running_carry;
+  assign first_sum = base_sum ^ base_carry ^ delta_first;
+  assign first_majority = majority(base_sum, base_carry, delta_first);
+  assign first_carry = {first_majority[30:0], 1'b0};
+  assign pair_sum = restart_second ? '0 : first_sum;
+  assign pair_carry = restart_second ? '0 : first_carry;
+  assign second_sum = pair_sum ^ pair_carry ^ delta_second;
+  assign second_majority = majority(pair_sum, pair_carry, delta_second);
+  assign second_carry = {second_majority[30:0], 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      upper_valid <= '0;
+      value_valid <= '0;
     end else if (advance) begin
-      upper_valid <= delta_valid;
+      value_valid <= delta_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       if (delta_valid[1]) begin
-        running_low <= second_low[15:0];
+        running_sum <= second_sum;
+        running_carry <= second_carry;
       end else if (delta_valid[0]) begin
-        running_low <= first_low[15:0];
+        running_sum <= first_sum;
+        running_carry <= first_carry;
       end
-      upper_first_low <= first_low[15:0];
-      upper_second_low <= second_low[15:0];
-      upper_first_carry <= first_low[16];
-      upper_second_carry <= second_low[17:16];
-      upper_first_delta <= delta_first[31:16];
-      upper_second_delta <= delta_second[31:16];
-      upper_index <= delta_index;
-      upper_restart_first <= restart_first;
-      upper_restart_second <= restart_second;
+      value_first_sum <= first_sum;
+      value_first_carry <= first_carry;
+      value_second_sum <= second_sum;
+      value_second_carry <= second_carry;
+      value_index <= delta_index;
     end
   end
 
-  assign base_high = upper_restart_first ? 16'd0 : running_high;
-  assign first_high = {base_high, 1'b1} + {upper_first_delta, upper_first_carry};
-
-  // the low carry of the pair is 0, 1 or 2, so it enters in two carry-save rows
-  assign pair_base = upper_restart_second ? 16'd0 : base_high;
-  assign pair_first = upper_restart_second ? 16'd0 : upper_first_delta;
-  assign row_sum = pair_base ^ pair_first ^ upper_second_delta;
-  assign row_majority = majority(pair_base, pair_first, upper_second_delta);
-  assign row_carry = {row_majority[14:0], upper_second_carry[0]};
-  assign row_extra = {14'd0, upper_second_carry[1], 1'b0};
-  assign final_sum = row_sum ^ row_carry ^ row_extra;
-  assign final_majority = majority(row_sum, row_carry, row_extra);
-  assign final_carry = {final_majority[14:0], 1'b0};
-  assign second_high = final_sum + final_carry;
-  assign first_value = {first_high[16:1], upper_first_low};
-  assign second_value = {second_high, upper_second_low};
-
-  // four values to a column word
-  assign position = upper_index[1:0];
-  assign push = advance && ((upper_valid[0] && position == 2'd3) || (upper_valid[1] && position == 2'd2));
+  // values resolved from the carry-save pairs, four to a column word
+  assign first_value = value_first_sum + value_first_carry;
+  assign second_value = value_second_sum + value_second_carry;
+  assign position = value_index[1:0];
+  assign push = advance && ((value_valid[0] && position == 2'd3) || (value_valid[1] && position == 2'd2));
   assign last_value = position == 2'd3 ? first_value : second_value;
   assign third_value = position == 2'd2 ? first_value : assembly[2];
   assign word = {last_value, third_value, assembly[1], assembly[0]};
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (upper_valid[1]) begin
-        running_high <= second_high;
-      end else if (upper_valid[0]) begin
-        running_high <= first_high[16:1];
-      end
       for (int q = 0; q < 3; q++) begin
-        if (upper_valid[0] && position == 2'(q)) begin
+        if (value_valid[0] && position == 2'(q)) begin
           assembly[q] <= first_value;
-        end else if (upper_valid[1] && position + 2'd1 == 2'(q)) begin
+        end else if (value_valid[1] && position + 2'd1 == 2'(q)) begin
           assembly[q] <= second_value;
         end
       end
     end
   end
 
-  // output fifo of two words, head in the output register
-  assign column_valid = fifo_count != 2'd0;
+  // output fifo of two words. column_ready comes late, so it steers only a few flops and never the data.
   assign pop = column_valid && column_ready;
+  assign column_data = fifo_data[fifo_read];
 
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_data[fifo_write] <= word;
+    end
+  end
+
+  // words leave in order 0 to 63, batch after batch, so the word number counts the words taken
   always_ff @(posedge clk) begin
     if (rst) begin
       fifo_count <= '0;
+      fifo_write <= 1'b0;
+      fifo_read <= 1'b0;
+      column_word <= '0;
     end else begin
-      fifo_count <= fifo_count + 2'(push) - 2'(pop);
+      fifo_write <= fifo_write ^ push;
+      if (pop) begin
+        fifo_count <= fifo_count + 2'(push) - 2'd1;
+        fifo_read <= !fifo_read;
+        column_word <= column_word + 6'd1;
+      end else begin
+        fifo_count <= fifo_count + 2'(push);
+      end
     end
   end
+
+  assign valid_held = fifo_count != 2'd0 || push;
+  assign valid_popped = fifo_count == 2'd2 || push;
+  assign full_held = fifo_count == 2'd2 || (fifo_count == 2'd1 && push);
+  assign pipeline_busy = (advance ? {take_second, take_first} : delta_valid) != '0
+                      || (advance ? delta_valid : value_valid) != '0;
 
   always_ff @(posedge clk) begin
-    if (push && (fifo_count == 2'd0 || (fifo_count == 2'd1 && pop))) begin
-      column_data <= word;
-      column_word <= upper_index[7:2];
-    end else if (fifo_count == 2'd2 && pop) begin
-      column_data <= spare_data;
-      column_word <= spare_word;
-    end
-    if (push && fifo_count == 2'd1 && !pop) begin
-      spare_data <= word;
-      spare_word <= upper_index[7:2];
+    if (rst) begin
+      column_valid <= 1'b0;
+      advance <= 1'b1;
+      decode_busy <= 1'b0;
+    end else if (pop) begin
+      column_valid <= valid_popped;
+      advance <= 1'b1;
+      decode_busy <= pipeline_busy || valid_popped;
+    end else begin
+      column_valid <= valid_held;
+      advance <= !full_held;
+      decode_busy <= pipeline_busy || valid_held;
     end
   end
-
-  assign decode_busy = delta_valid != '0 || upper_valid != '0 || fifo_count != 2'd0;
 
 endmodule

@@ -14,6 +14,7 @@ module lvcd_lane_input
   input  logic [LANES-1:0]                     spine_end_fill,
   output logic [2:0]                           credit_release,
   input  logic                                 queue_ready,
+  input  logic                                 shift_ready,
   output logic [11:0]                          write_pointer,
   output logic [5:0]                           fill_next,
   output logic                                 word_complete,
@@ -28,43 +29,32 @@ module lvcd_lane_input
   localparam int ENTRY_BITS = $clog2(STAGE_DEPTH);
   localparam int ITEM_BITS = 8 * VARINT_BYTES;
 
-  logic [ITEMS-1:0]                      present;
-  logic [SLOTS-1:0][ENTRY_BITS-1:0]      field_rank;
-  logic [3:0]                            arrivals;
-  logic [STAGE_DEPTH-1:0]                entry_write;
-  logic [STAGE_DEPTH-1:0][2:0]           entry_length;
-  logic [STAGE_DEPTH-1:0][ITEM_BITS-1:0] entry_data;
+  logic [ITEMS-1:0]                         present;
+  logic [SLOTS-1:0][ENTRY_BITS-1:0]         field_rank;
+  logic [SLOTS-1:0][VARINT_BYTES-1:0]       field_mask;
+  logic [3:0]                               arrivals;
 
-  logic [STAGE_DEPTH-1:0][2:0]           stage_length;
-  logic [STAGE_DEPTH-1:0][ITEM_BITS-1:0] stage_data;
-  logic [ENTRY_BITS-1:0]                 stage_head;
-  logic [ENTRY_BITS-1:0]                 stage_tail;
-  logic [CREDIT_BITS-1:0]                stage_count;
+  logic [STAGE_DEPTH-1:0][2:0]              stage_length;
+  logic [STAGE_DEPTH-1:0][VARINT_BYTES-1:0] stage_mask;
+  logic [STAGE_DEPTH-1:0][ITEM_BITS-1:0]    stage_data;
+  logic [CREDIT_BITS-1:0]                   stage_count;
+  logic                                     take_first;
+  logic                                     take_second;
+  logic [1:0]                               taken;
+  logic [CREDIT_BITS-1:0]                   kept;
+  logic [CREDIT_BITS-1:0]                   kept_taking;
 
-  logic [3:0]                            append_bytes;
-  logic [STAGE_DEPTH-1:0][3:0]           pair_length;
-  logic [STAGE_DEPTH-1:0][5:0]           first_fill;
-  logic [STAGE_DEPTH-1:0][5:0]           pair_fill;
-  logic [STAGE_DEPTH-1:0]                first_ends;
-  logic [STAGE_DEPTH-1:0]                pair_ends;
-  logic [STAGE_DEPTH-1:0]                first_spills;
-  logic [STAGE_DEPTH-1:0]                pair_spills;
-  logic [ENTRY_BITS-1:0]                 second_entry;
-  logic                                  take_first;
-  logic                                  take_second;
-  logic [1:0]                            taken;
-  logic [2:0]                            first_length;
-  logic [ITEM_BITS-1:0]                  first_data;
-  logic [ITEM_BITS-1:0]                  second_data;
-  logic [ITEM_BITS-1:0]                  first_mask;
-  logic [79:0]                           run_data;
-  logic [4:0]                            fill;
-  logic [335:0]                          placed;
-  logic [31:0][4:0]                      distance;
-  logic [255:0]                          rotated;
-  logic [31:0]                           byte_enable;
-  logic [31:0]                           below_fill;
-  logic [255:0]                          pack_data;
+  logic [4:0]                               fill;
+  logic [31:0]                              fill_select;
+  logic [31:0]                              fill_below;
+  logic [3:0]                               append_bytes;
+  logic [VARINT_BYTES-1:0]                  first_mask;
+  logic [VARINT_BYTES-1:0]                  second_mask;
+  logic [VARINT_BYTES:1]                    first_length;
+  logic [31:0]                              second_select;
+  logic [31:0][7:0]                         placed;
+  logic [31:0]                              byte_enable;
+  logic [255:0]                             pack_data;
 
   // items of this lane in row order, and the position of each field among them
   for (genvar k = 0; k < SLOTS; k++) begin : gen_slot
@@ -81,6 +71,12 @@ module lvcd_lane_input
         field_rank[k] = field_rank[k] + ENTRY_BITS'(present[i]);
       end
     end
+
+    always_comb begin
+      for (int i = 0; i < VARINT_BYTES; i++) begin
+        field_mask[k][i] = 3'(i) < spine_slot_length[k];
+      end
+    end
   end
 
   assign present[ITEMS-1] = spine_group_valid && spine_end_fill[LANE];
@@ -92,106 +88,126 @@ module lvcd_lane_input
     end
   end
 
-  // staging entries from the tail on, fillers where no field lands
-  for (genvar e = 0; e < STAGE_DEPTH; e++) begin : gen_entry
-    logic [ENTRY_BITS-1:0] offset;
-    logic [SLOTS-1:0]      hit;
-
-    assign offset = ENTRY_BITS'(e) - stage_tail;
-    assign entry_write[e] = 4'(offset) < arrivals;
-
-    always_comb begin
-      entry_length[e] = '0;
-      entry_data[e] = '0;
-      for (int k = 0; k < SLOTS; k++) begin
-        hit[k] = present[2*k+1] && field_rank[k] == offset;
-        if (hit[k]) begin
-          entry_length[e] = entry_length[e] | spine_slot_length[k];
-          entry_data[e] = entry_data[e] | spine_slot_data[k];
-        end
-      end
-      if (hit == '0) begin
-        entry_length[e] = 3'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < STAGE_DEPTH; e++) begin
-      if (entry_write[e]) begin
-        stage_length[e] <= entry_length[e];
-        stage_data[e] <= entry_data[e];
-      end
-    end
-  end
-
-  // two items a cycle into the packer
-  assign second_entry = stage_head + ENTRY_BITS'(1);
+  // staging moves towards entry 0 by the items taken, so the packer reads entries 0 and 1 straight from flops
   assign take_first = queue_ready && stage_count != '0;
   assign take_second = queue_ready && stage_count > CREDIT_BITS'(1);
   assign taken = 2'(take_first) + 2'(take_second);
-  assign first_length = stage_length[stage_head];
-  assign first_data = stage_data[stage_head];
-  assign second_data = stage_data[second_entry];
-  assign fill = write_pointer[4:0];
+  assign kept = stage_count - CREDIT_BITS'(taken);
+  assign kept_taking = stage_count > CREDIT_BITS'(1) ? stage_count - CREDIT_BITS'(2) : '0;
 
-  // the new fill is summed for every entry ahead of the head select, because it steers the macro
-  for (genvar e = 0; e < STAGE_DEPTH; e++) begin : gen_fill
-    logic [5:0] first_sum;
-    logic [5:0] pair_sum;
+  for (genvar e = 0; e < STAGE_DEPTH; e++) begin : gen_entry
+    logic [ENTRY_BITS-1:0]   offset_taking;
+    logic [ENTRY_BITS-1:0]   offset_idle;
+    logic                    keep;
+    logic [SLOTS-1:0]        hit;
+    logic [2:0]              arrival_length;
+    logic [VARINT_BYTES-1:0] arrival_mask;
+    logic [ITEM_BITS-1:0]    arrival_data;
+    logic [2:0]              moved_length;
+    logic [VARINT_BYTES-1:0] moved_mask;
+    logic [ITEM_BITS-1:0]    moved_data;
 
-    assign pair_length[e] = 4'(stage_length[e]) + 4'(stage_length[(e + 1) % STAGE_DEPTH]);
-    assign first_sum = 6'(fill) + 6'(stage_length[e]);
-    assign pair_sum = 6'(fill) + 6'(pair_length[e]);
-    assign first_fill[e] = first_sum;
-    assign pair_fill[e] = pair_sum;
-    assign first_ends[e] = first_sum[5];
-    assign pair_ends[e] = pair_sum[5];
-    assign first_spills[e] = first_sum[5] && first_sum[4:0] != '0;
-    assign pair_spills[e] = pair_sum[5] && pair_sum[4:0] != '0;
-  end
+    // arrivals land behind the kept entries, fillers where no field lands. both outcomes of the
+    // take are compared from the count alone, so queue_ready picks between them at the end.
+    assign offset_taking = ENTRY_BITS'(e) - kept_taking[ENTRY_BITS-1:0];
+    assign offset_idle = ENTRY_BITS'(e) - stage_count[ENTRY_BITS-1:0];
+    assign keep = queue_ready ? kept_taking > CREDIT_BITS'(e) : stage_count > CREDIT_BITS'(e);
 
-  assign word_complete = take_second ? pair_ends[stage_head] : take_first && first_ends[stage_head];
-  assign word_spill = take_second ? pair_spills[stage_head] : take_first && first_spills[stage_head];
-
-  always_comb begin
-    append_bytes = '0;
-    fill_next = 6'(fill);
-    if (take_second) begin
-      append_bytes = pair_length[stage_head];
-      fill_next = pair_fill[stage_head];
-    end else if (take_first) begin
-      append_bytes = 4'(first_length);
-      fill_next = first_fill[stage_head];
+    always_comb begin
+      arrival_length = '0;
+      arrival_mask = '0;
+      arrival_data = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        hit[k] = present[2*k+1] && (queue_ready ? field_rank[k] == offset_taking : field_rank[k] == offset_idle);
+        if (hit[k]) begin
+          arrival_length = arrival_length | spine_slot_length[k];
+          arrival_mask = arrival_mask | field_mask[k];
+          arrival_data = arrival_data | spine_slot_data[k];
+        end
+      end
+      if (hit == '0) begin
+        arrival_length = 3'd1;
+        arrival_mask = VARINT_BYTES'(1);
+      end
     end
-  end
 
-  // byte packer into the 32-byte word
-  always_comb begin
-    first_mask = '0;
-    for (int i = 0; i < VARINT_BYTES; i++) begin
-      if (3'(i) < first_length) begin
-        first_mask[8*i +: 8] = 8'hff;
+    // a single item is taken only from a queue of one, which keeps nothing, so only the step by two is built
+    always_comb begin
+      moved_length = stage_length[e];
+      moved_mask = stage_mask[e];
+      moved_data = stage_data[e];
+      if (shift_ready) begin
+        moved_length = (e + 2 < STAGE_DEPTH) ? stage_length[(e + 2) % STAGE_DEPTH] : '0;
+        moved_mask = (e + 2 < STAGE_DEPTH) ? stage_mask[(e + 2) % STAGE_DEPTH] : '0;
+        moved_data = (e + 2 < STAGE_DEPTH) ? stage_data[(e + 2) % STAGE_DEPTH] : '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (keep) begin
+        stage_length[e] <= moved_length;
+        stage_mask[e] <= moved_mask;
+        stage_data[e] <= moved_data;
+      end else begin
+        stage_length[e] <= arrival_length;
+        stage_mask[e] <= arrival_mask;
+        stage_data[e] <= arrival_data;
       end
     end
   end
 
-  assign run_data = {40'd0, first_data & first_mask} | ({40'd0, second_data} << (8 * first_length));
-  assign placed = {256'd0, run_data} << (8 * fill);
-  assign rotated = placed[255:0] | {176'd0, placed[335:256]};
+  // fill position and word completion
+  assign fill = write_pointer[4:0];
 
   always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      distance[p] = 5'(p) - fill;
-      byte_enable[p] = distance[p] < 5'(append_bytes);
-      below_fill[p] = 5'(p) < fill;
-      next_data[8*p +: 8] = byte_enable[p] ? rotated[8*p +: 8] : pack_data[8*p +: 8];
-      write_data[8*p +: 8] = byte_enable[p] && !below_fill[p] ? rotated[8*p +: 8] : pack_data[8*p +: 8];
+    append_bytes = '0;
+    if (take_second) begin
+      append_bytes = 4'(stage_length[0]) + 4'(stage_length[1]);
+    end else if (take_first) begin
+      append_bytes = 4'(stage_length[0]);
     end
   end
 
-  assign spill_mask = byte_enable & below_fill;
-  assign staging_busy = stage_count != '0;
+  assign fill_next = 6'(fill) + 6'(append_bytes);
+  assign word_complete = fill_next[5];
+  assign word_spill = fill_next[5] && fill_next[4:0] != '0;
+
+  // byte packer, with the fill held one-hot so that each byte is a short and-or
+  assign first_mask = take_first ? stage_mask[0] : '0;
+  assign second_mask = take_second ? stage_mask[1] : '0;
+
+  always_comb begin
+    for (int l = 1; l <= VARINT_BYTES; l++) begin
+      first_length[l] = stage_mask[0][l-1] && (l == VARINT_BYTES || !stage_mask[0][l % VARINT_BYTES]);
+    end
+    for (int q = 0; q < 32; q++) begin
+      second_select[q] = 1'b0;
+      for (int l = 1; l <= VARINT_BYTES; l++) begin
+        second_select[q] = second_select[q] || (fill_select[(q + 32 - l) % 32] && first_length[l]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      byte_enable[p] = 1'b0;
+      placed[p] = '0;
+      for (int i = 0; i < VARINT_BYTES; i++) begin
+        if (fill_select[(p + 32 - i) % 32] && first_mask[i]) begin
+          byte_enable[p] = 1'b1;
+          placed[p] = placed[p] | stage_data[0][8*i +: 8];
+        end
+        if (second_select[(p + 32 - i) % 32] && second_mask[i]) begin
+          byte_enable[p] = 1'b1;
+          placed[p] = placed[p] | stage_data[1][8*i +: 8];
+        end
+      end
+      next_data[8*p +: 8] = byte_enable[p] ? placed[p] : pack_data[8*p +: 8];
+      write_data[8*p +: 8] = byte_enable[p] && !fill_below[p] ? placed[p] : pack_data[8*p +: 8];
+    end
+  end
+
+  assign spill_mask = byte_enable & fill_below;
 
   always_ff @(posedge clk) begin
     pack_data <= next_data;
@@ -199,16 +215,20 @@ module lvcd_lane_input
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_head <= '0;
-      stage_tail <= '0;
       stage_count <= '0;
+      staging_busy <= 1'b0;
       write_pointer <= '0;
+      fill_select <= 32'd1;
+      fill_below <= '0;
       credit_release <= '0;
     end else begin
-      stage_head <= stage_head + ENTRY_BITS'(taken);
-      stage_tail <= stage_tail + ENTRY_BITS'(arrivals);
-      stage_count <= stage_count + CREDIT_BITS'(arrivals) - CREDIT_BITS'(taken);
+      stage_count <= kept + CREDIT_BITS'(arrivals);
+      staging_busy <= kept != '0 || present != '0;
       write_pointer <= {fill_next[5] ? write_pointer[11:5] + 7'd1 : write_pointer[11:5], fill_next[4:0]};
+      for (int p = 0; p < 32; p++) begin
+        fill_select[p] <= fill_next[4:0] == 5'(p);
+        fill_below[p] <= 5'(p) < fill_next[4:0];
+      end
       credit_release <= 3'(taken);
     end
   end

@@ -11,6 +11,7 @@ module lvcd_lane_queue
   input  logic [255:0]      next_data,
   input  logic [31:0]       spill_mask,
   output logic              queue_ready,
+  output logic              shift_ready,
   input  logic [11:0]       read_pointer,
   input  logic              crossing,
   output logic [1:0][31:0]  slot_mask,
@@ -24,6 +25,7 @@ module lvcd_lane_queue
   logic [6:0]       read_word;
   logic             current_slot;
   logic [6:0]       word_gap;
+  logic             room;
 
   logic [1:0][6:0]  assigned;
   logic [1:0]       tracking;
@@ -43,6 +45,7 @@ module lvcd_lane_queue
 
   logic             read_pending;
   logic             read_slot;
+  logic             holding;
 
   assign write_word = write_pointer[11:5];
   assign fill = write_pointer[4:0];
@@ -51,13 +54,20 @@ module lvcd_lane_queue
 
   // registered, so it keeps room for two appends of ten bytes and no unread word is overwritten
   assign word_gap = write_word - read_word;
+  assign room = word_gap < 7'd63 || (word_gap == 7'd63 && fill <= 5'd11);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_ready <= 1'b1;
     end else begin
-      queue_ready <= word_gap < 7'd63 || (word_gap == 7'd63 && fill <= 5'd11);
+      queue_ready <= room;
     end
+  end
+
+  // a copy for the staging shift select, kept apart from queue_ready by having no reset. it equals
+  // queue_ready from the third cycle of reset on, while the staging is still held empty.
+  always_ff @(posedge clk) begin
+    shift_ready <= room;
   end
 
   // slot s holds the even or odd word of the two that the decoder reads
@@ -113,6 +123,7 @@ module lvcd_lane_queue
       slot_count <= '0;
       read_pending <= 1'b0;
       read_slot <= 1'b0;
+      holding <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (crossing && current_slot == 1'(s)) begin
@@ -127,9 +138,12 @@ module lvcd_lane_queue
       end
       read_pending <= read;
       read_slot <= read_choice;
+      holding <= write_pointer != read_pointer;
     end
   end
 
-  assign queue_busy = read_pending || write_pointer != read_pointer;
+  // holding is a cycle late. the first cycle with unread bytes follows a cycle in which the packer took
+  // items, whose credits are still out, so credit_full keeps the gate open for that cycle.
+  assign queue_busy = read_pending || holding;
 
 endmodule
