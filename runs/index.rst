@@ -68,6 +68,16 @@ are not measured before routing.
      - not run
      - not run
      - not reached
+   * - 6
+     - r04_lane_timing.rst
+     - commit "Restructure the lane's staging read"
+     - global placement
+     - -188.3
+     - -73.2
+     - not run
+     - not run
+     - not run
+     - 31,835
 
 Run 3 also passed ``make check-floorplan`` (19 items) and ``signoff run signoff/lvcd.toml --early`` on the
 placed database: lock, taps, constrained (19 items), exceptions (3) and sdc (21) passed in both modes, with
