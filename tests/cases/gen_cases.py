@@ -517,6 +517,16 @@ def fields_run(lanes):
         tag = rotating[row % 3]
         stream.extend(row_bytes([(tag, random_varint(rng, rng.choice([1, 1, 2])))]))
     run.send(stream, last=True)
+
+    # each lane alone with 2- to 5-byte varints, so that its staging fills to the last entry
+    for lane in range(lanes):
+        tag = tags[lane]
+        run.write_map(make_map([(tag, lane)], rng=rng))
+        run.commit()
+        stream = []
+        for _ in range(ROWS_PER_BATCH + 44):
+            stream.extend(row_bytes([(tag, random_varint(rng, rng.randint(2, 5)))]))
+        run.send(stream, last=lane == lanes - 1)
     run.check()
     return run
 
