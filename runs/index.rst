@@ -84,3 +84,8 @@ placed database: lock, taps, constrained (19 items), exceptions (3) and sdc (21)
 59,029 timed endpoints and 14 exceptions.
 
 The project's own checks and where each was seen failing on a bad input are in own_checks.rst.
+
+``.ci/run`` on a clean clone of commit "Restructure the lane's staging read", with an empty HOME, passed in
+44 minutes: the function checks (mutants open as listed), the flow through global placement with the same
+figures as run 6 (setup WNS -188.3 ps, TNS -73.2 ns), the floorplan check and ``signoff run --early``
+(constrained, exceptions and sdc passed, 63,396 timed endpoints).

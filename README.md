@@ -57,7 +57,7 @@ OpenSTA, Verilator, KLayout with its Python module, Python 3, GNU make and OpenR
 
 This runs the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through
 global placement, the floorplan and scan check (`scripts/check_floorplan.py`) and `signoff run --early` on
-the placed database. It took 40 minutes at `NUM_CORES=6` on a clean checkout.
+the placed database. It took 44 minutes at `NUM_CORES=6` on a clean checkout with an empty HOME.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make early`,
 `make function`. Build output goes to `build/`.
