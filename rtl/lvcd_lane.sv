@@ -28,6 +28,7 @@ module lvcd_lane
   logic              queue_busy;
   logic              decode_busy;
 
+  logic              queue_room;
   logic              queue_ready;
   logic              shift_ready;
   logic [11:0]       write_pointer;
@@ -68,6 +69,7 @@ module lvcd_lane
     .spine_slot_fill   (spine_slot_fill),
     .spine_end_fill    (spine_end_fill),
     .credit_release    (credit_release),
+    .queue_room        (queue_room),
     .queue_ready       (queue_ready),
     .shift_ready       (shift_ready),
     .write_pointer     (write_pointer),
@@ -90,6 +92,7 @@ module lvcd_lane
     .write_data    (write_data),
     .next_data     (next_data),
     .spill_mask    (spill_mask),
+    .queue_room    (queue_room),
     .queue_ready   (queue_ready),
     .shift_ready   (shift_ready),
     .read_pointer  (read_pointer),

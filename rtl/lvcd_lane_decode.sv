@@ -45,6 +45,20 @@ module lvcd_lane_decode
     return {1'b0, groups[31:1]} ^ {32{groups[0]}};
   endfunction
 
+  function automatic logic [31:0] resolve(input logic [31:0] half, input logic [31:0] both);
+    logic [31:0] group_carry;
+    logic [31:0] group_pass;
+    group_carry = both;
+    group_pass = half;
+    for (int step = 1; step < 32; step = 2 * step) begin
+      for (int i = 31; i >= step; i--) begin
+        group_carry[i] = group_carry[i] || (group_pass[i] && group_carry[i - step]);
+        group_pass[i] = group_pass[i] && group_pass[i - step];
+      end
+    end
+    return half ^ {group_carry[30:0], 1'b0};
+  endfunction
+
   function automatic logic [31:0] majority(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
     return (a & b) | (a & c) | (b & c);
   endfunction
@@ -53,17 +67,18 @@ module lvcd_lane_decode
   logic [63:0][7:0]                   load_data;
   logic [63:0][7:0]                   buffer;
   logic [63:0]                        ring_more;
-  logic [63:0]                        ring_valid;
+  logic [5:0]                         current_count;
+  logic [5:0]                         other_count;
   logic [AHEAD-1:0]                   ahead;
   logic [AHEAD-1:0]                   ahead_valid;
   logic [8*WINDOW-1:0]                window;
   logic [5:0]                         window_pointer;
+  logic                               search_half;
 
   logic                               advance;
   logic [WINDOW-1:0]                  search_more;
   logic [WINDOW-1:0]                  search_valid;
   logic [VARINT_BYTES-1:0]            first_end;
-  logic [VARINT_BYTES:1][VARINT_BYTES-1:0] end_from;
   logic [WINDOW-1:1]                  second_end;
   logic [VARINT_BYTES-1:0]            second_last;
   logic                               take_first;
@@ -73,15 +88,16 @@ module lvcd_lane_decode
   logic [5:0]                         offset_next;
   logic [WINDOW-1:0]                  search_more_next;
   logic [WINDOW-1:0]                  search_valid_next;
-  logic [VARINT_BYTES-1:0][7:0]       second_window;
   logic [7:0]                         value_count;
 
   logic [1:0]                         delta_valid;
+  logic [8*WINDOW-1:0]                window_bytes;
+  logic [VARINT_BYTES-1:0]            first_last;
   logic [VARINT_BITS-1:0]             first_bytes;
   logic [VARINT_BITS-1:0]             second_bytes;
   logic [VARINT_BYTES-1:0]            first_mask;
   logic [VARINT_BYTES-1:0]            second_mask;
-  logic [7:0]                         delta_index;
+  logic [1:0]                         delta_position;
   logic                               restart_first;
   logic                               restart_second;
   logic [31:0]                        delta_first;
@@ -101,14 +117,13 @@ module lvcd_lane_decode
   logic [31:0]                        second_carry;
 
   logic [1:0]                         value_valid;
-  logic [7:0]                         value_index;
-  logic [31:0]                        value_first_sum;
-  logic [31:0]                        value_first_carry;
-  logic [31:0]                        value_second_sum;
-  logic [31:0]                        value_second_carry;
+  logic [1:0]                         position;
+  logic [31:0]                        value_first_half;
+  logic [31:0]                        value_first_both;
+  logic [31:0]                        value_second_half;
+  logic [31:0]                        value_second_both;
   logic [31:0]                        first_value;
   logic [31:0]                        second_value;
-  logic [1:0]                         position;
   logic [2:0][31:0]                   assembly;
   logic [31:0]                        last_value;
   logic [31:0]                        third_value;
@@ -137,18 +152,9 @@ module lvcd_lane_decode
     end
   end
 
-  // continuation and valid bits, where the second word counts only behind a whole first word
-  for (genvar s = 0; s < 2; s++) begin : gen_slot
-    logic [5:0] count;
-    logic [5:0] other_count;
-
-    assign count = slot_count[s];
-    assign other_count = slot_count[1 - s];
-
-    for (genvar p = 0; p < 32; p++) begin : gen_byte
-      assign ring_more[32*s + p] = buffer[32*s + p][7];
-      assign ring_valid[32*s + p] = 6'(p) < count && (read_pointer[5] == 1'(s) || other_count[5]);
-    end
+  // continuation bits of the ring
+  for (genvar b = 0; b < 64; b++) begin : gen_byte
+    assign ring_more[b] = buffer[b][7];
   end
 
   lvcd_lane_window #(
@@ -156,18 +162,21 @@ module lvcd_lane_decode
     .COUNT (AHEAD)
   ) u_ahead (
     .ring   (ring_more),
-    .start  (read_pointer[5:0]),
+    .start  ({!search_half, read_pointer[4:0]}),
     .window (ahead)
   );
 
-  lvcd_lane_window #(
-    .WIDTH (1),
-    .COUNT (AHEAD)
-  ) u_valid (
-    .ring   (ring_valid),
-    .start  (read_pointer[5:0]),
-    .window (ahead_valid)
-  );
+  // bytes held from the read pointer on, where the other word counts only behind a whole current word
+  assign current_count = read_pointer[5] ? slot_count[1] : slot_count[0];
+  assign other_count = read_pointer[5] ? slot_count[0] : slot_count[1];
+
+  always_comb begin
+    for (int j = 0; j < AHEAD; j++) begin
+      logic [5:0] index;
+      index = 6'(read_pointer[4:0]) + 6'(j);
+      ahead_valid[j] = index < current_count || (current_count[5] && index[5] && 6'(index[4:0]) < other_count);
+    end
+  end
 
   lvcd_lane_window #(
     .WIDTH (8),
@@ -182,14 +191,13 @@ module lvcd_lane_decode
   assign first_end = varint_end(search_more[VARINT_BYTES-1:0]);
 
   always_comb begin
-    for (int s = 1; s <= VARINT_BYTES; s++) begin
-      end_from[s] = varint_end(search_more[s +: VARINT_BYTES]);
-    end
     second_end = '0;
     second_last = '0;
     for (int i = 0; i < VARINT_BYTES; i++) begin
+      logic [VARINT_BYTES-1:0] following;
+      following = varint_end(search_more[i + 1 +: VARINT_BYTES]);
       for (int j = 0; j < VARINT_BYTES; j++) begin
-        if (first_end[i] && end_from[i+1][j]) begin
+        if (first_end[i] && following[j]) begin
           second_end[i + 1 + j] = 1'b1;
           second_last[j] = 1'b1;
         end
@@ -238,22 +246,18 @@ module lvcd_lane_decode
     end
   end
 
-  // the byte window has its own copy of the pointer, kept apart by having no reset, so that its 300 selects
-  // do not load the search. it equals read_pointer[5:0] from the third cycle of reset on.
+  // both windows take their own pointer copies to split the load of read_pointer. window_pointer is kept apart
+  // by having no reset and equals read_pointer[5:0] from the third cycle of reset on.
   always_ff @(posedge clk) begin
     search_more <= search_more_next;
     window_pointer <= {read_pointer[5] ^ crossing, offset_next[4:0]};
   end
 
-  // bytes of the pair, taken before the queue can reload their slot
-  always_comb begin
-    second_window = '0;
-    for (int i = 0; i < VARINT_BYTES; i++) begin
-      if (first_end[i]) begin
-        for (int j = 0; j < VARINT_BYTES; j++) begin
-          second_window[j] = second_window[j] | window[8*(i + 1 + j) +: 8];
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_half <= 1'b1;
+    end else begin
+      search_half <= !(read_pointer[5] ^ crossing);
     end
   end
 
@@ -269,13 +273,25 @@ module lvcd_lane_decode
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      first_bytes <= window[VARINT_BITS-1:0];
-      second_bytes <= second_window;
+      window_bytes <= window;
+      first_last <= first_end;
       first_mask <= through(first_end);
       second_mask <= through(second_last);
-      delta_index <= value_count;
+      delta_position <= value_count[1:0];
       restart_first <= value_count == 8'd0;
       restart_second <= value_count == 8'(ROWS_PER_BATCH - 1);
+    end
+  end
+
+  // bytes of the pair, taken before the queue can reload their slot, and aligned a cycle later
+  assign first_bytes = window_bytes[VARINT_BITS-1:0];
+
+  always_comb begin
+    second_bytes = '0;
+    for (int i = 0; i < VARINT_BYTES; i++) begin
+      if (first_last[i]) begin
+        second_bytes = second_bytes | VARINT_BITS'(window_bytes >> (8 * (i + 1)));
+      end
     end
   end
 
@@ -310,18 +326,18 @@ module lvcd_lane_decode
         running_sum <= first_sum;
         running_carry <= first_carry;
       end
-      value_first_sum <= first_sum;
-      value_first_carry <= first_carry;
-      value_second_sum <= second_sum;
-      value_second_carry <= second_carry;
-      value_index <= delta_index;
+      value_first_half <= first_sum ^ first_carry;
+      value_first_both <= first_sum & first_carry;
+      value_second_half <= second_sum ^ second_carry;
+      value_second_both <= second_sum & second_carry;
+      position <= delta_position;
     end
   end
 
   // values resolved from the carry-save pairs, four to a column word
-  assign first_value = value_first_sum + value_first_carry;
-  assign second_value = value_second_sum + value_second_carry;
-  assign position = value_index[1:0];
+  // the pairs are held as half sums and both-set bits, so the adder starts at its prefix tree.
+  assign first_value = resolve(value_first_half, value_first_both);
+  assign second_value = resolve(value_second_half, value_second_both);
   assign push = advance && ((value_valid[0] && position == 2'd3) || (value_valid[1] && position == 2'd2));
   assign last_value = position == 2'd3 ? first_value : second_value;
   assign third_value = position == 2'd2 ? first_value : assembly[2];

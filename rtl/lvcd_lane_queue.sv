@@ -10,6 +10,7 @@ module lvcd_lane_queue
   input  logic [255:0]      write_data,
   input  logic [255:0]      next_data,
   input  logic [31:0]       spill_mask,
+  output logic              queue_room,
   output logic              queue_ready,
   output logic              shift_ready,
   input  logic [11:0]       read_pointer,
@@ -25,7 +26,6 @@ module lvcd_lane_queue
   logic [6:0]       read_word;
   logic             current_slot;
   logic [6:0]       word_gap;
-  logic             room;
 
   logic [1:0][6:0]  assigned;
   logic [1:0]       tracking;
@@ -54,20 +54,20 @@ module lvcd_lane_queue
 
   // registered, so it keeps room for two appends of ten bytes and no unread word is overwritten
   assign word_gap = write_word - read_word;
-  assign room = word_gap < 7'd63 || (word_gap == 7'd63 && fill <= 5'd11);
+  assign queue_room = word_gap < 7'd63 || (word_gap == 7'd63 && fill <= 5'd11);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_ready <= 1'b1;
     end else begin
-      queue_ready <= room;
+      queue_ready <= queue_room;
     end
   end
 
-  // a copy for the staging shift select, kept apart from queue_ready by having no reset. it equals
-  // queue_ready from the third cycle of reset on, while the staging is still held empty.
+  // copy for the staging shift select, kept apart from queue_ready by having no reset
+  // it equals queue_ready from the third cycle of reset on, while the staging is still held empty.
   always_ff @(posedge clk) begin
-    shift_ready <= room;
+    shift_ready <= queue_room;
   end
 
   // slot s holds the even or odd word of the two that the decoder reads
