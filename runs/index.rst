@@ -78,6 +78,16 @@ are not measured before routing.
      - not run
      - not run
      - 31,835
+   * - 7
+     - r05_lane_paths.rst
+     - commit "Shorten the lane's staging, search and prefix-sum paths"
+     - global placement
+     - -170.7
+     - -17.7
+     - not run
+     - not run
+     - not run
+     - 31,785
 
 Run 3 also passed ``make check-floorplan`` (19 items) and ``signoff run signoff/lvcd.toml --early`` on the
 placed database: lock, taps, constrained (19 items), exceptions (3) and sdc (21) passed in both modes, with
