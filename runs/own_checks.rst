@@ -29,3 +29,13 @@ OpenROAD Python session had disconnected the VDD pin of ``gen_lane[0]``'s queue 
    FAIL pin channels: gen_lane\[1\].u_lane.u_queue.u_sram.u_macro east channel meets gen_lane\[2\].u_lane.u_queue.u_sram.u_macro
    FAIL channel blockages: gen_lane\[2\].u_lane.u_queue.u_sram.u_macro east
    FAILED: 5 items failed
+
+The SLVT share item was seen failing on a DEF of run 7's placed database in which every RVT cell name had
+been changed to its SLVT twin (``sed -E 's/(_ASAP7_75t)_R( |$)/\1_SL\2/'``):
+
+.. code-block:: text
+
+   FAIL slvt share: 79.51% of 130869 cells are SLVT
+   FAILED: 1 items failed
+
+It exited with status 1. The unchanged DEF passed with 0.00%.

@@ -15,6 +15,7 @@ CHANNEL = 20.0
 CHAINS = 8
 CHAIN_BALANCE = 0.05
 TOP_SIGNAL_LAYER = "M7"
+SLVT_SHARE = 0.25
 
 COLUMN_ORIENT = {0: "MY", 1: "R0", 2: "MY", 3: "R0"}
 
@@ -339,6 +340,17 @@ def check_scan(results, block):
                  f"{CHAINS} chains of {min(stitched)} to {max(stitched)} flops, {covered} of {len(flops)} flops")
 
 
+def check_threshold(results, block):
+    cells = [inst.getMaster().getName() for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    slvt = [name for name in cells if name.endswith("_ASAP7_75t_SL")]
+    unknown = [name for name in cells if not re.search(r"_ASAP7_75t_(SL|L|R)$", name)]
+    if not cells or unknown:
+        results.item("slvt share", False, f"{len(unknown)} cells of no known threshold, first {unknown[:1]}")
+        return
+    share = len(slvt) / len(cells)
+    results.item("slvt share", share <= SLVT_SHARE, f"{100 * share:.2f}% of {len(cells)} cells are SLVT")
+
+
 def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed lvcd database or DEF")
     parser.add_argument("--synth", required=True)
@@ -358,6 +370,7 @@ def main():
     pin_layers = check_pins(results, block)
     check_layers(results, block, config, pin_layers)
     check_scan(results, block)
+    check_threshold(results, block)
     print(f"{'FAILED' if results.failed else 'PASSED'}: {results.failed} items failed")
     sys.exit(1 if results.failed else 0)
 
