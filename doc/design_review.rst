@@ -8,7 +8,7 @@ Findings R1 to R10 come from that review.
 The revised plan was reviewed a second time, which gave cases C1 to C6.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 Runs named ``test=`` are the twelve runs of the top-level testbench, which all pass on the RTL.
-Over them the bench detects 27 of 30 mutants, 19 of the 20 in control logic, and coverage passes.
+Over them the bench detects 26 of 30 mutants and all 20 in control logic, and covers every line and 310 of 313 branches of the RTL.
 Runs 1 to 3 are the flow runs of the run table.
 A case marked planned is covered by no run yet.
 

@@ -409,12 +409,13 @@ def latency_run(lanes):
         final.append((tag, value))
     run.send(row_bytes(final), last=True, mark=True)
 
-    # eight lanes ending together at a row with a single field, the rest filled at tlast
-    for _ in range(ROWS_PER_BATCH - 1):
-        run.send(standard_rows(rng, tags, [1]), last=False)
-    run.drain()
-    run.wait_clk(100)
-    run.send(row_bytes([(tags[3], random_varint(rng, 1))]), last=True, mark=True)
+    # eight lanes ending together at a row with a single field, the rest filled at tlast, in each half
+    for _ in range(2):
+        for _ in range(ROWS_PER_BATCH - 1):
+            run.send(standard_rows(rng, tags, [1]), last=False)
+        run.drain()
+        run.wait_clk(100)
+        run.send(row_bytes([(tags[3], random_varint(rng, 1))]), last=True, mark=True)
     run.check()
     return run
 
@@ -902,20 +903,21 @@ def backlog_run(lanes):
         rng.shuffle(fields)
         return row_bytes(fields)
 
-    def rows(count):
+    def rows(count, choices=(0, 1, 2, 3, 4, 5, 5)):
         stream = []
         for _ in range(count):
-            lengths = [rng.choice([0, 1, 2, 3, 4, 5, 5]) for _ in range(lanes)]
+            lengths = [rng.choice(choices) for _ in range(lanes)]
             if not any(lengths):
                 lengths[rng.randrange(lanes)] = 1
             stream.extend(row(lengths))
         return stream
 
-    # two halves written, two batches and more waiting in the queues
+    # two halves written, then two batches of 5-byte varints, which overfill every queue macro
+    # so that the staging stays full against a queue without room
     tail = 180
     run.sink(100, hold=5000)
     run.mark_stall()
-    run.send(rows(4 * ROWS_PER_BATCH + tail), last=False)
+    run.send(rows(2 * ROWS_PER_BATCH) + rows(2 * ROWS_PER_BATCH, (5,)) + rows(tail), last=False)
     run.expect_stall(1000)
     run.drain()
 
@@ -954,6 +956,26 @@ def backlog_run(lanes):
 
         # batches 2 to 4 of the lane leave from its queue, with one cycle a batch for the change
         run.expect_pace(first + 2, first + 4, 2 * (period + 1))
+    run.check()
+
+    # one lane at a time fills its queue macro. the last 5-byte fields come one a beat, so that the
+    # staging fills to its last entry, and mixed lengths follow into it while the queue drains.
+    def single(tag, lengths):
+        stream = []
+        for length in lengths:
+            stream.extend(row_bytes([(tag, varint(rng.getrandbits(7 * length), length))]))
+        return stream
+
+    for lane in range(lanes):
+        run.write_map(make_map([(tags[lane], lane)], rng=rng))
+        run.commit()
+        run.sink(100, hold=1000)
+        mixed = [rng.randint(1, 5) for _ in range(2 * ROWS_PER_BATCH)]
+        run.send(single(tags[lane], mixed + [5] * 380), last=False)
+        run.send(single(tags[lane], [5] * 60), last=False, sizes=lambda: 6)
+        mixed = [rng.randint(1, 5) for _ in range(2 * ROWS_PER_BATCH - 440)]
+        run.send(single(tags[lane], mixed), last=True)
+        run.drain()
     run.check()
     return run
 

@@ -15,8 +15,8 @@ packer (red) above the column-stream pins.
 
 ## Status
 
-The block is not signed off. The RTL is complete at full size and passes its testbench and coverage
-check; the mutant check is one mutant short of its bar. The layout has reached global placement
+The block is not signed off. The RTL is complete at full size and passes its testbench, coverage and
+mutant checks, but the bench fails on the synthesized netlist from one of four random starts. The layout has reached global placement
 only, with negative setup slack. Figures are from commit "Shorten the lane's staging, search and prefix-sum
 paths" (run 7) unless a row names another source.
 
@@ -25,8 +25,8 @@ paths" (run 7) unless a row names another source.
 | Input rate, sustained workload | 16 bytes a cycle | 16.000 | bench run `test=workload`, RTL | met |
 | Output rate, sustained workload | 4 values a cycle | 4.000 | bench run `test=workload`, RTL | met |
 | Batch-to-output latency | at most 20 cycles | 15 (worst of all runs) | bench, RTL | met |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | `make function`, run 6's RTL | open |
-| Coverage | 90% of lines and branches | passed | `make function` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `make function` | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `make function` | met |
 | Core clock, setup at SS with OCV | 1.0 GHz | WNS -170.7 ps, TNS -17.7 ns at global placement | run 7 | open |
 | Hold at SS and FF | no violation | not measured | | open |
 | Cells | about 50,000 planned, ceiling 100,000 | 130,509 at synthesis, 130,879 placed | run 7 | over the plan |
