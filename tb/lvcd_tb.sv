@@ -558,8 +558,9 @@ module lvcd_tb;
   end
 
   // apb clock domain: reset and master
+  // a pclk that powers up at 1 falls at time 0. That edge ends no cycle, so it must not shorten the power-on reset.
   always @(negedge pclk) begin
-    if (!finished) begin
+    if (!finished && $realtime > 0) begin
       pclk_cycle++;
 
       // apb reset
