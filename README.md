@@ -16,7 +16,7 @@ packer (red) above the column-stream pins.
 ## Status
 
 The block is not signed off. The RTL is complete at full size and passes its testbench, coverage and
-mutant checks, but the bench fails on the synthesized netlist from one of four random starts. The layout has reached global placement
+mutant checks, and on the synthesized and placed netlists from four starts. The layout has reached global placement
 only, with negative setup slack. Figures are from commit "Shorten the lane's staging, search and prefix-sum
 paths" (run 7) unless a row names another source.
 
