@@ -140,9 +140,9 @@ module lvcd
   );
 
   // crossbar spine
-  logic                              spine_group_valid;
-  logic [SLOTS-1:0]                  spine_slot_valid;
-  logic [SLOTS-1:0][2:0]             spine_slot_lane;
+  logic [LANES-1:0]                  spine_group_valid;
+  logic [LANES-1:0][SLOTS-1:0]       spine_slot_valid;
+  logic [LANES-1:0][SLOTS-1:0][2:0]  spine_slot_lane;
   logic [SLOTS-1:0][2:0]             spine_slot_length;
   logic [SLOTS-1:0][39:0]            spine_slot_data;
   logic [SLOTS-1:0][LANES-1:0]       spine_slot_fill;
@@ -181,9 +181,9 @@ module lvcd
       .clk               (clk),
       .rst               (rst),
       .scan_en           (scan_en),
-      .spine_group_valid (spine_group_valid),
-      .spine_slot_valid  (spine_slot_valid),
-      .spine_slot_lane   (spine_slot_lane),
+      .spine_group_valid (spine_group_valid[l]),
+      .spine_slot_valid  (spine_slot_valid[l]),
+      .spine_slot_lane   (spine_slot_lane[l]),
       .spine_slot_length (spine_slot_length),
       .spine_slot_data   (spine_slot_data),
       .spine_slot_fill   (spine_slot_fill),

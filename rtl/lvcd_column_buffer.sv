@@ -174,16 +174,29 @@ module lvcd_column_buffer
   end
 
   // packer read, always granted
-  logic [1:0] read_bank;
-  logic [1:0] read_select;
-  logic [7:0] read_address;
+  // the read select is one-hot and held in one copy per 32 data bits, each its own process with
+  // keep, because synthesis would otherwise merge the copies into one heavily loaded register
+  localparam int READ_COPIES = 4;
+  localparam int COPY_BITS = 128 / READ_COPIES;
+
+  logic [1:0]                        read_bank;
+  logic [BANKS-1:0]                  read_here;
+  logic [7:0]                        read_address;
+  logic [READ_COPIES-1:0][BANKS-1:0] read_choice;
 
   assign read_bank = {head_entry[0], read_word[0] ^ read_lane[0]};
   assign read_address = {read_lane, read_word[5:1]};
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      read_select <= read_bank;
+  always_comb begin
+    for (int n = 0; n < BANKS; n++) begin
+      read_here[n] = read_valid && read_bank == 2'(n);
+    end
+  end
+
+  for (genvar c = 0; c < READ_COPIES; c++) begin : gen_read_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      read_choice[c] <= read_here;
     end
   end
 
@@ -204,7 +217,6 @@ module lvcd_column_buffer
     logic [LANES-1:0] request;
     logic [LANES-1:0] selected;
     logic [LANES-1:0] grant;
-    logic             read_here;
     logic [7:0]       write_address;
     logic [127:0]     write_data;
 
@@ -215,14 +227,12 @@ module lvcd_column_buffer
       end
     end
 
-    assign read_here = read_valid && read_bank == 2'(n);
-
     lvcd_column_buffer_arbiter u_arbiter (
       .clk      (clk),
       .rst      (rst),
       .request  (request),
       .favoured (favoured),
-      .blocked  (read_here),
+      .blocked  (read_here[n]),
       .selected (selected),
       .grant    (grant)
     );
@@ -240,9 +250,9 @@ module lvcd_column_buffer
 
     lvcd_sram_column u_sram (
       .clk   (clk),
-      .ce    (read_here || (|grant)),
+      .ce    (read_here[n] || (|grant)),
       .we    (|grant),
-      .addr  (read_here ? read_address : write_address),
+      .addr  (read_here[n] ? read_address : write_address),
       .wdata (write_data),
       .rdata (bank_data[n])
     );
@@ -257,6 +267,15 @@ module lvcd_column_buffer
     end
   end
 
-  assign read_data = bank_data[read_select];
+  always_comb begin
+    for (int c = 0; c < READ_COPIES; c++) begin
+      read_data[COPY_BITS*c+:COPY_BITS] = '0;
+      for (int n = 0; n < BANKS; n++) begin
+        if (read_choice[c][n]) begin
+          read_data[COPY_BITS*c+:COPY_BITS] = read_data[COPY_BITS*c+:COPY_BITS] | bank_data[n][COPY_BITS*c+:COPY_BITS];
+        end
+      end
+    end
+  end
 
 endmodule

@@ -33,6 +33,7 @@ module lvcd_ingest
 
   localparam int WINDOW = VARINT_BYTES + BEAT_BYTES;
 
+  logic                                search_load;
   logic                                search_valid;
   logic                                search_ready;
   logic [WINDOW-1:0][7:0]              search_window;
@@ -64,12 +65,16 @@ module lvcd_ingest
   logic [SLOTS-1:0]                    group_slot_valid;
   logic [SLOTS-1:0][LANES-1:0]         group_fill;
   logic [LANES-1:0]                    group_end_fill;
-  logic [(SLOTS+1)*LANES-1:0]          group_target;
-  logic [3*(SLOTS+1)*LANES-1:0]        group_count;
+  logic [SLOTS:0][LANES-1:0][SLOTS:0] group_need;
+  logic [LANES-1:0][2:0]               group_total;
   logic [SLOTS-1:0]                    group_batch_open;
 
   logic [LANES-1:0][CREDIT_BITS-1:0]   credits;
-  logic [LANES-1:0][CREDIT_BITS-1:0]   credits_next;
+  logic [LANES-1:0][CREDIT_BITS-1:0]   credits_kept;
+  logic [LANES-1:0][CREDIT_BITS-1:0]   credits_taken;
+  logic [LANES-1:0][SLOTS:0]           level;
+  logic [LANES-1:0][SLOTS:0]           level_kept;
+  logic [LANES-1:0][SLOTS:0]           level_taken;
   logic [SLOTS:0]                      opens_batch;
   logic [SLOTS:0]                      slot_room;
   logic [SLOTS:0]                      slot_accept;
@@ -85,7 +90,7 @@ module lvcd_ingest
     .s_axis_tready (s_axis_tready),
     .enable        (enable),
     .out_ready     (search_ready),
-    .out_valid     (search_valid),
+    .out_load      (search_load),
     .out_window    (search_window),
     .out_start     (search_start),
     .out_tag       (search_tag),
@@ -99,7 +104,6 @@ module lvcd_ingest
     .clk            (clk),
     .rst            (rst),
     .in_valid       (search_valid),
-    .in_ready       (search_ready),
     .in_window      (search_window),
     .in_start       (search_start),
     .in_tag         (search_tag),
@@ -110,7 +114,6 @@ module lvcd_ingest
     .commit_request (commit_request),
     .commit_ack     (commit_ack),
     .out_ready      (extract_ready),
-    .out_valid      (extract_valid),
     .out_field      (extract_field),
     .out_first      (extract_first),
     .out_started    (extract_started),
@@ -127,11 +130,23 @@ module lvcd_ingest
     .out_truncated  (extract_truncated)
   );
 
+  // valid bits of the search and extraction registers, which advance together
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_valid <= 1'b0;
+      extract_valid <= 1'b0;
+    end else if (extract_ready) begin
+      search_valid <= search_load;
+      extract_valid <= search_valid;
+    end
+  end
+
   lvcd_ingest_rows u_rows (
     .clk              (clk),
     .rst              (rst),
     .in_valid         (extract_valid),
     .in_ready         (extract_ready),
+    .search_ready     (search_ready),
     .in_field         (extract_field),
     .in_first         (extract_first),
     .in_started       (extract_started),
@@ -154,8 +169,8 @@ module lvcd_ingest
     .group_data       (slot_data),
     .group_fill       (group_fill),
     .group_end_fill   (group_end_fill),
-    .group_target     (group_target),
-    .group_count      (group_count),
+    .group_need       (group_need),
+    .group_total      (group_total),
     .group_batch_open (group_batch_open),
     .group_batch_mask (batch_open_mask),
     .rows_completed   (rows_completed),
@@ -164,18 +179,16 @@ module lvcd_ingest
   );
 
   // room per slot
+  // level[l][c] holds credits[l] > c, so the room check is one and-or of registers
   assign opens_batch = {1'b0, group_batch_open};
 
   always_comb begin
     for (int k = 0; k <= SLOTS; k++) begin
-      slot_room[k] = 1'b1;
+      slot_room[k] = !(opens_batch[k] && !batch_free);
       for (int l = 0; l < LANES; l++) begin
-        if (group_target[LANES*k+l] && credits[l] < CREDIT_BITS'(group_count[3*(LANES*k+l)+:3])) begin
+        if ((group_need[k][l] & ~level[l]) != '0) begin
           slot_room[k] = 1'b0;
         end
-      end
-      if (opens_batch[k] && !batch_free) begin
-        slot_room[k] = 1'b0;
       end
     end
   end
@@ -195,11 +208,14 @@ module lvcd_ingest
   end
 
   // credits
+  // both outcomes of the accept are prepared, and group_valid picks one
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      credits_next[l] = credits[l] + CREDIT_BITS'(credit_release[l]);
-      if (group_valid) begin
-        credits_next[l] = credits_next[l] - CREDIT_BITS'(group_count[3*(LANES*SLOTS+l)+:3]);
+      credits_kept[l] = credits[l] + CREDIT_BITS'(credit_release[l]);
+      credits_taken[l] = credits_kept[l] - CREDIT_BITS'(group_total[l]);
+      for (int c = 0; c <= SLOTS; c++) begin
+        level_kept[l][c] = credits_kept[l] > CREDIT_BITS'(c);
+        level_taken[l][c] = credits_taken[l] > CREDIT_BITS'(c);
       end
     end
   end
@@ -209,11 +225,19 @@ module lvcd_ingest
       for (int l = 0; l < LANES; l++) begin
         credits[l] <= CREDIT_BITS'(STAGE_DEPTH);
       end
+      level <= '1;
       credit_full <= '1;
     end else begin
-      credits <= credits_next;
       for (int l = 0; l < LANES; l++) begin
-        credit_full[l] <= credits_next[l] == CREDIT_BITS'(STAGE_DEPTH);
+        if (group_valid) begin
+          credits[l] <= credits_taken[l];
+          level[l] <= level_taken[l];
+          credit_full[l] <= credits_taken[l] == CREDIT_BITS'(STAGE_DEPTH);
+        end else begin
+          credits[l] <= credits_kept[l];
+          level[l] <= level_kept[l];
+          credit_full[l] <= credits_kept[l] == CREDIT_BITS'(STAGE_DEPTH);
+        end
       end
     end
   end

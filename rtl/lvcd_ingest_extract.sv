@@ -4,7 +4,6 @@ module lvcd_ingest_extract
   input  logic                                              clk,
   input  logic                                              rst,
   input  logic                                              in_valid,
-  output logic                                              in_ready,
   input  logic [VARINT_BYTES+BEAT_BYTES-1:0][7:0]           in_window,
   input  logic [SLOTS-1:0][VARINT_BYTES+BEAT_BYTES-1:0]     in_start,
   input  logic [SLOTS-1:0][7:0]                             in_tag,
@@ -15,7 +14,6 @@ module lvcd_ingest_extract
   input  logic                                              commit_request,
   output logic                                              commit_ack,
   input  logic                                              out_ready,
-  output logic                                              out_valid,
   output logic [SLOTS-1:0]                                  out_field,
   output logic [SLOTS-1:0]                                  out_first,
   output logic [SLOTS-1:0]                                  out_started,
@@ -184,8 +182,7 @@ module lvcd_ingest_extract
     end
   end
 
-  assign in_ready = out_ready;
-  assign load = in_valid & in_ready;
+  assign load = in_valid & out_ready;
   assign swap = load & next_held & batch_seen[SLOTS-1];
   assign scan_done = scanning && scan == 4'(MAP_ENTRIES - 1);
   assign copy = commit_request & ~commit_ack & ~next_held & ~scanning;
@@ -244,15 +241,7 @@ module lvcd_ingest_extract
 
   // extraction register
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= out_ready ? in_valid : out_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_ready) begin
+    if (out_ready) begin
       out_field <= in_complete;
       out_first <= first;
       out_started <= started;

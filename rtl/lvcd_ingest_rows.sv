@@ -5,6 +5,7 @@ module lvcd_ingest_rows
   input  logic                                          rst,
   input  logic                                          in_valid,
   output logic                                          in_ready,
+  output logic                                          search_ready,
   input  logic [SLOTS-1:0]                              in_field,
   input  logic [SLOTS-1:0]                              in_first,
   input  logic [SLOTS-1:0]                              in_started,
@@ -27,8 +28,8 @@ module lvcd_ingest_rows
   output logic [SLOTS-1:0][8*VARINT_BYTES-1:0]          group_data,
   output logic [SLOTS-1:0][LANES-1:0]                   group_fill,
   output logic [LANES-1:0]                              group_end_fill,
-  output logic [(SLOTS+1)*LANES-1:0]                    group_target,
-  output logic [3*(SLOTS+1)*LANES-1:0]                  group_count,
+  output logic [SLOTS:0][LANES-1:0][SLOTS:0]            group_need,
+  output logic [LANES-1:0][2:0]                         group_total,
   output logic [SLOTS-1:0]                              group_batch_open,
   output logic [LANES-1:0]                              group_batch_mask,
   output logic [31:0]                                   rows_completed,
@@ -50,8 +51,8 @@ module lvcd_ingest_rows
   logic [SLOTS-1:0]                  dropped;
   logic [LANES-1:0]                  fill [SLOTS];
   logic [LANES-1:0]                  end_fill;
-  logic [(SLOTS+1)*LANES-1:0]        target;
-  logic [3*(SLOTS+1)*LANES-1:0]      count;
+  logic [SLOTS:0][LANES-1:0][SLOTS:0] need;
+  logic [LANES-1:0][2:0]             total;
   logic [SLOTS:0]                    held;
   logic [LANE_BITS-1:0]              lane_number [SLOTS];
   logic [2:0]                        rows_step;
@@ -59,8 +60,7 @@ module lvcd_ingest_rows
   logic [2:0]                        rows_increment;
   logic [2:0]                        drops_increment;
 
-  assign in_ready = group_ready;
-  assign load = in_valid & group_ready;
+  assign load = in_valid & in_ready;
 
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
@@ -113,22 +113,29 @@ module lvcd_ingest_rows
     end_fill = {LANES{in_row_end}} & close_mask[SLOTS] & ~prior[SLOTS];
   end
 
-  // cumulative items per lane
+  // items per lane up to each slot, one-hot as the credit level that the slot needs
+  // every lane is listed, not only those that the slot targets. Another lane carries the count of an
+  // earlier slot or zero, so its check changes nothing, and a partial accept can still read the count.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [2:0] total;
-      total = 3'd0;
-      for (int k = 0; k < SLOTS; k++) begin
+      logic [2:0] count;
+      count = 3'd0;
+      for (int k = 0; k <= SLOTS; k++) begin
         logic filler;
         logic field;
-        filler = fill[k][l];
-        field = accepted[k] & lane[k][l];
-        total = total + {2'b00, filler} + {2'b00, field};
-        count[3*(LANES*k+l)+:3] = total;
-        target[LANES*k+l] = filler | field;
+        if (k < SLOTS) begin
+          filler = fill[k][l];
+          field = accepted[k] & lane[k][l];
+        end else begin
+          filler = end_fill[l];
+          field = 1'b0;
+        end
+        count = count + {2'b00, filler} + {2'b00, field};
+        for (int c = 0; c <= SLOTS; c++) begin
+          need[k][l][c] = count == 3'(c + 1);
+        end
       end
-      count[3*(LANES*SLOTS+l)+:3] = total + {2'b00, end_fill[l]};
-      target[LANES*SLOTS+l] = end_fill[l];
+      total[l] = count;
     end
     for (int k = 0; k < SLOTS; k++) begin
       held[k] = (fill[k] != '0) | accepted[k] | in_batch_open[k];
@@ -179,30 +186,97 @@ module lvcd_ingest_rows
     end
   end
 
-  // ingest register
+  // ingest register and its skid register
+  // a group formed while the ingest register waits goes to the skid register, so the stages before
+  // stall on a register instead of the accept decision
+  typedef struct packed {
+    logic [SLOTS:0]                      held;
+    logic [SLOTS-1:0]                    slot_valid;
+    logic [SLOTS-1:0][LANE_BITS-1:0]     lane;
+    logic [SLOTS-1:0][2:0]               length;
+    logic [SLOTS-1:0][LANES-1:0]         fill;
+    logic [LANES-1:0]                    end_fill;
+    logic [SLOTS:0][LANES-1:0][SLOTS:0]  need;
+    logic [LANES-1:0][2:0]               total;
+    logic [SLOTS-1:0]                    batch_open;
+    logic [LANES-1:0]                    batch_mask;
+  } control_t;
+
+  localparam int COPIES = 6;
+
+  control_t                          formed;
+  control_t                          skid;
+  control_t                          group;
+  logic [SLOTS-1:0][8*VARINT_BYTES-1:0] skid_data;
+  logic                              skid_valid;
+  logic                              skid_next;
+  logic [COPIES-1:0]                 skid_copy;
+
+  always_comb begin
+    formed.held = in_valid ? held : '0;
+    formed.slot_valid = accepted;
+    for (int j = 0; j < SLOTS; j++) begin
+      formed.lane[j] = lane_number[j];
+      formed.fill[j] = fill[j];
+    end
+    formed.length = in_length;
+    formed.end_fill = end_fill;
+    formed.need = need;
+    formed.total = total;
+    formed.batch_open = in_batch_open;
+    formed.batch_mask = in_mask_new;
+  end
+
+  assign skid_next = (skid_valid || in_valid) && !group_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      group_held <= '0;
-    end else if (group_ready) begin
-      group_held <= load ? held : '0;
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_next;
+    end
+  end
+
+  // the skid flag steers every bit of both registers and stalls the stages before, so it is held
+  // in copies, each its own process with keep against merging
+  for (genvar c = 0; c < COPIES; c++) begin : gen_skid_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      skid_copy[c] <= !rst && skid_next;
+    end
+  end
+
+  assign in_ready = !skid_copy[0];
+  assign search_ready = !skid_copy[1];
+
+  always_ff @(posedge clk) begin
+    if (!skid_copy[2]) begin
+      skid_data <= in_data;
+    end
+    if (!skid_copy[3]) begin
+      skid <= formed;
     end
   end
 
   always_ff @(posedge clk) begin
     if (group_ready) begin
-      group_slot_valid <= accepted;
-      for (int j = 0; j < SLOTS; j++) begin
-        group_lane[j] <= lane_number[j];
-        group_fill[j] <= fill[j];
-      end
-      group_length <= in_length;
-      group_data <= in_data;
-      group_end_fill <= end_fill;
-      group_target <= target;
-      group_count <= count;
-      group_batch_open <= in_batch_open;
-      group_batch_mask <= in_mask_new;
+      group_data <= skid_copy[4] ? skid_data : in_data;
+      group <= skid_copy[5] ? skid : formed;
+    end
+    if (rst) begin
+      group.held <= '0;
     end
   end
+
+  assign group_held = group.held;
+  assign group_slot_valid = group.slot_valid;
+  assign group_lane = group.lane;
+  assign group_length = group.length;
+  assign group_fill = group.fill;
+  assign group_end_fill = group.end_fill;
+  assign group_need = group.need;
+  assign group_total = group.total;
+  assign group_batch_open = group.batch_open;
+  assign group_batch_mask = group.batch_mask;
 
 endmodule

@@ -11,7 +11,7 @@ module lvcd_ingest_search
   output logic                                              s_axis_tready,
   input  logic                                              enable,
   input  logic                                              out_ready,
-  output logic                                              out_valid,
+  output logic                                              out_load,
   output logic [VARINT_BYTES+BEAT_BYTES-1:0][7:0]           out_window,
   output logic [SLOTS-1:0][VARINT_BYTES+BEAT_BYTES-1:0]     out_start,
   output logic [SLOTS-1:0][7:0]                             out_tag,
@@ -294,14 +294,8 @@ module lvcd_ingest_search
     end
   end
 
-  // search register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= out_ready ? search_load : out_valid;
-    end
-  end
+  // search register, whose valid bit lvcd_ingest holds
+  assign out_load = search_load;
 
   always_ff @(posedge clk) begin
     if (out_ready) begin
