@@ -164,7 +164,7 @@ Keep bits above the first zero are ignored, and if any of them is 1 the beat set
 * CTRL.ENABLE, as synchronized into the core, is 0,
 * the core is in reset,
 * the input register holds two beats because the older one is still being taken, in further passes when more than four fields are left, or in the extra cycles of a beat whose keep is not all ones (specification, section Units),
-* the ingest register cannot accept its group, for lack of credits or of a free batch FIFO entry.
+* the ingest register cannot accept its group, for lack of credits or of a free batch FIFO entry, and the skid register behind it already holds the next group.
 
 A write that clears CTRL.ENABLE stops the stream within 5 clk cycles of the ``pclk`` edge that completes the write.
 Beats already taken are processed in full.

@@ -106,11 +106,11 @@ Units
      - 1
    * - Ingest register
      - ``lvcd_ingest``
-     - the field group, per-slot item counts, accept decision, credits
+     - the field group, each slot's needed credit levels, accept decision, credits, and a skid register for one more group
      - 1
    * - Crossbar
      - ``lvcd_crossbar``
-     - registered spine that broadcasts the accepted group to all lanes
+     - registered spine that broadcasts the accepted group to all lanes, with a copy of the slot valid and lane fields for each lane
      - 1
    * - Lane input
      - ``lvcd_lane_input``
@@ -155,8 +155,10 @@ A slot can carry fillers without a field when its field was dropped but opened a
 Within a group each lane receives its items in the order fill 0, field 0, fill 1, field 1, fill 2, field 2, fill 3, field 3, end fill.
 One group gives a lane at most five items, because it touches at most five rows.
 
-For each slot k and each lane, the ingest register holds the number of items that slots 0 to k give that lane.
-Slot k has room when each lane that it targets has at least that many credits.
+For each slot k and each lane, the ingest register holds the number of items that slots 0 to k give that lane, as a one-hot level.
+The credits are held as levels too, where level c of a lane is set while the lane has more than c credits.
+Slot k has room when each lane that it targets has at least that many credits, which is one AND-OR of registers.
+Both outcomes of the next credit update are computed ahead, and the valid group picks one.
 A slot that opens the first row of a batch also needs the column buffer's registered ``batch_free`` flag.
 The base revision accepts a group only when all its valid slots have room.
 The ingest register keeps one accept bit per slot, which is the only place that stepping B changes.
@@ -167,6 +169,10 @@ The credit loop must take four cycles.
 A group accepted in cycle c is on the spine after that cycle, in staging one cycle later, and taken by the byte packer in cycle c + 2, when the release is registered.
 The credit counter adds it at the end of cycle c + 3, in time for the accept decision of cycle c + 4.
 The latency budget below depends on this loop length.
+
+While the ingest register waits, the next group moves into a skid register behind it.
+The search and extraction stages stall only when that register is full, on its registered flag, so the accept decision drives no stall across the block in the cycle in which it is made.
+An empty skid register is passed by, and it adds no cycle to the latency.
 
 Batches in flight
 -----------------
@@ -649,7 +655,7 @@ Regions and pins
 The ingest sits in the south-west corner, above the row-stream pins and below the west stack, and the register file sits west of it on the west edge.
 Both regions are placed at no more than 45% density, so that late changes find room.
 The packer sits in the strip below the column buffer and reaches east towards the column-stream pins.
-The crossbar spine register sits at the centre of the lanes, above the column buffer and between the two stacks.
+The crossbar spine register sits at the centre of the lanes, above the column buffer and between the two stacks. The per-lane copies of the slot valid and lane fields can be placed near their lanes.
 Each lane's logic lies between its queue macro and the column buffer.
 The floorplan of run 3 had no placement region for the lanes, and each lane's logic spread over the north half of the core.
 
