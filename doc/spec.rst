@@ -655,7 +655,8 @@ Regions and pins
 The ingest sits in the south-west corner, above the row-stream pins and below the west stack, and the register file sits west of it on the west edge.
 Both regions are placed at no more than 45% density, so that late changes find room.
 The packer sits in the strip below the column buffer and reaches east towards the column-stream pins.
-The crossbar spine register sits at the centre of the lanes, above the column buffer and between the two stacks. The per-lane copies of the slot valid and lane fields can be placed near their lanes.
+The crossbar spine register sits at the centre of the lanes, above the column buffer and between the two stacks.
+The per-lane copies of the slot valid and lane fields can be placed near their lanes.
 Each lane's logic lies between its queue macro and the column buffer.
 The floorplan of run 3 had no placement region for the lanes, and each lane's logic spread over the north half of the core.
 
