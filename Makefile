@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place check-floorplan early function ci clean FORCE
+.PHONY: synth floorplan place check-floorplan early function fourstate shift gate-faults ci clean FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -102,8 +102,25 @@ function:
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/lvcd.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 
+# gate-level checks of the project's own
+fourstate: $(RESULTS)/1_2_yosys.v
+	python3 scripts/fourstate_sim.py $< --work $(BUILD)/sim/fourstate
+
+shift: $(RESULTS)/3_3_place_gp.odb
+	python3 scripts/shift_sim.py $< --work $(BUILD)/sim/shift --threads 2
+
+# each gate-level check must fail on its planted fault
+gate-faults: $(RESULTS)/1_2_yosys.v $(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(BUILD)/sim/faults
+	python3 tests/cases/netlist_faults.py hold-flop $(RESULTS)/1_2_yosys.v $(BUILD)/sim/faults/hold_flop.v
+	! python3 scripts/fourstate_sim.py $(BUILD)/sim/faults/hold_flop.v --work $(BUILD)/sim/faults/fourstate > $(BUILD)/sim/faults/fourstate.out
+	grep -q '^FAIL power_on: m_axis_tvalid unknown' $(BUILD)/sim/faults/fourstate.out
+	python3 tests/cases/netlist_faults.py drop-scan-enable $(RESULTS)/3_3_place_gp.odb $(BUILD)/sim/faults/drop_scan_enable.v
+	! python3 scripts/shift_sim.py $(BUILD)/sim/faults/drop_scan_enable.v --work $(BUILD)/sim/faults/shift > $(BUILD)/sim/faults/shift.out
+	grep -q '^FAIL chain 3: .* bits wrong' $(BUILD)/sim/faults/shift.out
+
 # the landing checks
-ci: function place check-floorplan early
+ci: function place check-floorplan early fourstate
 
 clean:
 	rm -rf $(BUILD)

@@ -39,3 +39,53 @@ been changed to its SLVT twin (``sed -E 's/(_ASAP7_75t)_R( |$)/\1_SL\2/'``):
    FAILED: 1 items failed
 
 It exited with status 1. The unchanged DEF passed with 0.00%.
+
+The gate-level checks
+---------------------
+
+The two gate-level checks, ``scripts/fourstate_sim.py`` and ``scripts/shift_sim.py``, must fail on a netlist that is wrong in the way that they look for.
+``tests/cases/netlist_faults.py`` writes such a netlist from a good one, with exactly one planted fault, and the check is then run on the copy.
+Each fault below was run once against the synthesized and placed netlists of run 7, and each check exited with status 1 (``make gate-faults`` repeats the first and third).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 14 42
+
+   * - Fault
+     - Change to the netlist
+     - Check
+     - Result
+   * - ``hold-flop``
+     - The flop that drives ``m_axis_tvalid`` (``u_packer.slot_valid[0]`` in the synthesized netlist) takes its D input from its own QN through an added inverter, so neither its reset nor its load path reaches it.
+     - four-state
+     - In both reset runs ``m_axis_tvalid`` is unknown in all 1,250 checked cycles from 31 ns, and ``m_axis_tlast`` and ``m_axis_tuser`` are unknown in 1,246 cycles from 35 ns. ``s_axis_tready``, the APB outputs and every register read stay known.
+   * - ``cut-chain``
+     - The middle flop of chain 3 (flop 929 of 1,856 in the placed netlist) takes its SI from its own QN again, as it did before stitching.
+     - shift
+     - Chain 3 cannot be traced because it loops at that flop, and 1,856 scan flops are left on no traced chain. The other seven chains still shift correctly.
+   * - ``drop-scan-enable``
+     - One flop of chain 3 (flop 619 of 1,856) has SE tied low, so it captures its functional input while the chain shifts.
+     - shift
+     - Chain 3 still traces, so only the simulation finds the fault. 936 of 1,911 compared bits at ``scan_out[3]`` are wrong, starting with the first one, and no delay of ``scan_in[3]`` matches the output.
+
+The commands are:
+
+.. code-block:: sh
+
+   python3 tests/cases/netlist_faults.py hold-flop build/lvcd/results/1_2_yosys.v build/sim/faults/hold_flop.v
+   python3 scripts/fourstate_sim.py build/sim/faults/hold_flop.v --work build/sim/faults/fourstate
+
+   python3 tests/cases/netlist_faults.py cut-chain build/lvcd/results/3_3_place_gp.odb build/sim/faults/cut_chain.v
+   python3 scripts/shift_sim.py build/sim/faults/cut_chain.v --work build/sim/faults/shift_cut
+
+   python3 tests/cases/netlist_faults.py drop-scan-enable build/lvcd/results/3_3_place_gp.odb build/sim/faults/drop_scan_enable.v
+   python3 scripts/shift_sim.py build/sim/faults/drop_scan_enable.v --work build/sim/faults/shift_enable
+
+``late-clock`` is not a fault.
+It moves every second flop of each chain that is clocked straight from ``clk`` or ``pclk`` (1,555 flops in the placed netlist) behind three buffers, so that neighbours on a chain see their clock edges at different steps of a zero-delay simulation, as they will after clock tree synthesis.
+The shift check must pass on it, and it does:
+
+.. code-block:: sh
+
+   python3 tests/cases/netlist_faults.py late-clock build/lvcd/results/3_3_place_gp.odb build/sim/faults/late_clock.v
+   python3 scripts/shift_sim.py build/sim/faults/late_clock.v --work build/sim/faults/shift_late

@@ -1,0 +1,29 @@
+module fakeram7_64x256 (
+  output reg  [255:0] rd_out,
+  input  wire [5:0]   addr_in,
+  input  wire         we_in,
+  input  wire [255:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [255:0] memory [0:63];
+
+  // read data is unknown after an idle cycle, and an unknown control spoils the word
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b0) begin
+      rd_out <= memory[addr_in];
+    end else if (ce_in === 1'b1 && we_in === 1'b1) begin
+      rd_out <= memory[addr_in];
+      memory[addr_in] <= wd_in;
+    end else if (ce_in === 1'b0) begin
+      rd_out <= {256{1'bx}};
+    end else begin
+      rd_out <= {256{1'bx}};
+      if (we_in !== 1'b0) begin
+        memory[addr_in] <= {256{1'bx}};
+      end
+    end
+  end
+
+endmodule
