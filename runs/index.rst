@@ -88,6 +88,16 @@ are not measured before routing.
      - not run
      - not run
      - 31,785
+   * - 8
+     - r07_ingest_levels.rst
+     - commit "Register the ingest's room levels"
+     - global placement
+     - -20.5
+     - -1.3
+     - not run
+     - not run
+     - not run
+     - 32,064
 
 Run 3 also passed ``make check-floorplan`` (19 items) and ``signoff run signoff/lvcd.toml --early`` on the
 placed database: lock, taps, constrained (19 items), exceptions (3) and sdc (21) passed in both modes, with

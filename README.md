@@ -7,9 +7,9 @@ Batches of 256 rows are held in four 256x128 SRAMs, two batches ping-ponged, and
 another on a second 128-bit AXI4-Stream. The block is one flat ASAP7 design at 1.0 GHz with six lanes,
 each with its own 64x256 queue SRAM.
 
-![placed block, cells coloured by unit](runs/r05_placement.png)
+![placed block, cells coloured by unit](runs/r07_placement.png)
 
-Global placement of run 7: queue macros in stacks of three at the west and east edges, the four column
+Global placement of run 8: queue macros in stacks of three at the west and east edges, the four column
 macros as two facing pairs in the south centre, the ingest (blue) above the row-stream pins and the
 packer (red) above the column-stream pins.
 
@@ -17,8 +17,8 @@ packer (red) above the column-stream pins.
 
 The block is not signed off. The RTL is complete at full size and passes its testbench, coverage and
 mutant checks, and on the synthesized and placed netlists from four starts. The layout has reached global placement
-only, with negative setup slack. Figures are from commit "Shorten the lane's staging, search and prefix-sum
-paths" (run 7) unless a row names another source.
+only, with negative setup slack. Figures are from commit "Register the ingest's room levels, add a skid after
+the rows stage, copy spine and read selects" (run 8) unless a row names another source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -27,17 +27,17 @@ paths" (run 7) unless a row names another source.
 | Batch-to-output latency | at most 20 cycles | 15 (worst of all runs) | bench, RTL | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `make function` | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `make function` | met |
-| Core clock, setup at SS with OCV | 1.0 GHz | WNS -170.7 ps, TNS -17.7 ns at global placement | run 7 | open |
+| Core clock, setup at SS with OCV | 1.0 GHz | WNS -20.5 ps, TNS -1.3 ns at global placement | run 8 | open |
 | Hold at SS and FF | no violation | not measured | | open |
-| Cells | about 50,000 planned, ceiling 100,000 | 130,509 at synthesis, 130,879 placed | run 7 | over the plan |
+| Cells | about 50,000 planned, ceiling 100,000 | 132,668 at synthesis, 132,664 placed | run 8 | over the plan |
 | Lanes | 6 to 8 | 6 | runs 2 and 3 | set from the cell count |
-| Utilization at floorplan | 46% | 46.00% | run 7 | met |
-| Outline | 1.5:1, long edge south | 323.784 x 215.856 um | run 7 | met |
-| Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 7 | met |
-| Scan | 8 chains, balanced within 5% | 8 chains of 1,856 to 1,857 flops, stitched at global placement | run 7 | shift not simulated |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 7 | met |
+| Utilization at floorplan | 46% | 46.00% | run 8 | met |
+| Outline | 1.5:1, long edge south | 323.352 x 215.568 um | run 8 | met |
+| Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 8 | met |
+| Scan | 8 chains, balanced within 5% | 8 chains of 1,928 flops, stitched at global placement | run 8 | shift not simulated |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 8 | met |
 | Static IR drop | within 3% per rail | not measured | | open |
-| Routing layers | signals M1 to M7 | M2 to M7 set; not routed | run 7 | open |
+| Routing layers | signals M1 to M7 | M2 to M7 set; not routed | run 8 | open |
 | ECO revisions B and B with flag | each signs off | not started | | open |
 
 Every open item of the sign-off command stands in `signoff/pending` with its reason. Run records and the
