@@ -30,7 +30,7 @@ A case marked planned is covered by no run yet.
      - high
      - The first latency budget of 17 cycles left out the serialized last writes of four lanes that end on one macro (3 cycles), a second ingest pass when the completing beat holds more than four fields, and a last varint that straddles a queue word already in the SRAM (3 cycles through the macro). These cases came to 20 to 22 cycles against the bound of 20.
      - The base path is cut to 14 cycles, because the arbiter drives the macro, the macro output loads the output register and the decode takes 3 cycles. The queue also bypasses from the last word written. With the fix of C4 the worst case meets the bound (specification, section Latency).
-     - ``test=latency``, with all lanes ending together, a completing beat of eight 2-byte fields and ``tlast``, and a 5-byte varint in row 0 so that row 255 straddles a queue word. ``test=backlog``, with every lane closing a batch by a 5-byte varint that spills into its next queue word. The worst figure is 15 cycles. The nine-item case of the specification, section Latency, is planned.
+     - ``test=latency``, with all lanes ending together, a completing beat of eight 2-byte fields and ``tlast``, and a 5-byte varint in row 0 so that row 255 straddles a queue word. ``test=backlog``, with every lane closing a batch by a 5-byte varint that spills into its next queue word. The worst figure is 17 cycles. The nine-item case of the specification, section Latency, is planned.
    * - R3
      - high
      - Rows of 2-byte fields put eight complete fields in one beat. The ingest takes four and can carry only the bytes of one incomplete field, so the other four are lost and their lanes slip by one row.
@@ -85,7 +85,7 @@ A case marked planned is covered by no run yet.
      - medium
      - ``rst_n`` falls between clk edges. With the reset asserted asynchronously through the synchronizer, its output rises at any point in the cycle and reaches the synchronous reset inputs and the lane gate enables on an untimed path, which sign-off could cover only with a false path on the whole reset net. ASAP7 also has no scan flop with an asynchronous reset, and the plan gave no reset lengths.
      - Each reset pin is sampled as data by two plain flops and one more register in its domain, so that both edges are timed, with a bypass in test mode. A port reset one stage earlier holds the port handshakes low around the logic's reset. The minimum lengths are derived in the specification, section Resets.
-     - ``test=reset_core`` and ``test=reset_apb`` at the minimum lengths, alone and together, and in each cycle of the commit handshake. Resets from random start states and the crossing check of sign-off are planned.
+     - ``test=reset_core`` and ``test=reset_apb`` at the minimum lengths, alone and together, and in each cycle of the commit handshake. The gate simulation of sign-off runs every bench run from three random start states and from all ones, and passes on the synthesized and placed netlists of run 7. The crossing check of sign-off passes on the placed netlist of run 7.
    * - C4
      - high
      - A completing beat of eight one-field rows of 2-byte fields ends at ``tlast`` while row 247 is still open. Each lane receives nine items from it, the second group waits for credits, and each lane decodes its last five items in three cycles. With the packer waiting until all columns of the batch are written, and the last words of eight lanes serialized on two macros, the first beat comes 23 cycles after the completing beat.

@@ -272,6 +272,8 @@ Other cases stay lower.
 When the eighth field opens row 256 instead of ``tlast`` ending the beat, the lane has one item fewer for rows up to 255, and the latency is at most 19 cycles.
 A single row of eight 2-byte fields ended by ``tlast`` gives 15 cycles when the first lane's field is in the second group.
 All lanes ending together give at most 15 cycles, since the waiting lane has priority.
+When the first group leaves the lane five credits (three one-field rows, a row without the lane and four one-field rows ended by ``tlast``), the second group's five items are accepted at once, and the latency is 14 + 1 + 2 = 17 cycles.
+``test=latency`` runs this case once for each lane and fails any of them above 17.
 A varint of row 255 that straddles a queue word already written is read through the bypass from the last word written and adds nothing.
 A completing beat whose keep is not all ones adds one cycle to each case (section Units).
 Such a beat can still complete eight fields when its first byte ends a field carried from the beat before.
@@ -280,7 +282,7 @@ This case is open.
 
 These counts rest on the unit cycle counts above.
 The runs ``test=latency`` and ``test=backlog`` print ``FIGURE batch_latency_cycles`` only when the column stream is idle and ready at the batch close, and the largest value must be 20 or less.
-On the RTL the largest value over all runs was 15 cycles.
+On the RTL the largest value over all runs is 17 cycles, from that case.
 The nine-item case has no latency run yet, with either length of its completing beat.
 
 

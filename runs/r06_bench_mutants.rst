@@ -64,3 +64,18 @@ within the bench's 8,192 program records. Its survivor 1 (a packer-favour term o
 2) is argued unreachable. The three branches not covered are the ``need[current_slot]`` arm of the queue's
 read select, which the rates appear to make unreachable (argued, not proved), and the two ``test_mode``
 arms of the reset synchronizer, which the functional bench never selects.
+
+Survivor 11 on the registered room levels
+-----------------------------------------
+
+On commit "Register the ingest's room levels" the draw caught 26 of 30 again, with a new survivor 11:
+bit 2 of lane 3's taken count stuck at 0 in the comparison for level 4. It changes only the credit values
+5, 6 and 7, which then read as not above 4, and only in the cycle after an accept, because the next level
+is rebuilt from the kept one. A group that needs exactly five of lane 3's credits is then refused once, and
+the only effect at the ports is one cycle of delay. The latency run now holds, for each lane in its own
+batch, a completing beat of eight one-field rows ended by ``tlast`` with row 251's field unmapped, so that
+the first group leaves the lane five credits and the second needs all five. The specification's count for
+this case is 17 cycles, and the bench fails any batch above a bound that the program gives with the case.
+The mutant gives 18 on lane 3's batch, and the check now catches 27 of 30 and 20 of 20 in control logic
+(lines 1,053 of 1,053, branches 314 of 317, bench simulation 4.2 s). The worst latency figure of the bench
+is now 17 cycles, from this case.

@@ -23,6 +23,7 @@ module lvcd_tb;
   localparam logic [7:0] OP_EXPECT_STALL = 8'h09;
   localparam logic [7:0] OP_EXPECT_NO_INPUT = 8'h0A;
   localparam logic [7:0] OP_EXPECT_PACE = 8'h0B;
+  localparam logic [7:0] OP_LATENCY_BOUND = 8'h0C;
   localparam logic [7:0] OP_APB_WRITE = 8'h10;
   localparam logic [7:0] OP_APB_READ = 8'h11;
   localparam logic [7:0] OP_WAIT_ROWS = 8'h12;
@@ -188,6 +189,8 @@ module lvcd_tb;
   int latency_mark_cycle;
   int latency_count;
   int latency_max;
+  int latency_bound;
+  int latency_limit;
   bit rate_started;
   bit rate_done;
   int rate_start_cycle;
@@ -380,9 +383,9 @@ module lvcd_tb;
         latency_max = cycle - latency_mark_cycle;
       end
       $display("latency of batch %0d: %0d cycles", batch, cycle - latency_mark_cycle);
-      if (cycle - latency_mark_cycle > LATENCY_BOUND) begin
+      if (cycle - latency_mark_cycle > latency_limit) begin
         fail($sformatf("latency of batch %0d is %0d cycles, above the bound of %0d", batch,
-                       cycle - latency_mark_cycle, LATENCY_BOUND));
+                       cycle - latency_mark_cycle, latency_limit));
       end
     end
     segment_beats++;
@@ -497,6 +500,8 @@ module lvcd_tb;
         if (source_mark) begin
           source_mark = 0;
           latency_mark_cycle = cycle;
+          latency_limit = latency_bound;
+          latency_bound = LATENCY_BOUND;
           if (m_axis_tvalid !== 1'b0 || sink_percent != 100 || sink_hold != 0) begin
             fail("latency mark while the column stream is busy or not ready");
           end else begin
@@ -795,6 +800,9 @@ module lvcd_tb;
                          batch_first_cycle[last] - batch_first_cycle[first], entry[63:32]));
         end
       end
+      OP_LATENCY_BOUND: begin
+        latency_bound = int'(entry[31:0]);
+      end
       OP_APB_WRITE: begin
         apb_write(entry[43:32], entry[31:0], entry[64]);
       end
@@ -984,6 +992,8 @@ module lvcd_tb;
     latency_mark_cycle = 0;
     latency_count = 0;
     latency_max = 0;
+    latency_bound = LATENCY_BOUND;
+    latency_limit = LATENCY_BOUND;
     rate_started = 0;
     rate_done = 0;
     rate_start_cycle = 0;

@@ -34,6 +34,7 @@ OP_MARK_STALL = 0x08
 OP_EXPECT_STALL = 0x09
 OP_EXPECT_NO_INPUT = 0x0A
 OP_EXPECT_PACE = 0x0B
+OP_LATENCY_BOUND = 0x0C
 OP_APB_WRITE = 0x10
 OP_APB_READ = 0x11
 OP_WAIT_ROWS = 0x12
@@ -230,6 +231,9 @@ class Run:
     def expect_pace(self, first, last, cycles):
         self.emit(record(OP_EXPECT_PACE, data=(cycles << 32) | (last << 16) | first))
 
+    def latency_bound(self, cycles):
+        self.emit(record(OP_LATENCY_BOUND, data=cycles))
+
     # register file
     def apb_write(self, address, value, error=False, nosync=False):
         data = (int(error) << 64) | (address << 32) | value
@@ -416,6 +420,27 @@ def latency_run(lanes):
         run.drain()
         run.wait_clk(100)
         run.send(row_bytes([(tags[3], random_varint(rng, 1))]), last=True, mark=True)
+
+    # each lane in turn keeps five credits after the first group of the completing beat and takes five
+    # items in the second, the filler of a row whose only field is dropped and four fields
+    lane_tag = tags[0]
+    dropped_tag = tags[2]
+    for lane in range(lanes):
+        run.write_map(make_map([(lane_tag, lane)], rng=rng))
+        run.commit()
+        stream = []
+        for _ in range(ROWS_PER_BATCH - 8):
+            stream.extend(row_bytes([(lane_tag, random_varint(rng, 1))]))
+        run.send(stream, last=False)
+        run.drain()
+        run.wait_clk(100)
+
+        # no credit wait here, so the base path, one cycle for the second group and two decode cycles
+        run.latency_bound(17)
+        final = []
+        for tag in (lane_tag, lane_tag, lane_tag, dropped_tag, lane_tag, lane_tag, lane_tag, lane_tag):
+            final.extend(row_bytes([(tag, random_varint(rng, 1))]))
+        run.send(final, last=True, mark=True)
     run.check()
     return run
 

@@ -24,7 +24,7 @@ the rows stage, copy spine and read selects" (run 8) unless a row names another 
 |---|---|---|---|---|
 | Input rate, sustained workload | 16 bytes a cycle | 16.000 | bench run `test=workload`, RTL | met |
 | Output rate, sustained workload | 4 values a cycle | 4.000 | bench run `test=workload`, RTL | met |
-| Batch-to-output latency | at most 20 cycles | 15 (worst of all runs) | bench, RTL | met |
+| Batch-to-output latency | at most 20 cycles | 17 (worst of all runs) | bench, RTL | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `make function` | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `make function` | met |
 | Core clock, setup at SS with OCV | 1.0 GHz | WNS -20.5 ps, TNS -1.3 ns at global placement | run 8 | open |
