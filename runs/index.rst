@@ -105,7 +105,7 @@ placed database: lock, taps, constrained (19 items), exceptions (3) and sdc (21)
 
 The project's own checks and where each was seen failing on a bad input are in own_checks.rst.
 
-``.ci/run`` on a clean clone of commit "Restructure the lane's staging read", with an empty HOME, passed in
-44 minutes: the function checks (mutants open as listed), the flow through global placement with the same
-figures as run 6 (setup WNS -188.3 ps, TNS -73.2 ns), the floorplan check and ``signoff run --early``
-(constrained, exceptions and sdc passed, 63,396 timed endpoints).
+``.ci/run`` on a clean clone of commit "Record run 8", with an empty HOME, passed in 42.5 minutes: the
+function checks (26 of 30 mutants, 20 of 20 in control logic), the flow through global placement with the
+same figures as run 8 (setup WNS -20.5 ps, TNS -1.3 ns), the floorplan check (20 items), ``signoff run
+--early`` (constrained, exceptions and sdc passed) and the four-state simulation on the synthesized netlist.
