@@ -735,7 +735,7 @@ Test structures
 
 All flops are mux-D scan flops (SDFH), swapped in before placement.
 Eight scan chains are stitched by placement order and balanced within 5% of each other.
-Run 3 swapped 13,591 flops for scan flops and stitched them after global placement into chains of 1,698 to 1,699 flops.
+Run 8 swapped 15,424 flops for scan flops and stitched them after global placement into eight chains of 1,928 flops.
 ASAP7's SDFHx1 has only a QN output, so a chain can invert between flops, and the shift simulation allows for this.
 The APB-domain flops head one chain, with a lockup latch where that chain enters the core domain.
 No chain ends on the first stage of a synchronizer.
@@ -743,8 +743,9 @@ The lane clock gates take ``scan_en`` on their test-enable pin, and ``test_mode`
 
 The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that the shift paths through the gated lanes get hold repair.
 Only the sign-off modes hold them by case analysis.
-A shift simulation flushes each chain, and a short four-state simulation in Icarus checks that no control output is unknown after reset.
-Both are planned, and the four-state simulation will run on the netlist, because Icarus does not compile the RTL.
+A shift simulation (``make shift``) traces each chain in the placed database and flushes alternating and walking-one patterns through it.
+A four-state simulation in Icarus (``make fourstate``) starts every flop at X, holds each reset for its minimum length and checks that no control output or register read is unknown afterwards.
+It runs on the synthesized netlist, because Icarus does not compile the RTL.
 
 
 Revisions
