@@ -4,6 +4,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/lvcd
 RESULTS = $(BUILD)/results
 STAMPS = $(BUILD)/stamps
+VIEWS = $(BUILD)/views
+LOGS = $(BUILD)/logs
 
 RTL ?= $(sort $(wildcard rtl/*.sv))
 
@@ -23,11 +25,18 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place check-floorplan early function fourstate shift gate-faults ci clean FORCE
+.PHONY: synth floorplan place resize cts grt route final views signoff clock-report \
+	check-floorplan early function fourstate shift gate-faults ci clean FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_3_place_gp.odb
+resize: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+views: $(VIEWS)/lvcd.lef $(VIEWS)/lvcd_slow.lib $(VIEWS)/lvcd_fast.lib $(VIEWS)/lvcd.v $(VIEWS)/lvcd.sdc
 
 # a stage reruns only when the digest of its inputs changes. The digest file is
 # rewritten only then, so its time stamp follows content, not edits.
@@ -88,6 +97,105 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(BUILD)/reports STAGE=3_3_place_gp \
 	  $(OPENROAD) flow/cell_report.tcl
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(BUILD)/reports $(OPENROAD) flow/report_place.tcl
+
+# the stages after global placement skip the stock metrics, whose power report takes
+# minutes at this size, and write their own timing report instead. The report is no
+# input of any stage.
+ORFS_LATE = $(ORFS) SKIP_REPORT_METRICS=1
+timed = @mkdir -p $(LOGS); /usr/bin/time -v -o $(LOGS)/$(1).time
+report = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(BUILD)/reports STAGE=$(1) PARASITICS=$(2) CLOCKS=$(3) \
+	$(OPENROAD) flow/report_timing.tcl
+
+# resizing and detailed placement
+RESIZE_INPUTS = $(STAMPS)/place.sha flow/lvcd/dpl_pre.tcl
+
+$(STAMPS)/resize.sha: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call digest,$(RESIZE_INPUTS),$(DONT_USE) $(call section,detailed placement))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/resize.sha
+	$(call timed,resize) $(ORFS_LATE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call report,3_place,placement,ideal)
+
+# clock tree, with timing repair against it
+CTS_INPUTS = $(STAMPS)/resize.sha flow/lvcd/cts_pre.tcl flow/lvcd/cts_post.tcl constraints/lvcd_flow.sdc
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	$(call digest,$(CTS_INPUTS),$(DONT_USE) $(call section,clock tree))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(call timed,cts) $(ORFS_LATE) do-4_1_cts do-4_cts
+	$(call report,4_cts,placement,propagated)
+
+# global route, with repair on its parasitics and antenna repair
+GRT_INPUTS = $(STAMPS)/cts.sha flow/lvcd/grt_pre.tcl flow/lvcd/grt_post.tcl
+
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
+	$(call digest,$(GRT_INPUTS),$(DONT_USE) $(call section,global route))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(call timed,grt) $(ORFS_LATE) do-5_1_grt
+	$(call report,5_1_grt,global_routing,propagated)
+
+# detailed route and filler cells
+ROUTE_INPUTS = $(STAMPS)/grt.sha
+
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
+	$(call digest,$(ROUTE_INPUTS),$(DONT_USE) $(call section,detailed route))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(call timed,route) $(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, extraction, report and GDS
+FINAL_INPUTS = $(STAMPS)/route.sha flow/lvcd/layer_rc.tcl
+
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+	$(call digest,$(FINAL_INPUTS),$(DONT_USE) $(call section,final report))
+
+# the stock final report opens the GUI to save images, which aborts without a display
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sha
+	$(call timed,final) env QT_QPA_PLATFORM=offscreen $(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call report,6_final,spef,propagated)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(call timed,gds) $(ORFS_LATE) do-gds
+
+# hand-off views
+# each corner's Liberty is written in a session of its own, because with both loaded
+# the fast view takes the slow clock-to-output. The views read the functional SDC
+# without its driving cells, which the timing model would add to every arc.
+VIEW_INPUTS = $(STAMPS)/final.sha flow/write_views.tcl constraints/lvcd_func.sdc
+
+$(STAMPS)/views.sha: $(RESULTS)/6_final.odb FORCE
+	$(call digest,$(VIEW_INPUTS),$(DONT_USE))
+
+$(VIEWS)/lvcd.lef $(VIEWS)/lvcd.v $(VIEWS)/lvcd.sdc &: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell constraints/lvcd_func.sdc > $(VIEWS)/lvcd_views.sdc
+	RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEW=layout CORNER=slow $(OPENROAD) flow/write_views.tcl
+
+$(VIEWS)/lvcd_%.lib: $(STAMPS)/views.sha $(VIEWS)/lvcd.sdc
+	RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEW=timing CORNER=$* $(OPENROAD) flow/write_views.tcl
+
+# clock skew and insertion at the port registers and macros, in every mode and corner
+clock-report: $(RESULTS)/6_final.odb
+	rm -f $(BUILD)/reports/clock_report.txt
+	status=0; \
+	for mode in func shift; do \
+	  MODE=$$mode ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	    REPORT=$(BUILD)/reports/clock_report.txt $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; \
+	cat $(BUILD)/reports/clock_report.txt; \
+	exit $$status
+
+# the whole sign-off: every stage from a clean checkout, the command, then the project's
+# own checks. Every check runs, and the target fails if any of them failed.
+OWN_CHECKS = clock-report
+
+signoff: views
+	status=0; \
+	signoff run signoff/lvcd.toml -j $(NUM_CORES) --out build/signoff/lvcd.full || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py \

@@ -41,5 +41,19 @@ export HOLD_SLACK_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# detailed placement
+export PRE_DETAIL_PLACE_TCL = $(LVCD_FLOW)/lvcd/dpl_pre.tcl
+
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(LVCD_FLOW)/lvcd/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LVCD_FLOW)/lvcd/cts_post.tcl
+export LVCD_CTS_SDC = $(LVCD_ROOT)/constraints/lvcd_flow.sdc
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(LVCD_FLOW)/lvcd/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LVCD_FLOW)/lvcd/grt_post.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(LVCD_FLOW)/lvcd/layer_rc.tcl
