@@ -26,6 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: synth floorplan place resize cts grt route final views signoff clock-report \
+	check-final fourstate-final shift-final \
 	check-floorplan early function fourstate shift gate-faults ci clean FORCE
 
 synth: $(RESULTS)/1_synth.odb
@@ -189,7 +190,18 @@ clock-report: $(RESULTS)/6_final.odb
 
 # the whole sign-off: every stage from a clean checkout, the command, then the project's
 # own checks. Every check runs, and the target fails if any of them failed.
-OWN_CHECKS = clock-report
+OWN_CHECKS = clock-report check-final fourstate-final shift-final
+
+check-final: $(RESULTS)/6_final.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py --final \
+	  --synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/6_final.odb \
+	  --config flow/lvcd/config.mk
+
+fourstate-final: $(VIEWS)/lvcd.v
+	python3 scripts/fourstate_sim.py $< --work $(BUILD)/sim/fourstate_final
+
+shift-final: $(RESULTS)/6_final.odb
+	python3 scripts/shift_sim.py $< --work $(BUILD)/sim/shift_final --threads 2
 
 signoff: views
 	status=0; \

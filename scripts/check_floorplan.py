@@ -199,7 +199,7 @@ def check_supplies(results, block):
                  f"{len(loose)} unconnected, first {', '.join(loose[:4])}" if loose else "every supply pin on its net")
 
 
-def check_channels(results, block, macros, core):
+def check_channels(results, block, macros, core, final):
     soft = [box(block, blockage.getBBox()) for blockage in block.getBlockages() if blockage.isSoft()]
     narrow, bare = [], []
     for inst in macros:
@@ -229,6 +229,9 @@ def check_channels(results, block, macros, core):
                 bare.append(f"{inst.getName()} {side}")
     results.item("pin channels", not narrow, "; ".join(narrow) or f"every macro pin edge has {CHANNEL} um clear")
     results.item("channel blockages", not bare, ", ".join(bare) or "every pin channel has a soft blockage")
+    if final:
+        print("SKIP low density regions: lifted before legalization, so only a placed database holds them")
+        return
     partial = [blockage for blockage in block.getBlockages() if not blockage.isSoft() and 0 < blockage.getMaxDensity() < 100]
     results.item("low density regions", len(partial) >= 2,
                  f"{len(partial)} partial blockages (ingest and register file)")
@@ -356,6 +359,7 @@ def main():
     parser.add_argument("--synth", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--final", action="store_true", help="the database is routed, not placed")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     arguments = parser.parse_args()
 
@@ -366,7 +370,7 @@ def main():
     core = check_outline(results, synth_block, block)
     macros = check_macros(results, db, block, core)
     check_supplies(results, block)
-    check_channels(results, block, macros, core)
+    check_channels(results, block, macros, core, arguments.final)
     pin_layers = check_pins(results, block)
     check_layers(results, block, config, pin_layers)
     check_scan(results, block)
