@@ -99,14 +99,16 @@ Scan and test
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` at 1.
 In functional use both must be tied or driven to 0.
 The scan flops have only an inverting output, and a chain can therefore invert between its ends.
-Run 3 stitched 1,698 to 1,699 flops into each chain after global placement, and the lengths can change until the layout is final.
+Run 8 stitched 1,928 flops into each chain after global placement, and the lengths can change until the layout is final.
 
 
 Hand-off views
 ==============
 
-None of the views below exists yet, because the flow ends at global placement and the Makefile has no target for them.
-They are to be built from a clean checkout for each revision, and each will carry the name of its revision, ``lvcd`` for the base, ``lvcd_b`` for stepping B and ``lvcd_b_flag`` for B with the flag.
+``make final`` writes the routed database and the GDS (``build/lvcd/results/6_final.odb`` and ``6_final.gds``), and ``make views`` writes the other views into ``build/lvcd/views/``: ``lvcd.lef``, ``lvcd_slow.lib``, ``lvcd_fast.lib`` with ``lvcd_slow.spef`` and ``lvcd_fast.spef``, ``lvcd.v`` and ``lvcd.sdc``.
+Each Liberty view is written in an OpenROAD session of its own, with one corner loaded, from the functional constraints without their driving cells.
+No view of the base has been released yet, since no routed database has been signed off.
+Each revision's views will carry its name, ``lvcd`` for the base, ``lvcd_b`` for stepping B and ``lvcd_b_flag`` for B with the flag.
 
 .. list-table::
    :header-rows: 1
