@@ -60,7 +60,13 @@ global placement, the floorplan and scan check (`scripts/check_floorplan.py`) an
 the placed database. It took 44 minutes at `NUM_CORES=6` on a clean checkout with an empty HOME.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make early`,
-`make function`. Build output goes to `build/`.
+`make function`, `make fourstate` and `make shift` (the project's gate-level checks) and `make gate-faults`
+(each of them failing on a planted netlist fault). After global placement the flow goes on with
+`make resize`, `make cts`, `make grt`, `make route`, `make final` (routed database and GDS) and
+`make views` (LEF, Liberty at SS and FF, SPEF, netlist and SDC). `make signoff` builds all of these
+from a clean checkout, runs `signoff run signoff/lvcd.toml` in full and then the project's own checks on
+the final database (clock skew and insertion, floorplan and SLVT share, four-state and shift simulation).
+It takes hours and runs outside CI. Build output goes to `build/`.
 
 ## Layout of the repository
 
