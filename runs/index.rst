@@ -105,7 +105,8 @@ placed database: lock, taps, constrained (19 items), exceptions (3) and sdc (21)
 
 The project's own checks and where each was seen failing on a bad input are in own_checks.rst.
 
-``.ci/run`` on a clean clone of commit "Record run 8", with an empty HOME, passed in 42.5 minutes: the
-function checks (26 of 30 mutants, 20 of 20 in control logic), the flow through global placement with the
-same figures as run 8 (setup WNS -20.5 ps, TNS -1.3 ns), the floorplan check (20 items), ``signoff run
+``.ci/run`` on a clean clone of commit "Run the floorplan, four-state and shift checks on the final
+database in make signoff", with an empty HOME, passed in 41.5 minutes: the function checks (27 of 30
+mutants, 20 of 20 in control logic, worst bench latency 17 cycles), the flow through global placement with
+the same figures as run 8 (setup WNS -20.5 ps, TNS -1.3 ns), the floorplan check (20 items), ``signoff run
 --early`` (constrained, exceptions and sdc passed) and the four-state simulation on the synthesized netlist.

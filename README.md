@@ -25,7 +25,7 @@ the rows stage, copy spine and read selects" (run 8) unless a row names another 
 | Input rate, sustained workload | 16 bytes a cycle | 16.000 | bench run `test=workload`, RTL | met |
 | Output rate, sustained workload | 4 values a cycle | 4.000 | bench run `test=workload`, RTL | met |
 | Batch-to-output latency | at most 20 cycles | 17 (worst of all runs) | bench, RTL | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `make function` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make function` | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `make function` | met |
 | Core clock, setup at SS with OCV | 1.0 GHz | WNS -20.5 ps, TNS -1.3 ns at global placement | run 8 | open |
 | Hold at SS and FF | no violation | not measured | | open |
@@ -56,8 +56,9 @@ OpenSTA, Verilator, KLayout with its Python module, Python 3, GNU make and OpenR
     make ci
 
 This runs the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through
-global placement, the floorplan and scan check (`scripts/check_floorplan.py`) and `signoff run --early` on
-the placed database. It took 44 minutes at `NUM_CORES=6` on a clean checkout with an empty HOME.
+global placement, the floorplan and scan check (`scripts/check_floorplan.py`), `signoff run --early` on
+the placed database and the four-state simulation on the synthesized netlist. It took 41.5 minutes at
+`NUM_CORES=6` on a clean checkout with an empty HOME.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make early`,
 `make function`, `make fourstate` and `make shift` (the project's gate-level checks) and `make gate-faults`
