@@ -98,6 +98,26 @@ are not measured before routing.
      - not run
      - not run
      - 32,064
+   * - 9
+     - r08_clock_tree.rst
+     - run 7's placement, clock-tree hook tries
+     - clock tree, nine tries
+     - see record
+     - see record
+     - see record
+     - not run
+     - not run
+     - not measured
+   * - 10
+     - r08_clock_tree.rst
+     - run 8's placement, commit "Add the flow stages from detailed placement to GDS"
+     - global route
+     - -7.6
+     - -0.01
+     - +19.4 ps at FF
+     - 0
+     - not run
+     - not measured
 
 Run 3 also passed ``make check-floorplan`` (19 items) and ``signoff run signoff/lvcd.toml --early`` on the
 placed database: lock, taps, constrained (19 items), exceptions (3) and sdc (21) passed in both modes, with

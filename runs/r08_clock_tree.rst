@@ -96,6 +96,43 @@ Run 10's global route had no overflow on any layer, with 22.9% of the routing re
    M7             1212639          5837            0.48%             0 /  0 /  0
    Total          8666175       1984683           22.90%             0 /  0 /  0
 
-Routing itself took 7 minutes. The repair after it then went round in hold repair at -32.6 ps on the
-same scan hop (``gen_lane[0].u_lane.u_decode.fifo_data[161]/SI``), with TNS held at -483 ps while it added
-buffers, until its bound of 3,000 iterations.
+Routing itself took 7 minutes, and the whole stage 82 minutes (peak 4.6 GB), most of it in the repair
+after routing. Its hold repair stayed at -32.6 ps on one scan hop
+(``gen_lane[0].u_lane.u_decode.fifo_data[161]/SI``) for about 1,000 iterations with TNS held at -483 ps,
+and then cleared it. The antenna check found no violation.
+
+.. code-block:: text
+
+   mode func, global_routing parasitics, propagated clocks
+   setup slow: worst -7.6 ps, total -10.8 ps, 3 failing endpoints
+   hold fast: worst 19.4 ps, total 0.0 ps, 0 failing endpoints
+   standard cells 145110, of which buffers 27733
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10, detailed placement
+     - Run 10, clock tree
+     - Run 10, global route
+   * - Setup WNS at SS
+     - -19.0 ps
+     - -81.8 ps
+     - -7.6 ps
+   * - Hold WNS at FF
+     - +1.2 ps
+     - -21.8 ps
+     - +19.4 ps
+   * - Standard cells
+     - 125,745
+     - 141,904
+     - 145,110
+   * - Buffers
+     - 9,660
+     - 24,530
+     - 27,733
+
+The tree and the hold repair added about 19,000 cells, most of them hold buffers, which is the
+7,000 to 13,000 cells that the design review expected for the macro inputs and more. Detailed routing
+started from this database at 8 threads. Not checked yet: detailed routing, DRC, extraction and every
+sign-off check on a routed database.
