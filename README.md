@@ -16,8 +16,9 @@ packer (red) above the column-stream pins.
 ## Status
 
 The block is not signed off. The RTL is complete at full size and passes its testbench, coverage and
-mutant checks, and on the synthesized and placed netlists from four starts. The layout has reached global placement
-only, with negative setup slack. Figures are from commit "Register the ingest's room levels, add a skid after
+mutant checks, and on the synthesized and placed netlists from four starts. The layout of this RTL has
+reached global route (run 10) and no routed database has been judged by the sign-off command yet. Figures
+are from commit "Register the ingest's room levels, add a skid after
 the rows stage, copy spine and read selects" (run 8) unless a row names another source.
 
 | Target | Specification | Measured | Source | State |
@@ -27,17 +28,17 @@ the rows stage, copy spine and read selects" (run 8) unless a row names another 
 | Batch-to-output latency | at most 20 cycles | 17 (worst of all runs) | bench, RTL | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make function` | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `make function` | met |
-| Core clock, setup at SS with OCV | 1.0 GHz | WNS -20.5 ps, TNS -1.3 ns at global placement | run 8 | open |
-| Hold at SS and FF | no violation | not measured | | open |
-| Cells | about 50,000 planned, ceiling 100,000 | 132,668 at synthesis, 132,664 placed | run 8 | over the plan |
+| Core clock, setup at SS with OCV | 1.0 GHz | WNS -20.5 ps, TNS -1.3 ns at global placement; -7.6 ps, 3 endpoints, at global route | runs 8 and 10 | open |
+| Hold at SS and FF | no violation | +19.4 ps at FF at global route, flow's own estimate | run 10 | open |
+| Cells | about 50,000 planned, ceiling 100,000 | 132,668 at synthesis, 132,664 placed, 145,110 at global route | runs 8 and 10 | over the plan |
 | Lanes | 6 to 8 | 6 | runs 2 and 3 | set from the cell count |
 | Utilization at floorplan | 46% | 46.00% | run 8 | met |
 | Outline | 1.5:1, long edge south | 323.352 x 215.568 um | run 8 | met |
 | Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 8 | met |
-| Scan | 8 chains, balanced within 5% | 8 chains of 1,928 flops, stitched at global placement | run 8 | shift not simulated |
+| Scan | 8 chains, balanced within 5% | 8 chains of 1,928 flops, stitched at global placement | run 8 | met at placement; shift simulated on run 7 |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 8 | met |
 | Static IR drop | within 3% per rail | not measured | | open |
-| Routing layers | signals M1 to M7 | M2 to M7 set; not routed | run 8 | open |
+| Routing layers | signals M1 to M7 | M2 to M7 set; global route without overflow, not yet routed in detail | run 10 | open |
 | ECO revisions B and B with flag | each signs off | not started | | open |
 
 Every open item of the sign-off command stands in `signoff/pending` with its reason. Run records and the
