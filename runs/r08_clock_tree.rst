@@ -133,6 +133,19 @@ and then cleared it. The antenna check found no violation.
      - 27,733
 
 The tree and the hold repair added about 19,000 cells, most of them hold buffers, which is the
-7,000 to 13,000 cells that the design review expected for the macro inputs and more. Detailed routing
-started from this database at 8 threads. Not checked yet: detailed routing, DRC, extraction and every
-sign-off check on a routed database.
+7,000 to 13,000 cells that the design review expected for the macro inputs and more.
+
+Detailed routing started from this database at 8 threads and was stopped 33 minutes in, with the work,
+in its first iteration:
+
+.. code-block:: text
+
+   Completing 20% with 0 violations.
+   elapsed time = 00:08:58, memory = 31225.33 (MB).
+   Completing 30% with 13372 violations.
+   elapsed time = 00:11:23, memory = 35141.50 (MB).
+
+At 35 GB for 8 threads, detailed routing of this block must run alone on this machine. It is to be run
+again from run 10's global-route database. Run 9's last try, with the chains of macro clock buffers,
+also reached global route without overflow and was stopped in detailed routing. Not checked yet:
+detailed routing, DRC, extraction and every sign-off check on a routed database.
