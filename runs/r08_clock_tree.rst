@@ -135,8 +135,8 @@ and then cleared it. The antenna check found no violation.
 The tree and the hold repair added about 19,000 cells, most of them hold buffers, which is the
 7,000 to 13,000 cells that the design review expected for the macro inputs and more.
 
-Detailed routing started from this database at 8 threads and was stopped 33 minutes in, with the work,
-in its first iteration:
+Detailed routing started from this database at 8 threads and was stopped in its first iteration. Its
+last progress lines before the stop were:
 
 .. code-block:: text
 
