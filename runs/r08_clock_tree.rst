@@ -140,10 +140,10 @@ last progress lines before the stop were:
 
 .. code-block:: text
 
-   Completing 20% with 0 violations.
-   elapsed time = 00:08:58, memory = 31225.33 (MB).
    Completing 30% with 13372 violations.
    elapsed time = 00:11:23, memory = 35141.50 (MB).
+   Completing 40% with 13372 violations.
+   elapsed time = 00:18:18, memory = 35216.08 (MB).
 
 At 35 GB for 8 threads, detailed routing of this block must run alone on this machine. It is to be run
 again from run 10's global-route database. Run 9's last try, with the chains of macro clock buffers,
