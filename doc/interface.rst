@@ -166,6 +166,10 @@ Keep bits above the first zero are ignored, and if any of them is 1 the beat set
 * the input register holds two beats because the older one is still being taken, in further passes when more than four fields are left, or in the extra cycles of a beat whose keep is not all ones (specification, section Units),
 * the ingest register cannot accept its group, for lack of credits or of a free batch FIFO entry, and the skid register behind it already holds the next group.
 
+In the base revision the ingest register accepts a group only when every slot that it holds has room.
+In revision b it accepts in each cycle every held slot ahead of the first held slot without room, and keeps the rest until they have room, so the last case above applies while any slot of the group is still held.
+Room and the order of the slots are given in the specification, section Late changes.
+
 A write that clears CTRL.ENABLE stops the stream within 5 clk cycles of the ``pclk`` edge that completes the write.
 Beats already taken are processed in full.
 Setting CTRL.ENABLE lets the stream resume within 5 clk cycles in the same way.
@@ -210,6 +214,7 @@ A write takes effect at the edge that completes its access phase.
 A transfer completes with ``apb_pslverr`` = 1 in two cases.
 The first is an offset that the register map does not list, including one that is not a multiple of 4, for which a read returns 0 and a write changes nothing.
 The second is a MAP write whose setup phase sees COMMIT_PENDING = 1, which changes nothing.
+In revision b_flag there is a third, an OVERLONG write whose setup phase falls while a clear is in flight, which changes nothing (specification, section Late changes).
 Writes to read-only registers are ignored without error, and reads have no side effects.
 
 
@@ -251,7 +256,7 @@ Registers
    * - 0x080
      - OVERLONG
      - RO
-     - 0 in the base revision and in stepping B
+     - 0 in the base revision and in stepping B. Lane overlong flags, read and write 1 to clear, in revision b_flag
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -339,6 +344,9 @@ OVERLONG in the flag revision
 In the flag revision bit L of OVERLONG (L below ``LANES``) is a sticky flag of lane L.
 It is set when that lane's decoder meets a fifth varint byte with bit 7 set, and writing 1 to the bit clears it.
 The other bits read 0.
+The flags are sampled with the fields above and are cleared by a core reset.
+The bit table, the clear handshake with its latencies, the error response and the reset behaviour are given in the specification, section Late changes.
+In the base revision and in revision b, OVERLONG reads 0 and writes are ignored without error.
 
 
 Map and commit
@@ -427,6 +435,12 @@ Concurrent requests
      - The read returns one whole sample, as section Sampled fields describes.
    * - Core and APB reset together
      - Both domains clear as each alone would. MAP keeps its contents and the maps of the core are empty.
+   * - OVERLONG write while a clear is in flight (revision b_flag)
+     - The write completes with PSLVERR and changes nothing. The decision follows the state in the write's setup phase.
+   * - Flag set and cleared at the same ``clk`` edge (revision b_flag)
+     - The flag stays set.
+   * - APB reset during an OVERLONG clear (revision b_flag)
+     - The clear is applied with its whole mask or dropped. The sampled OVERLONG reads 0 until the next sample.
 
 
 Test ports

@@ -775,3 +775,158 @@ Each adds at most 200 cells and moves at most 400, keeps the macros and the cloc
      - the same limits, its frozen table and ECO targets
 
 The block implements no coherence, memory-ordering or link-replay protocol, so no protocol model is written.
+
+
+Late changes
+============
+
+Both late changes are ECOs (section Revisions).
+Their RTL changes are patches applied to a copy of the base RTL, and each rule below names its revision.
+Rules that this section does not change hold in every revision as the sections above give them.
+
+Stepping B acceptance
+---------------------
+
+Revision b changes only the accept decision of the ingest register.
+How a group is formed, what each slot carries and what the spine sends for an accepted slot are as in section Field groups and credits.
+The values, their order, the columns, the batches and the counters at the ports are the same as in the base, and only the cycle in which a slot is accepted can differ.
+
+A group is loaded into the ingest register with one held bit per slot.
+A field slot is held when it carries a field, carries fillers or opens the first row of a batch.
+The row-end slot is held when it carries fillers.
+In each cycle the ingest accepts every held slot ahead of the first held slot without room, in the order slot 0, 1, 2, 3 and then the row-end slot.
+The accepted slots go onto the spine in that cycle, with ``slot_valid``, ``slot_fill`` and ``end_fill`` set for them only, and their held bits clear.
+The other slots stay held unchanged and are checked again in the next cycle.
+When every held slot has room, the rest of the group is accepted and the next group is loaded in the same cycle, as in the base.
+The search and extraction stages therefore advance only when no slot of the group is held any more.
+A slot that opens the first row of a batch pushes the batch FIFO entry in the cycle in which it is accepted.
+
+Room is computed from the counts of the group as it was loaded.
+Let N(k, L) be the number of items that slots 0 to k give lane L, counting the slots already accepted, and let C(L) be the lane's credit counter.
+In revision b the counter holds the free staging entries of the lane plus the items that the already accepted slots of the group in the ingest register gave that lane.
+Slot k has room when C(L) >= N(k, L) for every lane L, and, when the slot opens the first row of a batch, ``batch_free`` is 1.
+
+The rule is exact and not merely safe.
+Because N(k, L) counts the accepted slots and C(L) adds their items back, slot k has room exactly when every lane has a free staging entry for each item of the held slots up to and including slot k.
+A lane that slot k does not target always passes, because its count is that of an earlier slot, which was either accepted or is held ahead of slot k.
+A slot that carries fillers without a field is checked for its fillers like any other item.
+The row-end slot has N(4, L) equal to the group's total for lane L, so it is accepted when every lane has room for the rest of the group.
+
+C(L) rises by the lane's ``credit_release`` in every cycle.
+It falls by the group's total for lane L only in the cycle in which the group's last held slot is accepted.
+The free staging entries, C(L) less the items already accepted from the group in the ingest register, therefore fall in each cycle by the items of the slots accepted in that cycle.
+The counter, its levels and its update are the base's logic, and the accept decision adds only the ordered AND of the slots' room bits, so the accept path is about as deep as in the base.
+C(L) never exceeds ``STAGE_DEPTH`` + 5 = 13, which fits the 4-bit counter.
+
+The example below is one lane with a single mapped tag.
+The group holds four one-field rows, each field 1 item, so N(k, 0) is 1, 2, 3 and 4 for slots 0 to 3, and the lane has 2 free staging entries when the group is loaded.
+
+.. list-table:: Acceptance of one group in revision b
+   :header-rows: 1
+   :widths: 10 18 12 30 30
+
+   * - Cycle
+     - Free entries
+     - C(0)
+     - Accepted
+     - Free entries after
+   * - 1
+     - 2
+     - 2
+     - slots 0 and 1
+     - 0
+   * - 2
+     - 1
+     - 3
+     - slot 2
+     - 0
+   * - 3
+     - 2
+     - 5
+     - slot 3, group complete
+     - 1
+
+The lane releases one entry between cycles 1 and 2 and two between cycles 2 and 3.
+Without a further release, the counter holds 5 - 4 = 1 in cycle 4, which again equals the free entries.
+With the same releases the base would accept the whole group in cycle 3, once all four items fit, and the first two items would wait two cycles longer.
+
+A lane's ``credit_full`` is 1 when C(L) = ``STAGE_DEPTH`` and no slot of the group in the ingest register has been accepted yet.
+From the first partial accept of a group until its last held slot is accepted, ``credit_full`` is 0 for every lane, so every lane clock gate stays open.
+This errs only towards an open gate, and a lane with ``credit_full`` = 1 has all its staging entries free, as the gate enable requires.
+
+``s_axis_tready`` falls for the same reason as in the base, when the skid register holds the next group while the ingest register still holds slots.
+The latency budget of section Latency is that of the base.
+
+Overlong flags
+--------------
+
+Revision b_flag adds one sticky flag per lane, on top of revision b.
+The flag of lane L is the register ``gen_lane[L].u_lane.u_decode.overlong`` on the lane's gated clock.
+It is set at the edge at which the lane's decoder takes a varint of five bytes whose fifth byte has bit 7 set.
+The ingest cuts such a varint after five bytes as in the base, and its value, its row and the next field are the same as in the base, so the flag only records the event.
+Fillers never set a flag.
+Firmware reads the flags at OVERLONG and clears them by writing ones.
+
+.. list-table:: OVERLONG (0x080), revision b_flag
+   :header-rows: 1
+   :widths: 12 18 20 12 38
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 5:0
+     - OVERLONG
+     - read, write 1 to clear
+     - 0
+     - bit L (L below ``LANES``) is the flag of lane L, sampled
+   * - 31:6
+     -
+     - reads 0
+     -
+     - writes ignored
+
+Reads return the flags from the status sample, which takes them in the same ``clk`` cycle as KEEP_ERROR, TRUNCATED and the counters.
+A read therefore returns flags that are at most 16 ``pclk`` cycles old at its setup phase, and a flag set at a ``clk`` edge is read as 1 by every read whose setup phase ends at least 16 ``pclk`` cycles later, until it is cleared.
+A write does not change the sample, so a read shortly after a clear can still return the flag as 1.
+
+A clear is a four-phase handshake from ``pclk`` to ``clk``, built like the commit handshake.
+At the ``pclk`` edge that ends the setup phase of a write to OVERLONG, the APB side loads bits 5:0 of the write data into a clear mask and raises the clear request.
+The clear mask has no reset and is written only while no clear is in flight, so it is stable whenever the core can read it.
+The request passes an ``lvcd_sync`` into ``clk``.
+In the first ``clk`` cycle in which the core sees the synchronized request while its acknowledge is low, it sets a one-cycle clear strobe (``u_apb.clear_strobe``) and raises the acknowledge.
+While the strobe is 1, each lane whose mask bit is 1 gets its clear (``overlong_clear``), which clears the flag at the next ``clk`` edge and enables that lane's clock gate in the same cycle, so a lane whose gate is closed is cleared all the same.
+The mask is read as data qualified by the strobe, like the staged map by the commit request.
+A flag that is set and cleared at the same edge stays set.
+The acknowledge passes an ``lvcd_sync`` into ``pclk``, and the APB side then lowers the request.
+The clear is in flight from the write until the APB side sees the synchronized acknowledge low again.
+A write whose bits 5:0 are all 0 changes nothing and starts no clear.
+
+.. list-table:: Clear latencies, clk at 1.0 GHz and pclk at 100 MHz
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event, counted from the pclk edge that ends the write's setup phase
+     - Cycles
+   * - Flags of the mask cleared
+     - at the 4th or 5th ``clk`` edge
+   * - Clear in flight, later OVERLONG writes refused
+     - setup phases ending at the 1st to 5th ``pclk`` edge
+   * - Next OVERLONG write accepted
+     - setup phase ending at the 6th ``pclk`` edge or later
+   * - A read returns the cleared flag, unless the lane has set it again
+     - setup phase ending at the 17th ``pclk`` edge or later
+
+A write to OVERLONG while a clear is in flight completes with PSLVERR and changes neither the mask nor any flag, as a MAP write does while COMMIT_PENDING is 1.
+The decision follows the state in the write's setup phase.
+Reads of OVERLONG are never refused.
+
+A core reset clears every flag.
+The core side of the clear handshake ignores the core reset, like the core side of the status sample, so a clear in flight during a core reset still completes, and the flags stay 0.
+An APB reset clears the APB-side sample of OVERLONG, which reads 0 until the next sample, and lowers the clear request, but keeps the clear mask.
+A clear that an APB reset meets is therefore applied with its whole mask, if the core saw the request, or dropped, and never applied in part.
+The acknowledge falls within the minimum APB reset length, so an OVERLONG write in the first access after an APB reset is accepted.
+
+The lane clock gate of revision b_flag is also enabled in the cycle in which the lane's ``overlong_clear`` is 1.
+A flag can otherwise change only at an edge at which the decoder takes a varint, which needs the gate open already.
