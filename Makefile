@@ -12,7 +12,8 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 # the platform sets DONT_USE_CELLS itself, so only the command line overrides it
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the stock flow's goals run in order even under make -j
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/lvcd/config.mk) \
 	VERILOG_FILES="$(abspath $(RTL))" \
 	WORK_HOME=$(abspath $(BUILD)) \
@@ -143,8 +144,14 @@ ROUTE_INPUTS = $(STAMPS)/grt.sha
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call digest,$(ROUTE_INPUTS),$(DONT_USE) $(call section,detailed route))
 
+# the detailed router's worker memory comes back to the system only under jemalloc. With
+# the default allocator it held 47 GB, all of the machine, before its first pass ended; with
+# jemalloc it rose to 41 GB for moments and fell back to 5 to 10 GB between batches.
+JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
-	$(call timed,route) $(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@test -f $(JEMALLOC) || { echo "missing $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
+	$(call timed,route) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, extraction, report and GDS
 FINAL_INPUTS = $(STAMPS)/route.sha flow/lvcd/layer_rc.tcl
