@@ -246,6 +246,9 @@ gate-faults: $(RESULTS)/1_2_yosys.v $(RESULTS)/3_3_place_gp.odb
 	! python3 scripts/shift_sim.py $(BUILD)/sim/faults/drop_scan_enable.v --work $(BUILD)/sim/faults/shift > $(BUILD)/sim/faults/shift.out
 	grep -q '^FAIL chain 3: .* bits wrong' $(BUILD)/sim/faults/shift.out
 
+# late changes: patched copies of the sources
+include eco/source.mk
+
 # the landing checks
 ci: function place check-floorplan early fourstate
 

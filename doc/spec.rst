@@ -857,6 +857,11 @@ This errs only towards an open gate, and a lane with ``credit_full`` = 1 has all
 ``s_axis_tready`` falls for the same reason as in the base, when the skid register holds the next group while the ingest register still holds slots.
 The latency budget of section Latency is that of the base.
 
+The change shows in the rate of a single-tag log, in which every field of a group targets one lane.
+With beats of fields of 3, 3, 3, 3, 2 and 2 bytes, each beat forms a group of four and a group of two.
+The lane's 8 staging entries and the 4-cycle credit loop then let the base take 1.5 fields a cycle, since a group of four waits until all four entries are free, while revision b takes 2.0, the lane's decode rate.
+The testbench requires at least 1.95 fields a cycle in revision b (``FIGURE single_tag_fields_per_cycle``), and batches 11 to 13 of that stream must start at most 260 cycles apart.
+
 Overlong flags
 --------------
 
