@@ -248,6 +248,7 @@ gate-faults: $(RESULTS)/1_2_yosys.v $(RESULTS)/3_3_place_gp.odb
 
 # late changes: patched copies of the sources
 include eco/source.mk
+include eco/layout.mk
 
 # the landing checks
 ci: function place check-floorplan early fourstate

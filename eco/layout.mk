@@ -1,0 +1,62 @@
+ECO = build/eco
+
+# the requirements' bounds on each change
+ECO_MAX_ADDED = 200
+ECO_MAX_MOVED = 400
+
+.PHONY: eco-b eco-b_flag
+
+# the stages from synthesis to the patched global route belong to the revision. Route,
+# fill, final report, GDS and views are the base recipes, run by a second make on the
+# revision's build folder, which must not define these rules again.
+ifeq ($(ECO_REVISION),)
+
+# revision, build folder of the revision below, its synthesized netlist
+define eco_revision
+
+# start database, the final layout below unless given on the command line
+ECO_START_$(1) ?= $(2)/results/6_final.odb
+
+# synthesis of the patched copy, with the base settings
+$(ECO)/$(1)/synth/results/1_2_yosys.v: eco-source-$(1) FORCE
+	$$(MAKE) --no-print-directory ECO_REVISION=$(1) BUILD=$(ECO)/$(1)/synth \
+	  RTL="$$$$(echo $(ECO)/$(1)/src/rtl/*.sv)" $$@
+
+# netlist patch on the database below, up to the incremental global route
+PATCH_INPUTS_$(1) = $(ECO)/$(1)/synth/results/1_2_yosys.v $(3) \
+	$$(ECO_START_$(1)) $$(basename $$(ECO_START_$(1))).sdc \
+	flow/eco/patch.py flow/eco/netlist.py flow/eco/netlist_json.tcl $(CONFIG)
+
+$(ECO)/$(1)/stamps/grt.sha: $(ECO)/$(1)/synth/results/1_2_yosys.v $(3) $$(ECO_START_$(1)) FORCE
+	@mkdir -p $$(@D)
+	$$(call digest,$$(PATCH_INPUTS_$(1)),$(ECO_MAX_ADDED) $(ECO_MAX_MOVED))
+
+$(ECO)/$(1)/results/5_1_grt.odb: $(ECO)/$(1)/stamps/grt.sha
+	@mkdir -p $(ECO)/$(1)/objects $(ECO)/$(1)/logs
+	NETLIST=$(ECO)/$(1)/synth/results/1_2_yosys.v JSON=$(ECO)/$(1)/objects/revision.json \
+	  yosys -q -c flow/eco/netlist_json.tcl
+	NETLIST=$(3) JSON=$(ECO)/$(1)/objects/older.json yosys -q -c flow/eco/netlist_json.tcl
+	ECO_REVISION=$(1) ECO_START=$$(abspath $$(ECO_START_$(1))) \
+	  ECO_START_SDC=$$(abspath $$(basename $$(ECO_START_$(1))).sdc) \
+	  ECO_REVISION_JSON=$$(abspath $(ECO)/$(1)/objects/revision.json) \
+	  ECO_OLDER_JSON=$$(abspath $(ECO)/$(1)/objects/older.json) \
+	  ECO_MAX_ADDED=$(ECO_MAX_ADDED) ECO_MAX_MOVED=$(ECO_MAX_MOVED) \
+	  /usr/bin/time -v -o $(ECO)/$(1)/logs/patch.time \
+	  $$(ORFS) WORK_HOME=$$(abspath $(ECO)/$(1)) RESULTS_DIR=$$(abspath $(ECO)/$(1)/results) \
+	  LOG_DIR=$$(abspath $(ECO)/$(1)/logs) REPORTS_DIR=$$(abspath $(ECO)/$(1)/reports) \
+	  OBJECTS_DIR=$$(abspath $(ECO)/$(1)/objects) \
+	  RUN_SCRIPT=$$(abspath flow/eco/patch.py) RUN_LOG_NAME_STEM=5_0_patch run
+
+# detailed route, fill, final report, GDS and views
+$(ECO)/$(1)/results/6_final.odb: $(ECO)/$(1)/results/5_1_grt.odb FORCE
+	$$(MAKE) --no-print-directory ECO_REVISION=$(1) BUILD=$(ECO)/$(1) \
+	  RTL="$$$$(echo $(ECO)/$(1)/src/rtl/*.sv)" -o $(ECO)/$(1)/results/5_1_grt.odb final views
+
+eco-$(1): $(ECO)/$(1)/results/6_final.odb
+
+endef
+
+$(eval $(call eco_revision,b,$(BUILD),$(RESULTS)/1_2_yosys.v))
+$(eval $(call eco_revision,b_flag,$(ECO)/b,$(ECO)/b/synth/results/1_2_yosys.v))
+
+endif
