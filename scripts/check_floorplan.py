@@ -291,6 +291,27 @@ def check_layers(results, block, config, pin_layers):
     results.item("routing layers", not problems, "; ".join(problems) or f"signals on M2 to {TOP_SIGNAL_LAYER}")
 
 
+def scan_loads(net, seen):
+    # the next scan or lockup input, or the output ports, through hold and repair buffers. A flop's output can
+    # feed several buffers, so every buffer tree below the net is searched.
+    loads, ports, nets = [], [], [net]
+    while nets:
+        current = nets.pop()
+        ports += [b.getName() for b in current.getBTerms() if b.getIoType() == "OUTPUT"]
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal() or iterm.getInst().getName() in seen:
+                continue
+            master = iterm.getInst().getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" or (pin == "D" and master.startswith("DLL")):
+                loads.append(iterm)
+            elif master.startswith("BUF"):
+                out = [i for i in iterm.getInst().getITerms() if i.isOutputSignal()][0].getNet()
+                if out is not None:
+                    nets.append(out)
+    return loads, ports
+
+
 def check_scan(results, block):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF", inst.getMaster().getName())]
@@ -302,20 +323,10 @@ def check_scan(results, block):
         net = bterm.getNet() if bterm else None
         length, seen = 0, set()
         while net is not None:
-            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
-                     and iterm.getMTerm().getName() in ("SI", "D") and iterm.getInst().getName() not in seen
-                     and (iterm.getMTerm().getName() == "SI" or iterm.getInst().getMaster().getName().startswith("DLL"))]
-            outputs = [b.getName() for b in net.getBTerms() if b.getIoType() == "OUTPUT"]
-            buffers = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
-                       and iterm.getInst().getMaster().getName().startswith("BUF")]
+            loads, outputs = scan_loads(net, seen)
             if len(loads) != 1:
                 if outputs == [f"scan_out[{chain}]"] and not loads:
                     break
-                if buffers and not loads:
-                    out = [i for i in buffers[0].getInst().getITerms() if i.isOutputSignal()][0].getNet()
-                    net = out
-                    seen.add(buffers[0].getInst().getName())
-                    continue
                 broken.append(f"chain {chain} after {length} flops")
                 length = -1
                 break
