@@ -2,7 +2,8 @@ Runs
 ====
 
 Timing is ``func`` at SS with placement parasitics (the flow's own report, ``flow/report_place.tcl``), before
-any repair after placement. Area is standard cells and macros at the stage reached. Hold, overflow and DRC
+any repair after placement, up to run 8, with the parasitics of the stage reached after that, and from the
+sign-off command for run 12. Area is standard cells and macros at the stage reached. Hold, overflow and DRC
 are not measured before routing.
 
 .. list-table::
@@ -118,6 +119,36 @@ are not measured before routing.
      - 0
      - not run
      - not measured
+   * - 11
+     - r09_detailed_route.rst
+     - run 10's global route, jemalloc, 7 threads
+     - detailed route, stopped in pass 1
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 62,319 after pass 0
+     - not measured
+   * - 12
+     - r09_detailed_route.rst, r10_signoff.rst
+     - run 10's global route, jemalloc, 11 threads, two passes
+     - GDS and sign-off
+     - -33.4
+     - -1.11
+     - +0.8 ps func at FF, -258.7 ps shift at SS
+     - 0
+     - 12,659 (router)
+     - not measured
+   * - 13
+     - r09_detailed_route.rst
+     - run 10's tree, global-route layer adjustments
+     - global route, ended in repair
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - not measured
 
 Run 3 also passed ``make check-floorplan`` (19 items) and ``signoff run signoff/lvcd.toml --early`` on the
 placed database: lock, taps, constrained (19 items), exceptions (3) and sdc (21) passed in both modes, with
@@ -130,3 +161,7 @@ database in make signoff", with an empty HOME, passed in 41.5 minutes: the funct
 mutants, 20 of 20 in control logic, worst bench latency 17 cycles), the flow through global placement with
 the same figures as run 8 (setup WNS -20.5 ps, TNS -1.3 ns), the floorplan check (20 items), ``signoff run
 --early`` (constrained, exceptions and sdc passed) and the four-state simulation on the synthesized netlist.
+With the function checks beside the flow (``make -j3 ci``), a clean clone of commit "Add the physical ECO flow
+and the sign-off configurations of both late changes" passed in 44 minutes with the same placement figures, on a machine that ran run 12's
+final report and both parts of its sign-off at the same time, so its time says nothing about an idle
+machine.

@@ -38,6 +38,17 @@ been changed to its SLVT twin (``sed -E 's/(_ASAP7_75t)_R( |$)/\1_SL\2/'``):
    FAIL slvt share: 79.51% of 130869 cells are SLVT
    FAILED: 1 items failed
 
+The scan-chain item first failed on run 12's routed database, which has no fault: a flop's output fed both a
+repair buffer and a hold buffer, and the tracer followed only the first buffer. It now searches every buffer
+tree below a net. An OpenROAD Python session then disconnected the SI pin of one flop of that database
+(``gen_lane[2].u_lane.u_decode.value_second_half[0]``) and ran the item:
+
+.. code-block:: text
+
+   FAIL scan chains: not stitched: 7 of 8 chains traced (chain 4 after 1063 flops)
+
+On the same database without the cut the item passes with 8 chains of 1,928 flops.
+
 It exited with status 1. The unchanged DEF passed with 0.00%.
 
 The gate-level checks

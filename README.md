@@ -7,50 +7,56 @@ Batches of 256 rows are held in four 256x128 SRAMs, two batches ping-ponged, and
 another on a second 128-bit AXI4-Stream. The block is one flat ASAP7 design at 1.0 GHz with six lanes,
 each with its own 64x256 queue SRAM.
 
-![placed block, cells coloured by unit](runs/r07_placement.png)
+![routed block, run 12](runs/r10_routing.png)
 
-Global placement of run 8: queue macros in stacks of three at the west and east edges, the four column
-macros as two facing pairs in the south centre, the ingest (blue) above the row-stream pins and the
-packer (red) above the column-stream pins.
+The routed base of run 12: queue macros in stacks of three at the west and east edges, the four column macros
+as two facing pairs in the south centre, and the router's remaining violations (white) over the lane logic.
 
 ## Status
 
-The block is not signed off. The RTL is complete at full size and passes its testbench, coverage and
-mutant checks, and on the synthesized and placed netlists from four starts. The layout of this RTL has
-reached global route (run 10) and no routed database has been judged by the sign-off command yet. Figures
-are from commit "Register the ingest's room levels, add a skid after
-the rows stage, copy spine and read selects" (run 8) unless a row names another source.
+The block is not signed off. The base RTL is frozen at commit 8371513 ("Register the ingest's room levels,
+add a skid after the rows stage, copy spine and read selects"), and the two late changes are patches in
+`eco/` applied to copies. The base has been taken to GDS once (run 12), with a detailed route stopped after
+two passes, and judged by the sign-off command: the function checks, gate-level simulation, equivalence of
+the final and synthesized netlists, structure, crossings, placement, macros, grid and power pass, while
+setup, shift-mode hold, slew and the comparison with the RTL fail. Figures are from run 12 (commit "Run the
+function checks beside the flow in CI, and route under jemalloc", layout of run 10) unless a row names
+another source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Input rate, sustained workload | 16 bytes a cycle | 16.000 | bench run `test=workload`, RTL | met |
 | Output rate, sustained workload | 4 values a cycle | 4.000 | bench run `test=workload`, RTL | met |
-| Batch-to-output latency | at most 20 cycles | 17 (worst of all runs) | bench, RTL | met |
+| Batch-to-output latency | at most 20 cycles | 17 (worst of all runs) | bench, RTL and netlists | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make function` | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `make function` | met |
-| Core clock, setup at SS with OCV | 1.0 GHz | WNS -20.5 ps, TNS -1.3 ns at global placement; -7.6 ps, 3 endpoints, at global route | runs 8 and 10 | open |
-| Hold at SS and FF | no violation | +19.4 ps at FF at global route, flow's own estimate | run 10 | open |
-| Cells | about 50,000 planned, ceiling 100,000 | 132,668 at synthesis, 132,664 placed, 145,110 at global route | runs 8 and 10 | over the plan |
+| Core clock, setup at SS with OCV | 1.0 GHz | WNS -33.4 ps, TNS -1.11 ns, 152 endpoints | run 12, sign-off | open |
+| Hold at SS and FF | no violation | func +0.8 ps at FF; shift -258.7 ps at SS on 179 APB-to-core data inputs | run 12, sign-off | open |
+| Slew | Liberty's limits | 17 pins over 320 ps, worst 443 ps | run 12, sign-off | open |
+| Cells | about 50,000 planned, ceiling 100,000 | 132,668 at synthesis, 145,110 routed | runs 8 and 12 | over the plan |
 | Lanes | 6 to 8 | 6 | runs 2 and 3 | set from the cell count |
 | Utilization at floorplan | 46% | 46.00% | run 8 | met |
 | Outline | 1.5:1, long edge south | 323.352 x 215.568 um | run 8 | met |
-| Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 8 | met |
-| Scan | 8 chains, balanced within 5% | 8 chains of 1,928 flops, stitched at global placement, shift simulation passes | run 8 | met at placement |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 8 | met |
-| Static IR drop | within 3% per rail | not measured | | open |
-| Routing layers | signals M1 to M7 | M2 to M7 set; global route without overflow, not yet routed in detail | run 10 | open |
-| ECO revisions B and B with flag | each signs off | not started | | open |
+| Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 12 | met |
+| Scan | 8 chains, balanced within 5% | 8 chains of 1,928 flops on the routed database | run 12 | met |
+| Clock skew at port registers | 30 ps | func 24.2 ps at SS; shift 73.3 ps at SS | run 12, `scripts/clock_report.tcl` | open in shift |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 12 | met |
+| Static IR drop | within 3% per rail | not reported yet | | open |
+| Routing | signals M1 to M7, no violation | M2 to M7, 12,659 router violations after two passes | run 12 | open |
+| Stepping B | signs off | bench passes (single-tag rate 2.000 fields a cycle); patch adds 173 cells on the global-routed base | bench, `flow/eco/patch.py` | not routed |
+| B with overlong flag | signs off | bench passes; patch needs 257 cells against 200 | bench, `flow/eco/patch.py` | open |
 
 Every open item of the sign-off command stands in `signoff/pending` with its reason. Run records and the
 table of runs are in `runs/`. The macro timing views are typical only and are derated by 10%, so every
-timing figure that rests on them is an estimate.
+timing figure that rests on them is an estimate, and so are power and IR drop.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only a `SIGNOFF PASS` of
 `signoff run signoff/lvcd.toml` counts as signed off. It also needs Yosys (with read_slang), OpenROAD,
-OpenSTA, Verilator, KLayout with its Python module, Python 3, GNU make and OpenROAD-flow-scripts in
-`$FLOW_HOME` with its ASAP7 platform.
+OpenSTA, Verilator, KLayout with its Python module, Python 3, GNU make, OpenROAD-flow-scripts in
+`$FLOW_HOME` with its ASAP7 platform, and jemalloc (Debian package libjemalloc2), which the detailed route
+preloads to keep its memory within the machine.
 
 ## Test command
 
@@ -58,8 +64,9 @@ OpenSTA, Verilator, KLayout with its Python module, Python 3, GNU make and OpenR
 
 This runs the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through
 global placement, the floorplan and scan check (`scripts/check_floorplan.py`), `signoff run --early` on
-the placed database and the four-state simulation on the synthesized netlist. It took 41.5 minutes at
-`NUM_CORES=6` on a clean checkout with an empty HOME.
+the placed database and the four-state simulation on the synthesized netlist. CI runs it as
+`make -j3 ci NUM_CORES=6`, the function checks beside the flow. It took 41.5 minutes one after the other on a
+clean checkout with an empty HOME, and 44 minutes side by side on a machine busy with other runs.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make early`,
 `make function`, `make fourstate` and `make shift` (the project's gate-level checks) and `make gate-faults`
@@ -69,6 +76,11 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorpl
 from a clean checkout, runs `signoff run signoff/lvcd.toml` in full and then the project's own checks on
 the final database (clock skew and insertion, floorplan and SLVT share, four-state and shift simulation).
 It takes hours and runs outside CI. Build output goes to `build/`.
+
+The late changes have their own targets. `make eco-source-b` and `make eco-source-b_flag` copy the sources
+and apply the patches in `eco/`, `make eco-b` and `make eco-b_flag` synthesize the copy, patch the routed
+database of the revision below (`flow/eco/patch.py`, at most 200 cells added and 400 moved) and finish it
+like the base. Their sign-off configurations are `signoff/lvcd_b.toml` and `signoff/lvcd_b_flag.toml`.
 
 ## Layout of the repository
 
@@ -81,6 +93,7 @@ It takes hours and runs outside CI. Build output goes to `build/`.
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | Tcl flow library and the block's ORFS settings |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration, limits and pending items |
+| `signoff/` | sign-off configurations, limits and pending items |
+| `eco/` | RTL and bench patches of stepping B and the overlong flag, and their make targets |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table and records |
