@@ -214,6 +214,10 @@ signoff: views
 	status=0; \
 	signoff run signoff/lvcd.toml -j $(NUM_CORES) --out build/signoff/lvcd.full || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for revision in b b_flag; do \
+	  { $(MAKE) --no-print-directory eco-$$revision && \
+	    signoff run signoff/lvcd_$$revision.toml -j $(NUM_CORES) --out build/signoff/lvcd_$$revision.full; } || status=1; \
+	done; \
 	exit $$status
 
 check-floorplan: $(RESULTS)/3_3_place_gp.odb

@@ -866,7 +866,7 @@ Overlong flags
 --------------
 
 Revision b_flag adds one sticky flag per lane, on top of revision b.
-The flag of lane L is the register ``gen_lane[L].u_lane.u_decode.overlong`` on the lane's gated clock.
+The flag of lane L is the register ``gen_lane[L].u_lane.overlong`` on the free-running ``clk``.
 It is set at the edge at which the lane's decoder takes a varint of five bytes whose fifth byte has bit 7 set.
 The ingest cuts such a varint after five bytes as in the base, and its value, its row and the next field are the same as in the base, so the flag only records the event.
 Fillers never set a flag.
@@ -901,7 +901,8 @@ At the ``pclk`` edge that ends the setup phase of a write to OVERLONG, the APB s
 The clear mask has no reset and is written only while no clear is in flight, so it is stable whenever the core can read it.
 The request passes an ``lvcd_sync`` into ``clk``.
 In the first ``clk`` cycle in which the core sees the synchronized request while its acknowledge is low, it sets a one-cycle clear strobe (``u_apb.clear_strobe``) and raises the acknowledge.
-While the strobe is 1, each lane whose mask bit is 1 gets its clear (``overlong_clear``), which clears the flag at the next ``clk`` edge and enables that lane's clock gate in the same cycle, so a lane whose gate is closed is cleared all the same.
+While the strobe is 1, each lane whose mask bit is 1 gets its clear (``overlong_clear``), which clears the flag at the next ``clk`` edge.
+The flags are not behind the lane clock gates, so a lane whose gate is closed is cleared all the same.
 The mask is read as data qualified by the strobe, like the staged map by the commit request.
 A flag that is set and cleared at the same edge stays set.
 The acknowledge passes an ``lvcd_sync`` into ``pclk``, and the APB side then lowers the request.
@@ -933,5 +934,5 @@ An APB reset clears the APB-side sample of OVERLONG, which reads 0 until the nex
 A clear that an APB reset meets is therefore applied with its whole mask, if the core saw the request, or dropped, and never applied in part.
 The acknowledge falls within the minimum APB reset length, so an OVERLONG write in the first access after an APB reset is accepted.
 
-The lane clock gate of revision b_flag is also enabled in the cycle in which the lane's ``overlong_clear`` is 1.
-A flag can otherwise change only at an edge at which the decoder takes a varint, which needs the gate open already.
+The lane clock gates are the same as in revision b.
+The decoder's set term can be 1 only in a cycle in which it takes a varint, and its gate is then open, because a lane holds varints only of batches in flight that have it enabled.

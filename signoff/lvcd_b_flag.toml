@@ -63,7 +63,7 @@ reason = "request and acknowledge levels of the OVERLONG clear handshake, each t
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.clear_mask"]
-to = ["gen_lane*.u_lane.u_decode.overlong", "gen_lane*.u_lane.u_gate.u_icg"]
+to = ["gen_lane*.u_lane.overlong"]
 reason = "the clear mask is held while the clear crosses and is used only in the strobe cycle that the synchronized request starts"
 
 # structure
@@ -93,7 +93,7 @@ reason = "scan chains are stitched by the flow after synthesis; the RTL ties sca
 start = "build/eco/b/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
-  "gen_lane*.u_lane.u_decode.overlong*",
+  "gen_lane*.u_lane.overlong*",
   "u_apb.clear_request*", "u_apb.clear_ack*", "u_apb.clear_strobe*", "u_apb.clear_mask*",
   "u_apb.u_clear_request_sync.*", "u_apb.u_clear_ack_sync.*",
   "u_apb.snapshot[98]*", "u_apb.snapshot[99]*", "u_apb.snapshot[100]*",

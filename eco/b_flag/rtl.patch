@@ -102,26 +102,74 @@ diff -ruN a/rtl/lvcd_apb.sv b/rtl/lvcd_apb.sv
    // address decode
    logic        select_ctrl;
    logic        select_status;
-@@ -131,7 +158,7 @@
+@@ -115,10 +142,14 @@
+   logic [3:0]  map_index;
+   logic        known;
+   logic        refused;
++  logic        clear_refused;
+   logic        error;
+   logic [31:0] read_value;
+   logic        load;
+   logic        write;
++  (* keep *) logic [31:0] prdata_base;
++  (* keep *) logic        pslverr_base;
++  logic [31:0] prdata_flags;
  
+   assign select_ctrl = apb_paddr == CTRL_ADDRESS;
+   assign select_status = apb_paddr == STATUS_ADDRESS;
+@@ -132,7 +163,8 @@
    assign known = select_ctrl || select_status || select_rows || select_batches || select_dropped
                || select_map || select_overlong;
--  assign refused = select_map && apb_pwrite && commit_pending;
-+  assign refused = (select_map && apb_pwrite && commit_pending) || (select_overlong && apb_pwrite && clear_busy);
-   assign error = !known || refused;
+   assign refused = select_map && apb_pwrite && commit_pending;
+-  assign error = !known || refused;
++  assign clear_refused = select_overlong && apb_pwrite && clear_busy;
++  assign error = !known || refused || clear_refused;
  
    always_comb begin
-@@ -156,6 +183,9 @@
-       read_value[10:8] = staged_map[map_index].lane;
-       read_value[6:0] = staged_map[map_index].tag;
-     end
-+    if (select_overlong) begin
-+      read_value[LANES-1:0] = sample.overlong;
+     read_value = '0;
+@@ -162,18 +194,35 @@
+   assign load = apb_psel && !port_prst && (!apb_penable || !apb_pready);
+   assign write = load && apb_pwrite && !error;
+ 
++  // read data and error of the base, with the flags and the refused clear joined at the register
++  // the base terms are kept as nets of their own, so that the revision adds one gate per bit to them
++  always_comb begin
++    prdata_base = apb_prdata;
++    pslverr_base = apb_pslverr;
++    if (port_prst) begin
++      prdata_base = '0;
++      pslverr_base = 1'b0;
++    end else if (load) begin
++      prdata_base = read_value;
++      pslverr_base = !known || refused;
 +    end
++  end
++
++  always_comb begin
++    prdata_flags = '0;
++    if (load && select_overlong) begin
++      prdata_flags[LANES-1:0] = sample.overlong;
++    end
++  end
++
+   always_ff @(posedge pclk) begin
+     if (port_prst) begin
+       apb_pready <= 1'b0;
+-      apb_prdata <= '0;
+-      apb_pslverr <= 1'b0;
+     end else begin
+       apb_pready <= 1'b1;
+-      if (load) begin
+-        apb_prdata <= read_value;
+-        apb_pslverr <= error;
+-      end
+     end
++    apb_prdata <= prdata_base | prdata_flags;
++    apb_pslverr <= pslverr_base || (load && clear_refused);
    end
  
-   // a transfer is decoded once, in its setup phase or in the first access cycle out of reset
-@@ -211,6 +241,27 @@
+   // staged map, kept through an apb reset
+@@ -211,6 +260,27 @@
      end
    end
  
@@ -149,7 +197,7 @@ diff -ruN a/rtl/lvcd_apb.sv b/rtl/lvcd_apb.sv
    // status sample, apb side
    always_ff @(posedge pclk) begin
      if (prst) begin
-@@ -230,8 +281,18 @@
+@@ -230,8 +300,18 @@
    always_ff @(posedge clk) begin
      sample_ack <= sample_request_synced;
      if (sample_request_synced && !sample_ack) begin
@@ -183,71 +231,26 @@ diff -ruN a/rtl/lvcd_lane.sv b/rtl/lvcd_lane.sv
  );
  
    logic              gated_clk;
-@@ -47,7 +49,9 @@
-   // the enable is combinational, because a register on the gated clock could never reopen the gate
-   // credit_release cannot stay nonzero behind a closed gate, because the ingest adds it
-   // only at the next edge and keeps credit_full low until then
--  assign gate_enable = rst || lane_in_flight || !credit_full || staging_busy || queue_busy || decode_busy;
-+  // a flag clear opens the gate for its own edge, so a gated lane still clears its flag
-+  assign gate_enable = rst || lane_in_flight || !credit_full || staging_busy || queue_busy || decode_busy
-+                    || overlong_clear;
+@@ -27,6 +29,7 @@
+   logic              staging_busy;
+   logic              queue_busy;
+   logic              decode_busy;
++  logic              overlong_seen;
  
-   lvcd_clock_gate u_gate (
-     .clk         (clk),
-@@ -115,7 +119,9 @@
+   logic              queue_room;
+   logic              queue_ready;
+@@ -115,7 +118,19 @@
      .column_data   (column_data),
      .column_word   (column_word),
      .column_ready  (column_ready),
 -    .decode_busy   (decode_busy)
 +    .decode_busy   (decode_busy),
-+    .overlong_clear (overlong_clear),
-+    .overlong      (overlong)
++    .overlong_seen (overlong_seen)
    );
  
- endmodule
-diff -ruN a/rtl/lvcd_lane_decode.sv b/rtl/lvcd_lane_decode.sv
---- a/rtl/lvcd_lane_decode.sv
-+++ b/rtl/lvcd_lane_decode.sv
-@@ -12,7 +12,9 @@
-   output logic [127:0]      column_data,
-   output logic [5:0]        column_word,
-   input  logic              column_ready,
--  output logic              decode_busy
-+  output logic              decode_busy,
-+  input  logic              overlong_clear,
-+  output logic              overlong
- );
- 
-   localparam int WINDOW = 2 * VARINT_BYTES;
-@@ -84,6 +86,8 @@
-   logic                               take_first;
-   logic                               take_second;
-   logic [WINDOW:0]                    consumed;
-+  logic                               second_fifth_more;
-+  logic                               overlong_seen;
-   logic [WINDOW:0][5:0]               offset_step;
-   logic [5:0]                         offset_next;
-   logic [WINDOW-1:0]                  search_more_next;
-@@ -208,6 +212,30 @@
-   assign take_first = advance && (first_end & search_valid[VARINT_BYTES-1:0]) != '0;
-   assign take_second = take_first && (second_end & search_valid[WINDOW-1:1]) != '0;
- 
 +  // overlong flag
-+  // a varint of five bytes whose fifth byte still has bit 7 set. The last window byte takes its bit from
-+  // the ring window, which avoids a search register for it. A byte that ends a valid varint is never
-+  // reloaded before it is consumed, so both hold the same bit.
-+  always_comb begin
-+    second_fifth_more = first_end[VARINT_BYTES-1] && ahead[WINDOW-1];
-+    for (int i = 0; i < VARINT_BYTES - 1; i++) begin
-+      if (first_end[i]) begin
-+        second_fifth_more = second_fifth_more | search_more[i + VARINT_BYTES];
-+      end
-+    end
-+  end
-+
-+  assign overlong_seen = (take_first && first_end[VARINT_BYTES-1] && search_more[VARINT_BYTES-1])
-+                      || (take_second && second_last[VARINT_BYTES-1] && second_fifth_more);
-+
++  // the flag runs on the free-running clock, so a clear needs no open gate. it can be set only while
++  // the decoder takes a varint, and the gate is then open.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      overlong <= 1'b0;
@@ -255,6 +258,46 @@ diff -ruN a/rtl/lvcd_lane_decode.sv b/rtl/lvcd_lane_decode.sv
 +      overlong <= overlong_seen || (overlong && !overlong_clear);
 +    end
 +  end
++
+ endmodule
+diff -ruN a/rtl/lvcd_lane_decode.sv b/rtl/lvcd_lane_decode.sv
+--- a/rtl/lvcd_lane_decode.sv
++++ b/rtl/lvcd_lane_decode.sv
+@@ -12,7 +12,8 @@
+   output logic [127:0]      column_data,
+   output logic [5:0]        column_word,
+   input  logic              column_ready,
+-  output logic              decode_busy
++  output logic              decode_busy,
++  output logic              overlong_seen
+ );
+ 
+   localparam int WINDOW = 2 * VARINT_BYTES;
+@@ -84,6 +85,7 @@
+   logic                               take_first;
+   logic                               take_second;
+   logic [WINDOW:0]                    consumed;
++  logic                               second_last_more;
+   logic [WINDOW:0][5:0]               offset_step;
+   logic [5:0]                         offset_next;
+   logic [WINDOW-1:0]                  search_more_next;
+@@ -208,6 +210,20 @@
+   assign take_first = advance && (first_end & search_valid[VARINT_BYTES-1:0]) != '0;
+   assign take_second = take_first && (second_end & search_valid[WINDOW-1:1]) != '0;
+ 
++  // overlong varint taken
++  // a varint ends on a byte with bit 7 set only when it is cut after five bytes, so the bit of its last
++  // byte is the flag. the last window byte has no search register and takes its bit from the ring window,
++  // which holds the same bit because a byte that ends a valid varint is not reloaded before it is consumed.
++  always_comb begin
++    second_last_more = second_end[WINDOW-1] && ahead[WINDOW-1];
++    for (int e = VARINT_BYTES; e < WINDOW - 1; e++) begin
++      second_last_more = second_last_more || (second_end[e] && search_more[e]);
++    end
++  end
++
++  assign overlong_seen = (take_first && first_end[VARINT_BYTES-1] && search_more[VARINT_BYTES-1])
++                      || (take_second && second_last_more);
 +
    always_comb begin
      consumed = '0;

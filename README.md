@@ -44,7 +44,7 @@ another source.
 | Static IR drop | within 3% per rail | not reported yet | | open |
 | Routing | signals M1 to M7, no violation | M2 to M7, 12,659 router violations after two passes | run 12 | open |
 | Stepping B | signs off | bench passes (single-tag rate 2.000 fields a cycle); patch adds 173 cells on the global-routed base | bench, `flow/eco/patch.py` | not routed |
-| B with overlong flag | signs off | bench passes; patch needs 257 cells against 200 | bench, `flow/eco/patch.py` | open |
+| B with overlong flag | signs off | bench passes; patch adds 200 cells, the limit, on B's global-routed database | bench, `flow/eco/patch.py` | not routed |
 
 Every open item of the sign-off command stands in `signoff/pending` with its reason. Run records and the
 table of runs are in `runs/`. The macro timing views are typical only and are derated by 10%, so every
