@@ -50,9 +50,12 @@ Sign-off
    * - placement, macros, grid, antenna
      - pass
      - the kit has no antenna rules
-   * - power
+   * - power, ir
      - pass
-     - estimate, the macros' power is the specification's figures
+     - 120.1 mW, 1.19% (8.4 mV) static drop; estimates, the macros' power is the specification's figures
+   * - clocks, sdc, constrained, goals
+     - pass
+     -
    * - corners, parasitics
      - pass
      - one set of RC rules serves both corners
@@ -66,8 +69,7 @@ Sign-off
      - fail
      - hold -258.7 ps at SS, -199.7 at TT, -169.1 at FF, 179 endpoints
 
-The checks routing, drc, lvs, clocks, sdc, constrained, exceptions, ir and goals had not finished when this
-record was written. Their rows in signoff/pending keep the earlier reason until a run reports them.
+The checks routing, drc, lvs and exceptions had not finished when this record was written. Their rows in signoff/pending keep the earlier reason until a run reports them.
 
 Timing
 ------
@@ -120,7 +122,10 @@ Own checks
    * - ``scripts/fourstate_sim.py`` on the final netlist
      - pass
    * - ``scripts/shift_sim.py`` on the final database
-     - chains traced (8 of 1,928 flops, balance 1.0000), simulation not finished when this record was written
+     - pass, 8 chains of 1,928 flops, balance 1.0000
+
+The hand-off views (LEF, Liberty at SS and FF each in a session of its own, netlist, SDC and SPEF) were
+written from this database by ``flow/write_views.tcl``.
 
 Insertion at the clk port registers is 417 ps at SS and 253 ps at FF, against about 300 ps in the plan. The
 queue macros' clocks lead the mean port-register arrival by 71 to 100 ps at SS.

@@ -18,8 +18,9 @@ The block is not signed off. The base RTL is frozen at commit 8371513 ("Register
 add a skid after the rows stage, copy spine and read selects"), and the two late changes are patches in
 `eco/` applied to copies. The base has been taken to GDS once (run 12), with a detailed route stopped after
 two passes, and judged by the sign-off command: the function checks, gate-level simulation, equivalence of
-the final and synthesized netlists, structure, crossings, placement, macros, grid and power pass, while
-setup, shift-mode hold, slew and the comparison with the RTL fail. Figures are from run 12 (commit "Run the
+the final and synthesized netlists, structure, crossings, placement, macros, grid, power, IR drop, clocks
+and constraints pass, while setup, shift-mode hold, slew and the comparison with the RTL fail, and routing,
+DRC and LVS had not reported when these figures were written. Figures are from run 12 (commit "Run the
 function checks beside the flow in CI, and route under jemalloc", layout of run 10) unless a row names
 another source.
 
@@ -38,10 +39,10 @@ another source.
 | Utilization at floorplan | 46% | 46.00% | run 8 | met |
 | Outline | 1.5:1, long edge south | 323.352 x 215.568 um | run 8 | met |
 | Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 12 | met |
-| Scan | 8 chains, balanced within 5% | 8 chains of 1,928 flops on the routed database | run 12 | met |
+| Scan | 8 chains, balanced within 5% | 8 chains of 1,928 flops on the routed database, shift simulation passes | run 12 | met |
 | Clock skew at port registers | 30 ps | func 24.2 ps at SS; shift 73.3 ps at SS | run 12, `scripts/clock_report.tcl` | open in shift |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 12 | met |
-| Static IR drop | within 3% per rail | not reported yet | | open |
+| Static IR drop | within 3% per rail | 1.19% (8.4 mV), estimate | run 12, sign-off | met |
 | Routing | signals M1 to M7, no violation | M2 to M7, 12,659 router violations after two passes | run 12 | open |
 | Stepping B | signs off | bench passes (single-tag rate 2.000 fields a cycle); patch adds 173 cells on the global-routed base | bench, `flow/eco/patch.py` | not routed |
 | B with overlong flag | signs off | bench passes; patch adds 200 cells, the limit, on B's global-routed database | bench, `flow/eco/patch.py` | not routed |
