@@ -28,7 +28,7 @@ All but ``clk`` are on M4 at a pitch of 0.576 um, in the part of the edge below 
 
 The supply pins VDD and VSS are the M9 straps of the block's grid.
 The pitches above follow from the core of run 3.
-No LEF has been built yet, and the placed database of run 3 holds the exact position of each pin.
+The LEF of run 12 (``build/lvcd/views/lvcd.lef``) gives the exact position of each pin.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh. No layer is left for chip wiring over the block.
 
@@ -99,7 +99,7 @@ Scan and test
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` at 1.
 In functional use both must be tied or driven to 0.
 The scan flops have only an inverting output, and a chain can therefore invert between its ends.
-Run 8 stitched 1,928 flops into each chain after global placement, and the lengths can change until the layout is final.
+Run 8 stitched 1,928 flops into each chain after global placement, and run 12's routed layout keeps those lengths. The late changes add flops to the chains.
 
 
 Hand-off views
@@ -108,6 +108,7 @@ Hand-off views
 ``make final`` writes the routed database and the GDS (``build/lvcd/results/6_final.odb`` and ``6_final.gds``), and ``make views`` writes the other views into ``build/lvcd/views/``: ``lvcd.lef``, ``lvcd_slow.lib``, ``lvcd_fast.lib`` with ``lvcd_slow.spef`` and ``lvcd_fast.spef``, ``lvcd.v`` and ``lvcd.sdc``.
 Each Liberty view is written in an OpenROAD session of its own, with one corner loaded, from the functional constraints without their driving cells.
 No view of the base has been released yet, since no routed database has been signed off.
+Run 12 wrote a full set of views from a layout whose detailed route still holds 12,659 violations, so those views serve only to try the integration flow.
 Each revision's views will carry its name, ``lvcd`` for the base, ``lvcd_b`` for stepping B and ``lvcd_b_flag`` for B with the flag.
 
 .. list-table::
