@@ -62,6 +62,9 @@ Sign-off
    * - electrical
      - fail
      - 17 pins over the 320 ps slew limit, worst 443 ps
+   * - drc
+     - fail
+     - on 146 of 726 windows, 10 rules that stock blocks keep: M4 bends (44) and spacing (112), V3 to V5 spacing (22), M5 and M6 spacing (10)
    * - slack, func
      - fail
      - setup at SS -33.4 ps, 152 endpoints, TNS -1.11 ns; hold passes at SS, TT and FF (worst +0.8 ps at FF)
@@ -69,7 +72,7 @@ Sign-off
      - fail
      - hold -258.7 ps at SS, -199.7 at TT, -169.1 at FF, 179 endpoints
 
-The checks routing, drc, lvs and exceptions had not finished when this record was written. Their rows in signoff/pending keep the earlier reason until a run reports them.
+The checks routing, lvs and exceptions had not finished when this record was written. Their rows in signoff/pending keep the earlier reason until a run reports them.
 
 Timing
 ------

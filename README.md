@@ -19,8 +19,8 @@ add a skid after the rows stage, copy spine and read selects"), and the two late
 `eco/` applied to copies. The base has been taken to GDS once (run 12), with a detailed route stopped after
 two passes, and judged by the sign-off command: the function checks, gate-level simulation, equivalence of
 the final and synthesized netlists, structure, crossings, placement, macros, grid, power, IR drop, clocks
-and constraints pass, while setup, shift-mode hold, slew and the comparison with the RTL fail, and routing,
-DRC and LVS had not reported when these figures were written. Figures are from run 12 (commit "Run the
+and constraints pass, while setup, shift-mode hold, slew, DRC (from the unfinished detailed route) and the
+comparison with the RTL fail, and routing and LVS had not reported when these figures were written. Figures are from run 12 (commit "Run the
 function checks beside the flow in CI, and route under jemalloc", layout of run 10) unless a row names
 another source.
 
