@@ -64,7 +64,7 @@ Sign-off
      - 17 pins over the 320 ps slew limit, worst 443 ps
    * - drc
      - fail
-     - on 146 of 726 windows, 10 rules that stock blocks keep: M4 bends (44) and spacing (112), V3 to V5 spacing (22), M5 and M6 spacing (10)
+     - on 146 of 726 windows, 10 rules that stock blocks keep: M4 bends (44) and spacing (112), V3 to V5 spacing (22), M5 bends and M5 and M6 spacing (10)
    * - slack, func
      - fail
      - setup at SS -33.4 ps, 152 endpoints, TNS -1.11 ns; hold passes at SS, TT and FF (worst +0.8 ps at FF)
