@@ -6,3 +6,9 @@ set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.35
 set_global_routing_layer_adjustment M5-M7 0.15
+
+# routed wires load their drivers more than this stage's estimate: run 12 came out of routing
+# with 17 pins over the 320 ps slew limit (worst 443 ps), so this stage's repair aims 20%
+# under the slew and capacitance limits. The margin is read by the repair of this stage only.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
