@@ -41,3 +41,12 @@ set_input_delay {*}$core_edge -min 0 $core_inputs
 set_input_delay {*}$core_edge -max 4000 $core_inputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 set_output_delay {*}$core_edge -max 4000 $core_outputs
+
+# crossings while shifting
+# scan_en holds every scan flop on its scan input, so the registers that take data across
+# the two clocks capture nothing at their D inputs while shifting. The hold check of those
+# D inputs is dropped. The chains' own steps between the clocks end on SI and stay timed.
+set crossing_receivers [get_pins {u_ingest.u_extract.next_map*/D u_apb.u_*_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks pclk] -to $crossing_receivers
+set crossing_samples [get_pins {u_apb.sample*/D u_apb.u_*_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks clk] -to $crossing_samples
