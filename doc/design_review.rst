@@ -30,7 +30,7 @@ A case marked planned is covered by no run yet.
      - high
      - The first latency budget of 17 cycles left out the serialized last writes of four lanes that end on one macro (3 cycles), a second ingest pass when the completing beat holds more than four fields, and a last varint that straddles a queue word already in the SRAM (3 cycles through the macro). These cases came to 20 to 22 cycles against the bound of 20.
      - The base path is cut to 14 cycles, because the arbiter drives the macro, the macro output loads the output register and the decode takes 3 cycles. The queue also bypasses from the last word written. With the fix of C4 the worst case meets the bound (specification, section Latency).
-     - ``test=latency``, with all lanes ending together, a completing beat of eight 2-byte fields and ``tlast``, and a 5-byte varint in row 0 so that row 255 straddles a queue word. ``test=backlog``, with every lane closing a batch by a 5-byte varint that spills into its next queue word. The worst figure is 17 cycles. The nine-item case of the specification, section Latency, is planned.
+     - ``test=latency``, with all lanes ending together, a completing beat of eight 2-byte fields and ``tlast``, and a 5-byte varint in row 0 so that row 255 straddles a queue word. ``test=backlog``, with every lane closing a batch by a 5-byte varint that spills into its next queue word. The nine-item case of the specification, section Latency, measures 20 cycles with 16 bytes kept and 21 with 15 bytes, one over the bound, which is open in the base.
    * - R3
      - high
      - Rows of 2-byte fields put eight complete fields in one beat. The ingest takes four and can carry only the bytes of one incomplete field, so the other four are lost and their lanes slip by one row.
@@ -90,7 +90,7 @@ A case marked planned is covered by no run yet.
      - high
      - A completing beat of eight one-field rows of 2-byte fields ends at ``tlast`` while row 247 is still open. Each lane receives nine items from it, the second group waits for credits, and each lane decodes its last five items in three cycles. With the packer waiting until all columns of the batch are written, and the last words of eight lanes serialized on two macros, the first beat comes 23 cycles after the completing beat.
      - The packer starts each column as soon as its lane has written all 64 words, the lane that it waits for gets write priority after the packer's read, and latency is counted with the column stream idle and ready and no backlog. The worst case then meets the bound with no margin when the completing beat keeps all 16 bytes. With 15 bytes it comes to 21 cycles, which is open (specification, section Latency).
-     - ``test=latency`` and ``test=backlog`` as for R2. The nine-item case is planned.
+     - ``test=latency`` and ``test=backlog`` as for R2, with the nine-item case of the specification, section Latency, in every lane.
    * - C5
      - high
      - The MAP registers have no reset (R7), so after power-up they hold random entries. A first commit of such a map can enable a lane that does not exist when ``LANES`` is below 8, or give one tag two entries for different lanes, where the lookup and the filler logic can disagree about which lane got the field. A lane then misses a row, and the packer waits for a column that does not complete.

@@ -274,16 +274,17 @@ A single row of eight 2-byte fields ended by ``tlast`` gives 15 cycles when the 
 All lanes ending together give at most 15 cycles, since the waiting lane has priority.
 When the first group leaves the lane five credits (three one-field rows, a row without the lane and four one-field rows ended by ``tlast``), the second group's five items are accepted at once, and the latency is 14 + 1 + 2 = 17 cycles.
 ``test=latency`` runs this case once for each lane and fails any of them above 17.
+It also runs the nine-item worst case once for each lane, with both lengths of the completing beat.
 A varint of row 255 that straddles a queue word already written is read through the bypass from the last word written and adds nothing.
 A completing beat whose keep is not all ones adds one cycle to each case (section Units).
 Such a beat can still complete eight fields when its first byte ends a field carried from the beat before.
 The nine-item case with 15 bytes in its completing beat therefore comes to 21 cycles by this count, one over the bound.
-This case is open.
+This case is open, and the bench carries it as a listed miss of the base: the run prints its figure and does not fail, and the sign-off goal on ``batch_latency_cycles`` fails on it.
 
 These counts rest on the unit cycle counts above.
 The runs ``test=latency`` and ``test=backlog`` print ``FIGURE batch_latency_cycles`` only when the column stream is idle and ready at the batch close, and the largest value must be 20 or less.
-On the RTL the largest value over all runs is 17 cycles, from that case.
-The nine-item case has no latency run yet, with either length of its completing beat.
+On the RTL of the base the nine-item case measures 20 cycles in every lane with 16 bytes kept and 21 cycles with 15 bytes, as counted above.
+Under stepping B the leading slots of the second group that have room are accepted at once, and both late revisions measure 18 and 19 cycles for the two lengths.
 
 
 Memories
@@ -720,12 +721,14 @@ The core clock enters on the west edge and runs on a trunk to the centre of the 
 From there a balanced tree on M5 to M7 reaches the flops, the six lane clock gates and the macros.
 The SRAM clock pins are taken off the macro tree and hung on the register tree about 60 ps ahead of the flops that drive the macro inputs.
 This meets the macros' 50 ps input hold on all 2,136 macro inputs without delay chains.
-It costs setup slack only on paths into the macros, which have most of a period to spare, and adds it on the read paths out of the macros.
-The 60 ps lead rests on the typical-only macro views and is an estimate.
+It costs setup slack on the paths into the macros and adds it on the read paths out of them.
+The lead is chosen from placement estimates, and routing moves the macro clocks earlier still, so it is corrected after global route.
+A macro whose input setup slack is below 30 ps then gets buffers ahead of its clock buffer, about 21 ps each at SS, while half the gap to its output setup slack, and its input hold slack at each corner less 60 ps, leave room for one more.
+The lead rests on the typical-only macro views and is an estimate.
 
 The targets are 30 ps of skew at the port registers and about 300 ps of insertion delay at SS, which a project script measures on the final layout.
 The APB clock drives only the register file and needs no balance against ``clk`` in ``func``.
-No tree has been built yet, and these figures are planned.
+Run 12 measured 24.2 ps of skew in ``func`` and 73.3 ps in ``shift`` at SS, and 417 ps of insertion delay at SS.
 The plan's cell estimate included the tree, scan, hold and repair buffers.
 At most 25% of the cells may be SLVT, and the flow uses LVT and RVT cells only.
 

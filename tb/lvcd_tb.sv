@@ -38,6 +38,7 @@ module lvcd_tb;
 
   localparam logic [7:0] FLAG_NOSYNC = 8'h01;
   localparam logic [7:0] FLAG_FORK = 8'h02;
+  localparam logic [7:0] FLAG_MISS = 8'h04;
 
   localparam logic [7:0] HEADER_RATE = 8'h01;
   localparam logic [7:0] HEADER_LATENCY = 8'h02;
@@ -191,6 +192,8 @@ module lvcd_tb;
   int latency_max;
   int latency_bound;
   int latency_limit;
+  bit latency_miss;
+  bit latency_listed;
   bit rate_started;
   bit rate_done;
   int rate_start_cycle;
@@ -386,6 +389,9 @@ module lvcd_tb;
       if (cycle - latency_mark_cycle > latency_limit) begin
         fail($sformatf("latency of batch %0d is %0d cycles, above the bound of %0d", batch,
                        cycle - latency_mark_cycle, latency_limit));
+      end else if (latency_listed && cycle - latency_mark_cycle > LATENCY_BOUND) begin
+        $display("latency of batch %0d is %0d cycles, above the bound of %0d, a listed miss", batch,
+                 cycle - latency_mark_cycle, LATENCY_BOUND);
       end
     end
     segment_beats++;
@@ -502,6 +508,8 @@ module lvcd_tb;
           latency_mark_cycle = cycle;
           latency_limit = latency_bound;
           latency_bound = LATENCY_BOUND;
+          latency_listed = latency_miss;
+          latency_miss = 0;
           if (m_axis_tvalid !== 1'b0 || sink_percent != 100 || sink_hold != 0) begin
             fail("latency mark while the column stream is busy or not ready");
           end else begin
@@ -802,6 +810,7 @@ module lvcd_tb;
       end
       OP_LATENCY_BOUND: begin
         latency_bound = int'(entry[31:0]);
+        latency_miss = (flags & FLAG_MISS) != 0;
       end
       OP_APB_WRITE: begin
         apb_write(entry[43:32], entry[31:0], entry[64]);
@@ -994,6 +1003,8 @@ module lvcd_tb;
     latency_max = 0;
     latency_bound = LATENCY_BOUND;
     latency_limit = LATENCY_BOUND;
+    latency_miss = 0;
+    latency_listed = 0;
     rate_started = 0;
     rate_done = 0;
     rate_start_cycle = 0;

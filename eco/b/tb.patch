@@ -18,7 +18,7 @@
    localparam logic [7:0] OP_APB_WRITE = 8'h10;
    localparam logic [7:0] OP_APB_READ = 8'h11;
    localparam logic [7:0] OP_WAIT_ROWS = 8'h12;
-@@ -52,6 +57,7 @@
+@@ -53,6 +58,7 @@
    localparam logic [11:0] ADDRESS_ROWS = 12'h008;
    localparam logic [11:0] ADDRESS_BATCHES = 12'h00C;
    localparam logic [11:0] ADDRESS_DROPPED = 12'h010;
@@ -26,7 +26,7 @@
  
    localparam int CORE_RESET_LENGTH = 8;
    localparam int APB_RESET_LENGTH = 4;
-@@ -160,6 +166,7 @@
+@@ -161,6 +167,7 @@
    int source_segment_queue [$];
    bit source_busy;
    bit source_mark;
@@ -34,7 +34,7 @@
    int source_percent;
    int beats_in;
    int bytes_in;
-@@ -198,6 +205,10 @@
+@@ -201,6 +208,10 @@
    int rate_bytes_base;
    int rate_bytes_end;
    int rate_beats;
@@ -45,7 +45,7 @@
  
    // apb master
    int apb_state;
-@@ -420,6 +431,7 @@
+@@ -428,6 +439,7 @@
          s_axis_tkeep = entry[143:128];
          s_axis_tlast = entry[144];
          source_mark = entry[145];
@@ -53,7 +53,7 @@
          source_busy = 1;
        end
        break;
-@@ -497,6 +509,15 @@
+@@ -505,6 +517,15 @@
          bytes_in += fired_bytes;
          progress_cycle = cycle;
          source_busy = 0;
@@ -69,7 +69,7 @@
          if (source_mark) begin
            source_mark = 0;
            latency_mark_cycle = cycle;
-@@ -714,6 +735,7 @@
+@@ -724,6 +745,7 @@
      logic [31:0] batches;
      logic [31:0] dropped;
      logic [31:0] status;
@@ -77,7 +77,7 @@
      logic [3:0] status_expected;
  
      // samples are at most 16 pclk cycles old
-@@ -722,6 +744,7 @@
+@@ -732,6 +754,7 @@
      apb_read(ADDRESS_BATCHES, batches);
      apb_read(ADDRESS_DROPPED, dropped);
      apb_read(ADDRESS_STATUS, status);
@@ -85,7 +85,7 @@
      status_expected = {entry[97], entry[96], 1'b0, entry[98]};
      if (rows != entry[31:0]) begin
        fail($sformatf("ROWS %0d, expected %0d", rows, entry[31:0]));
-@@ -735,6 +758,9 @@
+@@ -745,6 +768,9 @@
      if (status[3:0] != status_expected) begin
        fail($sformatf("STATUS %b, expected %b", status[3:0], status_expected));
      end
@@ -95,9 +95,9 @@
    endtask
  
    task automatic execute(input logic [159:0] entry);
-@@ -803,6 +829,21 @@
-       OP_LATENCY_BOUND: begin
+@@ -814,6 +840,21 @@
          latency_bound = int'(entry[31:0]);
+         latency_miss = (flags & FLAG_MISS) != 0;
        end
 +      OP_EXPECT_RATE: begin
 +        real rate;
@@ -117,7 +117,7 @@
        OP_APB_WRITE: begin
          apb_write(entry[43:32], entry[31:0], entry[64]);
        end
-@@ -898,13 +939,13 @@
+@@ -909,13 +950,13 @@
      int handle;
      string name;
      stem = test_name;
@@ -133,7 +133,7 @@
      handle = $fopen(name, "r");
      if (handle == 0) begin
        fail($sformatf("no vectors for test %s", test_name));
-@@ -912,7 +953,7 @@
+@@ -923,7 +964,7 @@
      end
      $fclose(handle);
      $readmemh(name, program_memory);
@@ -142,7 +142,7 @@
      if (program_memory[0][159:152] != OP_HEADER) begin
        fail("program vectors have no header");
        finish_run();
-@@ -968,6 +1009,7 @@
+@@ -979,6 +1020,7 @@
      source_segment_queue.delete();
      source_busy = 0;
      source_mark = 0;
@@ -150,7 +150,7 @@
      source_percent = 100;
      beats_in = 0;
      bytes_in = 0;
-@@ -1001,6 +1043,10 @@
+@@ -1014,6 +1056,10 @@
      rate_bytes_base = 0;
      rate_bytes_end = 0;
      rate_beats = 0;
@@ -163,7 +163,7 @@
      apb_request_write = 0;
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -35,6 +35,7 @@
+@@ -36,6 +36,7 @@
  OP_EXPECT_NO_INPUT = 0x0A
  OP_EXPECT_PACE = 0x0B
  OP_LATENCY_BOUND = 0x0C
@@ -171,7 +171,7 @@
  OP_APB_WRITE = 0x10
  OP_APB_READ = 0x11
  OP_WAIT_ROWS = 0x12
-@@ -52,6 +53,7 @@
+@@ -54,6 +55,7 @@
  
  BEAT_LAST = 0x01
  BEAT_MARK = 0x02
@@ -179,7 +179,7 @@
  
  HEADER_RATE = 0x01
  HEADER_LATENCY = 0x02
-@@ -182,11 +184,11 @@
+@@ -184,11 +186,11 @@
              self.output_beats += len(beats)
  
      # row stream
@@ -193,9 +193,9 @@
          self.emit(record(OP_BEAT, flags, keep, value))
          self.model.beat(data, keep, last)
          self.input_beats += 1
-@@ -234,6 +236,9 @@
-     def latency_bound(self, cycles):
-         self.emit(record(OP_LATENCY_BOUND, data=cycles))
+@@ -236,6 +238,9 @@
+     def latency_bound(self, cycles, listed_miss=False):
+         self.emit(record(OP_LATENCY_BOUND, FLAG_MISS if listed_miss else 0, data=cycles))
  
 +    def expect_rate(self, beats, fields, minimum):
 +        self.emit(record(OP_EXPECT_RATE, data=(beats << 64) | (round(1000 * minimum) << 32) | fields))
@@ -203,7 +203,18 @@
      # register file
      def apb_write(self, address, value, error=False, nosync=False):
          data = (int(error) << 64) | (address << 32) | value
-@@ -554,9 +559,74 @@
+@@ -470,8 +475,8 @@
+             keep = (1 << len(final)) - 1
+             check_nine_items(run, final, keep, lane, carried)
+ 
+-            # the base takes 21 cycles with 15 bytes kept, one over the bound: a listed miss, held to 21
+-            run.latency_bound(21 if carried else 20, listed_miss=carried)
++            # stepping B meets the bound in both cases
++            run.latency_bound(20)
+             run.beat(final, keep, last=True, mark=True)
+     run.check()
+     return run
+@@ -645,9 +650,74 @@
              stream.extend(row_bytes([(tag, random_varint(rng, rng.randint(2, 5)))]))
          run.send(stream, last=lane == lanes - 1)
      run.check()
@@ -278,7 +289,7 @@
  def register_checks(run):
      run.apb_read(ADDRESS_CTRL, 0, 0x3)
      run.apb_read(ADDRESS_STATUS, 0, 0xF)
-@@ -749,9 +819,33 @@
+@@ -840,9 +910,33 @@
          run.send(stream, last=False, sizes=lambda: rng.choice([16, 16, 3, 7, 11]))
      run.beat([], 0, last=True)
      run.check()

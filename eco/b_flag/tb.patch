@@ -30,7 +30,7 @@
    localparam logic [7:0] OP_CORE_RESET = 8'h20;
    localparam logic [7:0] OP_APB_RESET = 8'h21;
    localparam logic [7:0] OP_WAIT_RESETS = 8'h22;
-@@ -858,6 +859,18 @@
+@@ -869,6 +870,18 @@
                           entry[95:64]));
          end
        end
@@ -51,7 +51,7 @@
        end
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -42,6 +42,7 @@
+@@ -43,6 +43,7 @@
  OP_COMMIT = 0x13
  OP_CHECK = 0x14
  OP_WAIT_COMMIT = 0x15
@@ -59,7 +59,7 @@
  OP_CORE_RESET = 0x20
  OP_APB_RESET = 0x21
  OP_WAIT_RESETS = 0x22
-@@ -76,6 +77,12 @@
+@@ -78,6 +79,12 @@
  ADDRESS_OVERLONG = 0x080
  MAP_MASK = 0x8000077F
  
@@ -72,7 +72,7 @@
  
  def record(op, flags=0, arg=0, data=0):
      return (op << 152) | (flags << 144) | (arg << 128) | data
-@@ -248,6 +255,23 @@
+@@ -250,6 +257,23 @@
          data = (int(error) << 96) | (mask << 64) | (address << 32) | expected
          self.emit(record(OP_APB_READ, FLAG_NOSYNC if nosync else 0, data=data))
  
@@ -96,7 +96,7 @@
      def write_map(self, entries, verify=False):
          tag_map = TagMap(entries, self.lanes)
          for index, value in enumerate(tag_map.registers()):
-@@ -287,6 +311,7 @@
+@@ -289,6 +313,7 @@
          data |= int(counters["keep_error"]) << 96
          data |= int(counters["truncated"]) << 97
          data |= int(pending) << 98
@@ -104,7 +104,7 @@
          self.emit(record(OP_CHECK, data=data))
  
      # resets
-@@ -824,25 +849,143 @@
+@@ -915,25 +940,143 @@
      return run
  
  
@@ -260,7 +260,7 @@
      run.check()
  
  
-@@ -935,9 +1078,71 @@
+@@ -1026,9 +1169,71 @@
          run.check(pending=False)
  
      run.repeat(40, 0, block)
@@ -332,7 +332,7 @@
  def apb_reset_run(lanes):
      run = Run("reset_apb", lanes, 91)
      rng = run.rng
-@@ -997,9 +1202,48 @@
+@@ -1088,9 +1293,48 @@
      run.commit()
      run.send(rows(260), last=True)
      run.check()

@@ -1,3 +1,4 @@
+import copy
 import os
 import random
 import re
@@ -49,6 +50,7 @@ OP_END = 0x3F
 
 FLAG_NOSYNC = 0x01
 FLAG_FORK = 0x02
+FLAG_MISS = 0x04
 
 BEAT_LAST = 0x01
 BEAT_MARK = 0x02
@@ -231,8 +233,8 @@ class Run:
     def expect_pace(self, first, last, cycles):
         self.emit(record(OP_EXPECT_PACE, data=(cycles << 32) | (last << 16) | first))
 
-    def latency_bound(self, cycles):
-        self.emit(record(OP_LATENCY_BOUND, data=cycles))
+    def latency_bound(self, cycles, listed_miss=False):
+        self.emit(record(OP_LATENCY_BOUND, FLAG_MISS if listed_miss else 0, data=cycles))
 
     # register file
     def apb_write(self, address, value, error=False, nosync=False):
@@ -441,8 +443,97 @@ def latency_run(lanes):
         for tag in (lane_tag, lane_tag, lane_tag, dropped_tag, lane_tag, lane_tag, lane_tag, lane_tag):
             final.extend(row_bytes([(tag, random_varint(rng, 1))]))
         run.send(final, last=True, mark=True)
+
+    # each lane in turn takes nine items from the completing beat, the filler of row 247 and one item for
+    # each of rows 248 to 255, four in the first group and five in the second after a credit wait
+    for lane in range(lanes):
+        for carried in (False, True):
+            run.write_map(make_map([(lane_tag, lane)], rng=rng))
+            run.commit()
+            long_rows = set(rng.sample(range(ROWS_PER_BATCH - 9), 15 if carried else 0))
+            stream = []
+            for row in range(ROWS_PER_BATCH - 9):
+                length = 2 if row in long_rows else 1
+                stream.extend(row_bytes([(lane_tag, random_varint(rng, length))]))
+            stream.extend(row_bytes([(dropped_tag, random_varint(rng, 1))]))
+            final = []
+            for tag in (lane_tag, lane_tag, lane_tag, dropped_tag, lane_tag, lane_tag, lane_tag, lane_tag):
+                final.extend(row_bytes([(tag, random_varint(rng, 1))]))
+
+            # the tag of row 248 ends the full beat before, so that 15 bytes complete eight fields
+            if carried:
+                stream.append(final.pop(0))
+            run.send(stream, last=False)
+            run.drain()
+            run.wait_clk(100)
+
+            keep = (1 << len(final)) - 1
+            check_nine_items(run, final, keep, lane, carried)
+
+            # the base takes 21 cycles with 15 bytes kept, one over the bound: a listed miss, held to 21
+            run.latency_bound(21 if carried else 20, listed_miss=carried)
+            run.beat(final, keep, last=True, mark=True)
     run.check()
     return run
+
+
+def group_items(decoder, data, keep, lane):
+    model = copy.deepcopy(decoder)
+    count = 0
+    while count < 16 and keep >> count & 1:
+        count += 1
+
+    def lacks_lane():
+        return model.row_open and lane in model.current.enabled and lane not in model.row_deltas
+
+    # fields in groups of four, each row's filler with the field that closes it
+    items = [0]
+    fields = 0
+    for byte in data[:count]:
+        filler = lacks_lane()
+        opened = model.rows_opened
+        before = set(model.row_deltas)
+        model.beat([byte], 0x0001, False)
+        if model.partial:
+            continue
+        group = fields // 4
+        fields += 1
+        if group == len(items):
+            items.append(0)
+        if filler and model.rows_opened > opened:
+            items[group] += 1
+        if lane in model.row_deltas and (model.rows_opened > opened or lane not in before):
+            items[group] += 1
+
+    # the row-end slot travels with the last group
+    if lacks_lane():
+        items[-1] += 1
+    model.beat([], 0, True)
+    return items, fields, model
+
+
+def check_nine_items(run, data, keep, lane, carried):
+    model = run.model
+    open_row = model.rows_opened - 1
+    items, fields, after = group_items(model, data, keep, lane)
+    problems = []
+    if not model.row_open or open_row % ROWS_PER_BATCH != ROWS_PER_BATCH - 9:
+        problems.append(f"row {open_row % ROWS_PER_BATCH} open, not row 247")
+    elif lane not in model.current.enabled or lane in model.row_deltas:
+        problems.append("row 247 has no filler for the lane")
+    if items != [4, 5] or fields != 8:
+        problems.append(f"{fields} fields give the lane {items} items")
+    if after.rows_completed % ROWS_PER_BATCH != 0 or len(after.batches) != len(model.batches) + 1:
+        problems.append("the beat does not complete the batch")
+    if carried:
+        first = copy.deepcopy(model)
+        first.beat(data[:1], 0x0001, False)
+        if keep == 0xFFFF or not model.partial or first.partial:
+            problems.append("no carried field ends at the first byte of a short beat")
+    elif keep != 0xFFFF or model.partial:
+        problems.append("not a full beat without a carried field")
+    if problems:
+        raise RuntimeError(f"{run.name}: nine-item case of lane {lane}: " + ", ".join(problems))
 
 
 def random_map(rng, lanes, tag_pool, count):
