@@ -128,18 +128,14 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(call timed,cts) $(ORFS_LATE) do-4_1_cts do-4_cts
 	$(call report,4_cts,placement,propagated)
 
-# global route, with repair on its parasitics and antenna repair, then the sram clock trim
-# in a session of its own. A failed trim leaves no database behind.
-GRT_INPUTS = $(STAMPS)/cts.sha flow/lvcd/grt_pre.tcl flow/lvcd/grt_post.tcl \
-	flow/lvcd/sram_clock_trim.tcl
+# global route, with repair on its parasitics and antenna repair
+GRT_INPUTS = $(STAMPS)/cts.sha flow/lvcd/grt_pre.tcl flow/lvcd/grt_post.tcl
 
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 	$(call digest,$(GRT_INPUTS),$(DONT_USE) $(call section,global route))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(call timed,grt) $(ORFS_LATE) do-5_1_grt
-	$(call timed,trim) $(ORFS_LATE) RUN_SCRIPT=$(abspath flow/lvcd/sram_clock_trim.tcl) \
-	  RUN_LOG_NAME_STEM=5_1_trim run || { rm -f $@; exit 1; }
 	$(call report,5_1_grt,global_routing,propagated)
 
 # detailed route and filler cells

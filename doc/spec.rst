@@ -722,8 +722,8 @@ From there a balanced tree on M5 to M7 reaches the flops, the six lane clock gat
 The SRAM clock pins are taken off the macro tree and hung on the register tree about 60 ps ahead of the flops that drive the macro inputs.
 This meets the macros' 50 ps input hold on all 2,136 macro inputs without delay chains.
 It costs setup slack on the paths into the macros and adds it on the read paths out of them.
-The lead is chosen from placement estimates, and routing moves the macro clocks earlier still, so it is corrected after global route.
-A macro whose input setup slack is below 30 ps then gets buffers ahead of its clock buffer, about 21 ps each at SS, while half the gap to its output setup slack, and its input hold slack at each corner less 60 ps, leave room for one more.
+The lead is chosen from placement estimates.
+After the global route of run 14 the macro inputs kept 17 to 55 ps of hold slack at FF, so a later macro clock would need hold buffers at the inputs, and the paths into the column banks are repaired on the data side instead.
 The lead rests on the typical-only macro views and is an estimate.
 
 The targets are 30 ps of skew at the port registers and about 300 ps of insertion delay at SS, which a project script measures on the final layout.
