@@ -46,7 +46,6 @@ set_output_delay {*}$core_edge -max 4000 $core_outputs
 # scan_en holds every scan flop on its scan input, so the registers that take data across
 # the two clocks capture nothing at their D inputs while shifting. The hold check of those
 # D inputs is dropped. The chains' own steps between the clocks end on SI and stay timed.
-set crossing_receivers [get_pins {u_ingest.u_extract.next_map*/D u_apb.u_*_sync.stage1*/D}]
-set_false_path -hold -from [get_clocks pclk] -to $crossing_receivers
-set crossing_samples [get_pins {u_apb.sample*/D u_apb.u_*_sync.stage1*/D}]
-set_false_path -hold -from [get_clocks clk] -to $crossing_samples
+set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_ingest.u_extract.next_map*/D u_apb.u_sample_request_sync.stage1*/D u_apb.u_enable_sync.stage1*/D u_apb.u_commit_request_sync.stage1*/D}]
+# the same for the status samples and acknowledges that the APB side takes from the core
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_apb.sample[*]*/D u_apb.u_sample_ack_sync.stage1*/D u_apb.u_core_reset_sync.stage1*/D u_apb.u_commit_ack_sync.stage1*/D}]
