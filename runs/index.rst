@@ -152,6 +152,9 @@ are not measured before routing.
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst.
 
+The failures of run 12's ``rtl`` check and their cause, registers merged by synthesis, are recorded in
+r12_register_merges.rst.
+
 Run 3 also passed ``make check-floorplan`` (19 items) and ``signoff run signoff/lvcd.toml --early`` on the
 placed database: lock, taps, constrained (19 items), exceptions (3) and sdc (21) passed in both modes, with
 59,029 timed endpoints and 14 exceptions.
