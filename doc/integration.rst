@@ -38,6 +38,7 @@ Clocks and resets
 
 ``clk`` and ``pclk`` are asynchronous to each other in functional mode.
 In scan shift mode the tester drives both clocks in phase.
+The shift constraints then drop the hold check of the D inputs of the registers that take data across the clocks, since every scan flop takes its scan input while ``scan_en`` is 1, and the chains' own steps between the clocks stay timed.
 Periods, uncertainties and corners are given in the specification, section Clocks and crossings.
 
 ``rst_n`` and ``presetn`` are asynchronous, active-low inputs with no timing relation to either clock or to each other.
