@@ -80,3 +80,115 @@ Its fresh global route also read other setup slacks than the stage that it follo
 -107 ps, where the written database gives -5.8 ps as the worst of all endpoints), so its database was set
 aside, the stage was taken out of the flow again, and the detailed route started from the global route's
 own database.
+
+Detailed route
+--------------
+
+The router started from the global route's own database, at 11 threads under jemalloc, with the flow's
+iteration limit. Its first pass ended with 46,049 violations in 37 minutes, against 62,319 in 79 minutes on
+run 10's global route, and the passes after it converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Minutes
+   * - 0
+     - 46,049
+     - 37
+   * - 1
+     - 7,140
+     - 45
+   * - 2
+     - 5,336
+     - 30
+   * - 3
+     - 187
+     - 12
+   * - 4
+     - 30
+     - 1
+   * - 5 to 54
+     - 16
+     - about 1 each
+   * - 55 to 63
+     - 10
+     - about 1 each
+
+The route took 3 hours 14 minutes with a peak of 47.2 GB (pass 0 reached 46 GB, as in run 12), so the
+detailed route must still run alone. The antenna check after it found no violation. The flow's
+limit of 64 passes ended the route with 10 violations, after the 16 of pass 5 had stood for fifty passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10.
+   Viol/Layer          M4     M5
+   Metal Spacing        4      0
+   Rect Only            0      6
+
+The ``Rect Only`` markers (twelve on M5 and M6 after pass 5, six on M5 at the end) lie on the clock
+trunk, nets ``clk`` and ``net27185``, each a few tens of nanometres wide. The trunk carries a
+double-width rule, and the likely cause is a shape that is not a rectangle where a wide wire joins its
+vias, which was not examined in the layout. Passes 0 to 2 showed 36 such markers, the same count as both
+passes of run 12. The four M4 spacing markers lie at
+the pin edges of the queue macros of lanes 0, 1, 4 and 5, each between the macro and bit 0 of the read
+data of the next macro in the same stack, whose wire runs along the macro edge.
+
+.. image:: r13_routing.png
+
+The picture is the final report's routing view, shrunk by ``scripts/shrink_picture.py``. Unlike run 12's, it
+shows no crowd of violation markers over the lane logic.
+
+.. image:: r13_congestion.png
+
+Final database
+--------------
+
+Fill, the final report (12.5 minutes) and the GDS followed with the flow's settings. The flow's own timing
+report on the final database and its extracted parasitics (``flow/report_timing.tcl``, ``func``):
+
+.. code-block:: text
+
+   setup slow: worst -12.3 ps, total -271.7 ps, 51 failing endpoints
+   hold fast: worst 1.0 ps, total 0.0 ps, 0 failing endpoints
+   standard cells 145053, of which buffers 27679
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12
+     - Run 14
+   * - Router violations
+     - 12,659
+     - 10
+   * - Routing time
+     - 1 h 43 min, two passes
+     - 3 h 14 min, 64 passes
+   * - Setup at SS, flow's report
+     - not taken
+     - -12.3 ps, 51 endpoints
+   * - Setup at SS, sign-off
+     - -33.4 ps, 152 endpoints
+     - not finished
+   * - Hold at FF, flow's report
+     - not taken
+     - +1.0 ps
+   * - Standard cells
+     - 145,110
+     - 145,053
+
+The flow's drop analysis in the final report gave 2.64% on VDD and 2.51% on VSS, against the sign-off
+command's 1.19% on run 12, with other sources. The reset input ``rst_n`` still runs through a chain of 28
+hold buffers (about 800 ps) ahead of its synchronizer, which the flow's constraints ask for and the
+functional ones do not.
+
+Not done
+--------
+
+The sign-off run of run 14 (in parts: timing, layout checks, DRC) was started and had not finished when
+this record was written; only size, structure, placement and grid had passed. No hand-off views were
+written for run 14, and the project's own checks on its final database were not run, except the clock
+report where it is given. The hold repair ahead of ``rst_n``, the trunk's ``Rect Only`` markers and the M4
+markers at the queue macros are the next changes to the flow.

@@ -7,34 +7,41 @@ Batches of 256 rows are held in four 256x128 SRAMs, two batches ping-ponged, and
 another on a second 128-bit AXI4-Stream. The block is one flat ASAP7 design at 1.0 GHz with six lanes,
 each with its own 64x256 queue SRAM.
 
-![routed block, run 12](runs/r10_routing.png)
+![routed block, run 14](runs/r13_routing.png)
 
-The routed base of run 12: queue macros in stacks of three at the west and east edges, the four column macros
-as two facing pairs in the south centre, and the router's remaining violations (white) over the lane logic.
+The routed base of run 14: queue macros in stacks of three at the west and east edges, the four column macros
+as two facing pairs in the south centre, the ingest and register file in the south-west, and the clock trunk
+from the west edge.
 
 ## Status
 
 The block is not signed off. The base RTL is frozen at commit 8371513 ("Register the ingest's room levels,
 add a skid after the rows stage, copy spine and read selects"), and the two late changes are patches in
-`eco/` applied to copies. The base has been taken to GDS once (run 12), with a detailed route stopped after
-two passes, and judged by the sign-off command: the function checks, gate-level simulation, equivalence of
-the final and synthesized netlists, structure, crossings, placement, macros, grid, power, IR drop, clocks
-and constraints pass, while setup, shift-mode hold, slew, DRC (from the unfinished detailed route) and the
-comparison with the RTL fail, and routing and LVS had not reported when these figures were written. Figures are from run 12 (commit "Run the
-function checks beside the flow in CI, and route under jemalloc", layout of run 10) unless a row names
-another source.
+`eco/` applied to copies. Run 14 took the base to GDS with a converged detailed route: 10 router
+violations are left, six on the clock trunk's double-width wires on M5 and four at queue macro pin edges on
+M4. Its sign-off run had not finished when these figures were written, so the rows marked run 12 still hold
+that run's sign-off figures, and the run 14 rows give the flow's own report. Run 12 (a detailed route
+stopped after two passes) was judged in full by the sign-off command: the function checks, gate-level
+simulation, equivalence of the final and synthesized netlists, structure, crossings, placement, macros,
+grid, power, IR drop, clocks and constraints passed, while setup, shift-mode hold, slew, DRC and the
+comparison with the RTL failed. The cause of the last is known (runs/r12_register_merges.rst). The
+nine-item latency case with a 15-byte completing beat takes 21 cycles on the base, one over the bound.
+Run 14's figures come from the flow of commit "Global route: repair 20% under the slew and capacitance
+limits, since run 12 left 17 pins over 320 ps after routing", run 12's from commit "Run the function checks
+beside the flow in CI, and route under jemalloc", and the bench figures from commit "Bench: nine-item
+latency runs in every lane".
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Input rate, sustained workload | 16 bytes a cycle | 16.000 | bench run `test=workload`, RTL | met |
 | Output rate, sustained workload | 4 values a cycle | 4.000 | bench run `test=workload`, RTL | met |
-| Batch-to-output latency | at most 20 cycles | 17 (worst of all runs) | bench, RTL and netlists | met |
+| Batch-to-output latency | at most 20 cycles | 21 in the nine-item case with 15 bytes kept (20 with 16), every lane | bench, RTL | open |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make function` | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `make function` | met |
-| Core clock, setup at SS with OCV | 1.0 GHz | WNS -33.4 ps, TNS -1.11 ns, 152 endpoints | run 12, sign-off | open |
-| Hold at SS and FF | no violation | func +0.8 ps at FF; shift -258.7 ps at SS on 179 APB-to-core data inputs | run 12, sign-off | open |
+| Core clock, setup at SS with OCV | 1.0 GHz | run 14: WNS -12.3 ps, TNS -0.27 ns, 51 endpoints (flow's report); run 12: -33.4 ps (sign-off) | runs 14 and 12 | open |
+| Hold at SS and FF | no violation | run 14: func +1.0 ps at FF (flow's report); run 12: shift -258.7 ps at SS on 179 crossing inputs, whose check the shift constraints now drop | runs 14 and 12 | open |
 | Slew | Liberty's limits | 17 pins over 320 ps, worst 443 ps | run 12, sign-off | open |
-| Cells | about 50,000 planned, ceiling 100,000 | 132,668 at synthesis, 145,110 routed | runs 8 and 12 | over the plan |
+| Cells | about 50,000 planned, ceiling 100,000 | 132,668 at synthesis, 145,053 routed | runs 8 and 14 | over the plan |
 | Lanes | 6 to 8 | 6 | runs 2 and 3 | set from the cell count |
 | Utilization at floorplan | 46% | 46.00% | run 8 | met |
 | Outline | 1.5:1, long edge south | 323.352 x 215.568 um | run 8 | met |
@@ -43,7 +50,7 @@ another source.
 | Clock skew at port registers | 30 ps | func 24.2 ps at SS; shift 73.3 ps at SS | run 12, `scripts/clock_report.tcl` | open in shift |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 12 | met |
 | Static IR drop | within 3% per rail | 1.19% (8.4 mV), estimate | run 12, sign-off | met |
-| Routing | signals M1 to M7, no violation | M2 to M7, 12,659 router violations after two passes | run 12 | open |
+| Routing | signals M1 to M7, no violation | M2 to M7, 10 router violations after 64 passes, no antenna violation | run 14 | open |
 | Stepping B | signs off | bench passes (single-tag rate 2.000 fields a cycle); patch adds 173 cells on the global-routed base | bench, `flow/eco/patch.py` | not routed |
 | B with overlong flag | signs off | bench passes; patch adds 200 cells, the limit, on B's global-routed database | bench, `flow/eco/patch.py` | not routed |
 
