@@ -3,7 +3,7 @@ Runs
 
 Timing is ``func`` at SS with placement parasitics (the flow's own report, ``flow/report_place.tcl``), before
 any repair after placement, up to run 8, with the parasitics of the stage reached after that, and from the
-sign-off command for run 12. Run 14's timing is the flow's own report on its extracted parasitics. Area is standard cells and macros at the stage reached. Hold, overflow and DRC
+sign-off command for run 12. Run 14's timing is the sign-off command's, which equalled the flow's own report. Area is standard cells and macros at the stage reached. Hold, overflow and DRC
 are not measured before routing.
 
 .. list-table::
@@ -152,10 +152,10 @@ are not measured before routing.
    * - 14
      - r13_route_layers.rst
      - run 10's tree, layer adjustments, repair 20% under slew and capacitance limits
-     - GDS
+     - GDS and part of sign-off
      - -12.3
      - -0.27
-     - +1.0 ps func at FF
+     - +1.1 ps at FF, both modes
      - 0
      - 10 (router)
      - not measured

@@ -171,7 +171,7 @@ report on the final database and its extracted parasitics (``flow/report_timing.
      - -12.3 ps, 51 endpoints
    * - Setup at SS, sign-off
      - -33.4 ps, 152 endpoints
-     - not finished
+     - -12.3 ps, 51 endpoints
    * - Hold at FF, flow's report
      - not taken
      - +1.0 ps
@@ -184,11 +184,64 @@ command's 1.19% on run 12, with other sources. The reset input ``rst_n`` still r
 hold buffers (about 800 ps) ahead of its synchronizer, which the flow's constraints ask for and the
 functional ones do not.
 
+Sign-off
+--------
+
+``signoff run signoff/lvcd.toml`` ran on run 14 in two parts beside each other:
+``--only parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions`` (``-j 8``) and
+``--only routing,antenna,lvs,placement,macros,grid,structure,size`` (``-j 4``). When this record was
+written they had given:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 94 s
+   PASS  placement    4 of 4 items passed, 104 s
+   PASS  grid         7 of 7 items passed, 195 s
+   PASS  macros       11 of 11 items passed, 371 s
+   FAIL  lvs          7 of 8 items passed, 508 s
+           fail pending/*: nothing fails under the pending row lvcd:lvs: remove the row
+   OPEN  electrical   11 of 13 items passed, 1012 s
+           fail slew/func/SS: 1 pins over; worst _160217_/C 0.3206 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 1017 s
+   OPEN  slack        35 of 36 items passed, 1020 s
+           fail setup/func/SS: -0.012312 ns (at least 0), gen_lane[3].u_lane.u_input.first_length[5]$_DFFE_PP_/QN to gen_lane[3].u_lane.u_queue.u_sram.u_macro/wd_in[203]; 51 of 32994 endpoints miss, by 0.2717 ns in all
+   PASS  corners      11 of 11 items passed, 1020 s
+
+LVS passes on its own items, so its pending row was removed. The worst slacks of the reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - func
+     - -12.3 ps
+     - +303.8 ps
+     - +28.9 ps
+     - +1.1 ps
+   * - shift
+     - +4,287.9 ps
+     - +4,931.3 ps
+     - +28.9 ps
+     - +1.1 ps
+
+The 179 crossing inputs that failed hold in shift in run 12 are no longer checked for hold, since the
+shift constraints drop that check on D inputs that capture nothing while ``scan_en`` is 1. The sign-off
+setup figure equals the flow's own, where run 12 read 19 ps worse at sign-off than at global route.
+
+``scripts/clock_report.tcl`` on the final database: ``func`` skew at the port registers 18.9 ps at SS and
+17.8 ps at FF, insertion 424 ps at SS; ``shift`` skew 81.9 ps at SS and 53.6 ps at FF, which fails the 30 ps
+target as in run 12. The macro clocks lead the mean port-register arrival by 66 to 107 ps at SS in ``func``.
+
 Not done
 --------
 
-The sign-off run of run 14 (in parts: timing, layout checks, DRC) was started and had not finished when
-this record was written; only size, structure, placement and grid had passed. No hand-off views were
-written for run 14, and the project's own checks on its final database were not run, except the clock
-report where it is given. The hold repair ahead of ``rst_n``, the trunk's ``Rect Only`` markers and the M4
+The sign-off parts above had not finished their clocks, constraint, routing and antenna checks when this
+record was written. DRC, crossings, equivalence, gate-level simulation, power and IR drop were not run on
+run 14, and no ``--record`` run was made. No hand-off views were written for run 14, and of the project's
+own checks only the clock report ran on its final database. The hold repair ahead of ``rst_n``, the trunk's ``Rect Only`` markers and the M4
 markers at the queue macros are the next changes to the flow.

@@ -19,9 +19,11 @@ The block is not signed off. The base RTL is frozen at commit 8371513 ("Register
 add a skid after the rows stage, copy spine and read selects"), and the two late changes are patches in
 `eco/` applied to copies. Run 14 took the base to GDS with a converged detailed route: 10 router
 violations are left, six on the clock trunk's double-width wires on M5 and four at queue macro pin edges on
-M4. Its sign-off run had not finished when these figures were written, so the rows marked run 12 still hold
-that run's sign-off figures, and the run 14 rows give the flow's own report. Run 12 (a detailed route
-stopped after two passes) was judged in full by the sign-off command: the function checks, gate-level
+M4. Its sign-off run, in parts, passed size, structure, placement, grid, macros, LVS (traced metal, no
+device deck in the kit), parasitics and corners, with hold met in both modes and setup short by 12.3 ps on
+51 endpoints and one pin 0.6 ps over the slew limit. Its routing and antenna checks had not reported when
+these figures were written, and DRC and the checks of function, crossings and power were not run on it.
+Run 12 (a detailed route stopped after two passes) was judged in full by the sign-off command: the function checks, gate-level
 simulation, equivalence of the final and synthesized netlists, structure, crossings, placement, macros,
 grid, power, IR drop, clocks and constraints passed, while setup, shift-mode hold, slew, DRC and the
 comparison with the RTL failed. The cause of the last is known (runs/r12_register_merges.rst). The
@@ -38,16 +40,16 @@ latency runs in every lane".
 | Batch-to-output latency | at most 20 cycles | 21 in the nine-item case with 15 bytes kept (20 with 16), every lane | bench, RTL | open |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make function` | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `make function` | met |
-| Core clock, setup at SS with OCV | 1.0 GHz | run 14: WNS -12.3 ps, TNS -0.27 ns, 51 endpoints (flow's report); run 12: -33.4 ps (sign-off) | runs 14 and 12 | open |
-| Hold at SS and FF | no violation | run 14: func +1.0 ps at FF (flow's report); run 12: shift -258.7 ps at SS on 179 crossing inputs, whose check the shift constraints now drop | runs 14 and 12 | open |
-| Slew | Liberty's limits | 17 pins over 320 ps, worst 443 ps | run 12, sign-off | open |
+| Core clock, setup at SS with OCV | 1.0 GHz | WNS -12.3 ps, TNS -0.27 ns, 51 of 32,994 endpoints | run 14, sign-off | open |
+| Hold at SS and FF | no violation | +1.1 ps at FF and +28.9 ps at SS, both modes | run 14, sign-off | met |
+| Slew | Liberty's limits | one pin at 320.6 ps against 320 | run 14, sign-off | open |
 | Cells | about 50,000 planned, ceiling 100,000 | 132,668 at synthesis, 145,053 routed | runs 8 and 14 | over the plan |
 | Lanes | 6 to 8 | 6 | runs 2 and 3 | set from the cell count |
 | Utilization at floorplan | 46% | 46.00% | run 8 | met |
 | Outline | 1.5:1, long edge south | 323.352 x 215.568 um | run 8 | met |
 | Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 12 | met |
 | Scan | 8 chains, balanced within 5% | 8 chains of 1,928 flops on the routed database, shift simulation passes | run 12 | met |
-| Clock skew at port registers | 30 ps | func 24.2 ps at SS; shift 73.3 ps at SS | run 12, `scripts/clock_report.tcl` | open in shift |
+| Clock skew at port registers | 30 ps | func 18.9 ps at SS; shift 81.9 ps at SS | run 14, `scripts/clock_report.tcl` | open in shift |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 12 | met |
 | Static IR drop | within 3% per rail | 1.19% (8.4 mV), estimate | run 12, sign-off | met |
 | Routing | signals M1 to M7, no violation | M2 to M7, 10 router violations after 64 passes, no antenna violation | run 14 | open |
