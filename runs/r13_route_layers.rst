@@ -207,8 +207,13 @@ written they had given:
    OPEN  slack        35 of 36 items passed, 1020 s
            fail setup/func/SS: -0.012312 ns (at least 0), gen_lane[3].u_lane.u_input.first_length[5]$_DFFE_PP_/QN to gen_lane[3].u_lane.u_queue.u_sram.u_macro/wd_in[203]; 51 of 32994 endpoints miss, by 0.2717 ns in all
    PASS  corners      11 of 11 items passed, 1020 s
+   FAIL  exceptions   3 of 4 items passed, 2000 s
+           fail pending/*: nothing fails under the pending row lvcd:exceptions: remove the row
+   PASS  constrained  19 of 19 items passed, 2000 s
+   PASS  clocks       16 of 16 items passed, 2001 s
+   PASS  sdc          21 of 21 items passed, 2001 s
 
-LVS passes on its own items, so its pending row was removed. The worst slacks of the reports:
+LVS and exceptions pass on their own items, so their pending rows were removed. The worst slacks of the reports:
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +245,7 @@ target as in run 12. The macro clocks lead the mean port-register arrival by 66 
 Not done
 --------
 
-The sign-off parts above had not finished their clocks, constraint, routing and antenna checks when this
-record was written. DRC, crossings, equivalence, gate-level simulation, power and IR drop were not run on
+The routing and antenna checks had not reported when this record was written. DRC, crossings, equivalence, gate-level simulation, power and IR drop were not run on
 run 14, and no ``--record`` run was made. No hand-off views were written for run 14, and of the project's
 own checks only the clock report ran on its final database. The hold repair ahead of ``rst_n``, the trunk's ``Rect Only`` markers and the M4
 markers at the queue macros are the next changes to the flow.

@@ -20,7 +20,7 @@ add a skid after the rows stage, copy spine and read selects"), and the two late
 `eco/` applied to copies. Run 14 took the base to GDS with a converged detailed route: 10 router
 violations are left, six on the clock trunk's double-width wires on M5 and four at queue macro pin edges on
 M4. Its sign-off run, in parts, passed size, structure, placement, grid, macros, LVS (traced metal, no
-device deck in the kit), parasitics and corners, with hold met in both modes and setup short by 12.3 ps on
+device deck in the kit), parasitics, corners, clocks, constraints and exceptions, with hold met in both modes and setup short by 12.3 ps on
 51 endpoints and one pin 0.6 ps over the slew limit. Its routing and antenna checks had not reported when
 these figures were written, and DRC and the checks of function, crossings and power were not run on it.
 Run 12 (a detailed route stopped after two passes) was judged in full by the sign-off command: the function checks, gate-level
