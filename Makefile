@@ -149,12 +149,24 @@ $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 # jemalloc it rose to 41 GB for moments and fell back to 5 to 10 GB between batches.
 JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 	@test -f $(JEMALLOC) || { echo "missing $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
-	$(call timed,route) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call timed,route) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) do-5_2_route do-5_3_fillcell
+
+# post-route ECO: setup by resizing, slew and hold repair, trunk wires with a Rect Only
+# marker, then the router again on the changed nets (flow/lvcd/route_eco.tcl)
+ROUTE_ECO_INPUTS = $(STAMPS)/route.sha flow/lvcd/route_eco.tcl
+
+$(STAMPS)/route_eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
+	$(call digest,$(ROUTE_ECO_INPUTS),$(DONT_USE))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route_eco.sha
+	$(call timed,route_eco) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) \
+	  RUN_SCRIPT=$(abspath flow/lvcd/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco run
+	$(ORFS_LATE) do-5_route.sdc
 
 # final database, extraction, report and GDS
-FINAL_INPUTS = $(STAMPS)/route.sha flow/lvcd/layer_rc.tcl
+FINAL_INPUTS = $(STAMPS)/route_eco.sha flow/lvcd/layer_rc.tcl
 
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
 	$(call digest,$(FINAL_INPUTS),$(DONT_USE) $(call section,final report))
