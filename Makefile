@@ -56,7 +56,7 @@ section = $(firstword $(shell sed -n '/^# $(1)$$/,/^$$/p' $(CONFIG) | sha256sum)
 # only the clock period of the SDC reaches Yosys, so the rest of the SDC is an input of
 # the database step and of later stages.
 PERIOD = $(shell sed -nE 's/.*-period\s+(\S+).*/\1/p' constraints/lvcd_flow.sdc | head -1)
-SYNTH_INPUTS = $(RTL)
+SYNTH_INPUTS = $(RTL) flow/lvcd/keep_registers.tcl
 
 $(STAMPS)/synth.sha: FORCE
 	$(call digest,$(SYNTH_INPUTS),$(DONT_USE) $(PERIOD) $(call section,synthesis))
@@ -153,8 +153,9 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 	@test -f $(JEMALLOC) || { echo "missing $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
 	$(call timed,route) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) do-5_2_route do-5_3_fillcell
 
-# post-route ECO: setup by resizing, slew and hold repair, trunk wires with a Rect Only
-# marker, then the router again on the changed nets (flow/lvcd/route_eco.tcl)
+# post-route ECO: threshold-voltage swaps, and only where they leave a miss new drives,
+# hold buffers and a new route of the changed nets (flow/lvcd/route_eco.tcl). The new
+# route runs the detailed router on the whole block, so it must run alone as well.
 ROUTE_ECO_INPUTS = $(STAMPS)/route.sha flow/lvcd/route_eco.tcl
 
 $(STAMPS)/route_eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE

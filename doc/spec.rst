@@ -627,7 +627,8 @@ At six lanes there is no north pair.
      - 16.176
      - west, into channel B
 
-Both stacks are flush with their core edge and with the north core edge, and their macros abut.
+Both stacks are flush with their core edge and with the north core edge, and the macros of a stack stand six M4 pitches (0.288 um) apart, which keeps their pins on the M4 track grid.
+The lowest read-data pin of a queue macro lies 48 nm above its bottom edge, while M4 needs 72 nm between a wire and a wide shape, so abutted macros leave a spacing violation at that pin.
 Banks 1 and 2 abut back to back at the centre, on the site grid.
 The column macros stand 14.016 um above the south core edge, the first position at least 14 um away that keeps their pins on the M4 track grid, and the strip below them holds the packer.
 
@@ -717,7 +718,8 @@ No drop analysis has been run yet.
 Clock tree
 ==========
 
-The core clock enters on the west edge and runs on a trunk to the centre of the core, with double-width and double-spacing rules on the trunk.
+The core clock enters on the west edge and runs on a trunk to the centre of the core, with a double-spacing rule on the trunk.
+The rule does not double the width, because a double-width wire that meets a via's narrower enclosure forms a shape that is not a rectangle, which the kit forbids on M1 to M7.
 From there a balanced tree on M5 to M7 reaches the flops, the six lane clock gates and the macros.
 The SRAM clock pins are taken off the macro tree and hung on the register tree about 60 ps ahead of the flops that drive the macro inputs.
 This meets the macros' 50 ps input hold on all 2,136 macro inputs without delay chains.

@@ -13,6 +13,7 @@ export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(LVCD_FLOW)/lvcd/keep_registers.tcl
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \

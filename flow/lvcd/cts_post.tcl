@@ -2,9 +2,12 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# trunks at double width and spacing
-# a trunk is the chain of single-load nets from a clock port to the first branching net
-create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5:M7 *2}
+# trunks at double spacing
+# a trunk is the chain of single-load nets from a clock port to the first branching net.
+# The rule doubles the spacing only: a double-width wire that meets a via's narrower
+# enclosure makes a shape that is not a rectangle, which the kit forbids on M1 to M7
+# (LEF58_RECTONLY), and run 14's router ended with six such markers on the trunk.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach port {clk pclk} {
   set net [[$block findBTerm $port] getNet]

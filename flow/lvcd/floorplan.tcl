@@ -9,6 +9,11 @@ set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
 set site 0.054
 set channel 20.0
 set edge_gap 14.0
+# gap between the stacked lane queues. The lowest pin of a queue macro lies 48 nm above its
+# bottom edge, and the macro below covers M4 up to that edge; the kit wants 72 nm between
+# a wide shape and a wire (M4 spacing table), so abutted queues left a spacing marker at
+# each pin (run 14). Six M4 pitches keep every pin on the M4 track grid.
+set stack_gap 0.288
 
 proc snap {value origin step} {
   return [expr {$origin + round(($value - $origin) / $step) * $step}]
@@ -79,14 +84,14 @@ set north_lanes {}
 for {set lane 3} {$lane < $lanes - 3} {incr lane} {
   lappend north_lanes $lane
 }
-set stack_bottom [expr {$core_y1 - 3 * $queue_height}]
+set stack_bottom [expr {$core_y1 - 3 * $queue_height - 2 * $stack_gap}]
 foreach lane $west_lanes {
-  set y [expr {$stack_bottom + $lane * $queue_height}]
+  set y [expr {$stack_bottom + $lane * ($queue_height + $stack_gap)}]
   place [dict get $queue $lane] $core_x0 $y MY
 }
 set row 1
 foreach lane $east_lanes {
-  set y [expr {$core_y1 - $row * $queue_height}]
+  set y [expr {$core_y1 - $row * $queue_height - ($row - 1) * $stack_gap}]
   place [dict get $queue $lane] [expr {$core_x1 - $queue_width}] $y R0
   incr row
 }
