@@ -426,7 +426,7 @@ Concurrent requests
    * - Lane write and packer read on one column macro
      - The packer's read goes first, and the lane's word waits in the lane's output FIFO. The two cannot address the same word, because a column is read only after its lane has written all 64 words.
    * - Lane writes of two lanes on one column macro
-     - The lane whose column the packer waits for goes first, then the others in round-robin order. The order of other lanes is free.
+     - The lane whose column the packer waits for goes first, then the others in round-robin order. The order among the other lanes is not visible at the ports.
    * - Back-pressure at a batch close
      - The batch closes and is written as usual, and its first beats wait in the packer. The lanes go on into the other half, then fill their queues, and the credits and the batch FIFO then stop the row stream. Nothing is lost or reordered.
    * - Row-stream beat as CTRL.ENABLE falls

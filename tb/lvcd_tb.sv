@@ -10,6 +10,7 @@ module lvcd_tb;
   localparam int POLL_LIMIT = 600;
   localparam int MAX_ERRORS = 8;
   localparam int LATENCY_BOUND = 20;
+  localparam int BANKS = 4;
 
   // program operations, as tests/cases/gen_cases.py writes them
   localparam logic [7:0] OP_HEADER = 8'h00;
@@ -33,6 +34,8 @@ module lvcd_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h20;
   localparam logic [7:0] OP_APB_RESET = 8'h21;
   localparam logic [7:0] OP_WAIT_RESETS = 8'h22;
+  localparam logic [7:0] OP_EXPECT_GATES = 8'h0E;
+  localparam logic [7:0] OP_EXPECT_ROTATION = 8'h0F;
   localparam logic [7:0] OP_REPEAT = 8'h30;
   localparam logic [7:0] OP_END = 8'h3F;
 
@@ -184,6 +187,12 @@ module lvcd_tb;
   logic [127:0] previous_data;
   logic [15:0] previous_user;
   logic previous_last;
+
+  // column bank write order
+  int bank_last_lane [BANKS];
+  int unsigned bank_writes_seen [BANKS];
+  bit [BANKS-1:0] rotation_armed;
+  logic [LANES-1:0] rotation_lanes;
 
   // latency and rate figures
   bit latency_armed;
@@ -398,6 +407,45 @@ module lvcd_tb;
     expect_pointer++;
   endtask
 
+  // round robin from the lane after the last one written, lane 0 first after a reset
+  function automatic int rotation_winner(input int last, input logic [LANES-1:0] lanes);
+    for (int step = 1; step <= LANES; step++) begin
+      if (lanes[(last + step) % LANES]) begin
+        return (last + step) % LANES;
+      end
+    end
+    return -1;
+  endfunction
+
+  // each bank takes at most one write a cycle, so the count and the last address give every writer
+  task automatic watch_banks();
+    int lane;
+    int expected;
+    logic [LANES-1:0] lanes;
+    for (int n = 0; n < BANKS; n++) begin
+      if (core_reset_active) begin
+        bank_last_lane[n] = LANES - 1;
+        bank_writes_seen[n] = lvcd_mem_pkg::column_writes[n];
+        rotation_armed[n] = 0;
+      end else if (lvcd_mem_pkg::column_writes[n] != bank_writes_seen[n]) begin
+        lane = int'(lvcd_mem_pkg::column_write_address[n][7:5]);
+        if (rotation_armed[n]) begin
+          rotation_armed[n] = 0;
+          for (int l = 0; l < LANES; l++) begin
+            lanes[l] = rotation_lanes[l] && l % 2 == n % 2;
+          end
+          expected = rotation_winner(bank_last_lane[n], lanes);
+          if (lane != expected) begin
+            fail($sformatf("bank %0d: lane %0d written first after the release, round robin from lane %0d gives lane %0d",
+                           n, lane, bank_last_lane[n], expected));
+          end
+        end
+        bank_last_lane[n] = lane;
+        bank_writes_seen[n] = lvcd_mem_pkg::column_writes[n];
+      end
+    end
+  endtask
+
   task automatic source_load();
     logic [159:0] entry;
     while (1) begin
@@ -482,6 +530,8 @@ module lvcd_tb;
                          s_axis_tready, m_axis_tvalid));
         end
       end
+
+      watch_banks();
 
       // row stream source
       if (core_reset_active) begin
@@ -808,6 +858,33 @@ module lvcd_tb;
                          batch_first_cycle[last] - batch_first_cycle[first], entry[63:32]));
         end
       end
+      OP_EXPECT_GATES: begin
+        int unsigned clocks [LANES];
+        for (int l = 0; l < LANES; l++) begin
+          clocks[l] = lvcd_mem_pkg::queue_clocks[l];
+        end
+        repeat (int'(entry[31:0])) @(negedge clk);
+        for (int l = 0; l < LANES; l++) begin
+          if (entry[32 + l] && lvcd_mem_pkg::queue_clocks[l] != clocks[l]) begin
+            fail($sformatf("lane %0d: %0d clock edges at its queue macro in %0d idle cycles", l,
+                           lvcd_mem_pkg::queue_clocks[l] - clocks[l], entry[31:0]));
+          end
+        end
+      end
+      OP_EXPECT_ROTATION: begin
+        // the first write on each bank of the half after the release, with every listed lane waiting
+        if (sink_hold == 0) begin
+          fail("round-robin check armed after the column stream was released");
+        end
+        rotation_lanes = entry[LANES-1:0];
+        for (int n = 0; n < BANKS; n++) begin
+          for (int l = 0; l < LANES; l++) begin
+            if (n / 2 == int'(entry[32]) && l % 2 == n % 2 && rotation_lanes[l]) begin
+              rotation_armed[n] = 1;
+            end
+          end
+        end
+      end
       OP_LATENCY_BOUND: begin
         latency_bound = int'(entry[31:0]);
         latency_miss = (flags & FLAG_MISS) != 0;
@@ -879,6 +956,9 @@ module lvcd_tb;
     logic [159:0] entry;
     wait_source_idle();
     repeat (200) @(negedge clk);
+    if (rotation_armed != '0) begin
+      fail($sformatf("no write after the release on banks %b", rotation_armed));
+    end
     expect_resolve();
     entry = expect_memory[expect_pointer];
     if (entry[159:152] != EXPECT_END) begin
@@ -997,6 +1077,8 @@ module lvcd_tb;
     previous_data = 128'h0;
     previous_user = 16'h0;
     previous_last = 1'b0;
+    rotation_armed = '0;
+    rotation_lanes = '0;
     latency_armed = 0;
     latency_mark_cycle = 0;
     latency_count = 0;

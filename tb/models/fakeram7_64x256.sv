@@ -18,6 +18,7 @@ module fakeram7_64x256 (
 
   // single port, read data of the old contents, undefined after an idle cycle
   always @(posedge clk) begin
+    lvcd_mem_pkg::queue_clocks[index] <= lvcd_mem_pkg::queue_clocks[index] + 1;
     if (ce_in) begin
       rd_out <= lvcd_mem_pkg::queue_mem[index][addr_in];
       if (we_in) begin

@@ -23,6 +23,7 @@ module fakeram_256x128 (
       if (we_in) begin
         lvcd_mem_pkg::column_mem[index][addr_in] <= wd_in;
         lvcd_mem_pkg::column_writes[index] <= lvcd_mem_pkg::column_writes[index] + 1;
+        lvcd_mem_pkg::column_write_address[index] <= addr_in;
       end
     end else begin
       rd_out <= {4{$urandom()}};

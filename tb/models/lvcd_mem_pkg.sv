@@ -8,6 +8,10 @@ package lvcd_mem_pkg;
   int unsigned column_writes [4];
   int unsigned queue_writes [8];
 
+  // address of each column macro's last write, and the clock edges that reach each queue macro
+  logic [7:0] column_write_address [4];
+  int unsigned queue_clocks [8];
+
   // macro number from an instance path: the digits after the last "[" that follows key
   function automatic int index_from_path(string path, string key);
     int position;

@@ -45,6 +45,8 @@ OP_WAIT_COMMIT = 0x15
 OP_CORE_RESET = 0x20
 OP_APB_RESET = 0x21
 OP_WAIT_RESETS = 0x22
+OP_EXPECT_GATES = 0x0E
+OP_EXPECT_ROTATION = 0x0F
 OP_REPEAT = 0x30
 OP_END = 0x3F
 
@@ -232,6 +234,14 @@ class Run:
 
     def expect_pace(self, first, last, cycles):
         self.emit(record(OP_EXPECT_PACE, data=(cycles << 32) | (last << 16) | first))
+
+    def expect_gates_closed(self, lanes, cycles):
+        mask = sum(1 << lane for lane in lanes)
+        self.emit(record(OP_EXPECT_GATES, data=(mask << 32) | cycles))
+
+    def expect_rotation(self, half, lanes):
+        mask = sum(1 << lane for lane in lanes)
+        self.emit(record(OP_EXPECT_ROTATION, data=(half << 32) | mask))
 
     def latency_bound(self, cycles, listed_miss=False):
         self.emit(record(OP_LATENCY_BOUND, FLAG_MISS if listed_miss else 0, data=cycles))
@@ -435,6 +445,9 @@ def latency_run(lanes):
             stream.extend(row_bytes([(lane_tag, random_varint(rng, 1))]))
         run.send(stream, last=False)
         run.drain()
+
+        # every other lane is idle, with no batch in flight that enables it, so its gate stays closed
+        run.expect_gates_closed([other for other in range(lanes) if other != lane], 40)
         run.wait_clk(100)
 
         # no credit wait here, so the base path, one cycle for the second group and two decode cycles
@@ -872,7 +885,63 @@ def stall_run(lanes):
     run.send(rows(156 + 256 * 2 + 30, [0x41, 0x42, 0x43]), last=True)
     run.expect_stall(500)
     run.check()
+
+    # one lane alone writes batch b, every lane then waits with its first word of batch b + 2 for that
+    # half, and each bank's first write after the release goes to the next waiting lane after it
+    remaining = -run.model.rows_completed % ROWS_PER_BATCH
+    if remaining:
+        run.send(rows(remaining, [0x41, 0x43]), last=True)
+    everyone = make_map([(0x44 + lane, lane) for lane in range(lanes)], rng=rng)
+    for alone in (2, 3):
+        run.write_map(make_map([(0x44 + alone, alone)], rng=rng))
+        run.commit()
+        run.write_map(everyone)
+        run.sink(100, hold=2500)
+        run.send(rows(ROWS_PER_BATCH, [0x44 + alone]), last=True)
+        run.commit()
+        half = (run.model.rows_completed // ROWS_PER_BATCH + 1) % 2
+        run.send(rows(ROWS_PER_BATCH + 20, [0x44 + lane for lane in range(lanes)]), last=False)
+        run.wait_clk(300)
+        run.expect_rotation(half, range(lanes))
+        run.send(rows(ROWS_PER_BATCH - 20, [0x44 + lane for lane in range(lanes)]), last=True)
+        run.drain()
+    run.check()
+
+    # each lane falls a few queue words behind its byte packer and then catches up while fields still arrive
+    for lane in range(lanes):
+        for slow_rows in (90, 92, 95):
+            catch_up(run, rng, 0x44 + lane, lane, 0x4F, slow_rows)
+    run.check()
     return run
+
+
+# The column stream is held until the lane has written two batches and waits with the first word of the
+# third. Rows with three dropped 5-byte fields arrive during the stall, so the queue holds a few words at
+# the release. The rest bring 1.45 lane fields a cycle, which the decoder outpaces only slowly, so it
+# leaves words while the write word is two ahead, and now and then the next append spills into a new word.
+# The row counts are tuned to the RTL's timing, and each lane meets that case at least five times in its
+# three passes. The decoder has caught up by row 200, and short rows complete the batch.
+def catch_up(run, rng, tag, lane, spare, slow_rows):
+    remaining = -run.model.rows_completed % ROWS_PER_BATCH
+    if remaining:
+        run.send(sum((row_bytes([(tag, random_varint(rng, 1))]) for _ in range(remaining)), []), last=True)
+    run.write_map(make_map([(tag, lane)], rng=rng))
+    run.commit()
+    run.sink(100, hold=360)
+    stream = []
+    for _ in range(2 * ROWS_PER_BATCH):
+        stream.extend(row_bytes([(tag, random_varint(rng, 1))]))
+    for row in range(ROWS_PER_BATCH):
+        fields = [(tag, varint(rng.getrandbits(35), 5))]
+        if row < slow_rows:
+            fields += [(spare, varint(rng.getrandbits(35), 5)) for _ in range(3)]
+        elif row >= 200:
+            fields = [(tag, random_varint(rng, 1))]
+        else:
+            fields.append((spare, varint(rng.getrandbits(28), 4)))
+        stream.extend(row_bytes(fields))
+    run.send(stream, last=True)
+    run.drain()
 
 
 def core_reset_run(lanes):
