@@ -3,7 +3,7 @@ Runs
 
 Timing is ``func`` at SS with placement parasitics (the flow's own report, ``flow/report_place.tcl``), before
 any repair after placement, up to run 8, with the parasitics of the stage reached after that, and from the
-sign-off command for run 12. Run 14's timing is the sign-off command's, which equalled the flow's own report. Area is standard cells and macros at the stage reached. Hold, overflow and DRC
+sign-off command for run 12. The timing of runs 14 and 15 is the sign-off command's, which equalled the flow's own report within 0.1 ps. Area is standard cells and macros at the stage reached. Hold, overflow and DRC
 are not measured before routing.
 
 .. list-table::
@@ -150,14 +150,24 @@ are not measured before routing.
      - not run
      - not measured
    * - 14
-     - r13_route_layers.rst
+     - r13_route_layers.rst, r14_route_eco.rst
      - run 10's tree, layer adjustments, repair 20% under slew and capacitance limits
-     - GDS and part of sign-off
+     - GDS and sign-off
      - -12.3
      - -0.27
      - +1.1 ps at FF, both modes
      - 0
-     - 10 (router)
+     - 10 (router and sign-off)
+     - not measured
+   * - 15
+     - r14_route_eco.rst
+     - run 14's route, post-route ECO stage (72 threshold-voltage swaps)
+     - GDS and sign-off
+     - +12.0
+     - 0
+     - +1.1 ps at FF, both modes
+     - 0
+     - 10 (router and sign-off)
      - not measured
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst.

@@ -51,6 +51,20 @@ On the same database without the cut the item passes with 8 chains of 1,928 flop
 
 It exited with status 1. The unchanged DEF passed with 0.00%.
 
+The post-route ECO stage
+------------------------
+
+``flow/lvcd/route_eco.tcl`` reads the router's violation report and stops when the ECO raises the count.
+Its parser was sourced on its own in ``tclsh`` and given a copy of run 14's report with one foreign line
+appended, and a path that does not exist:
+
+.. code-block:: text
+
+   failed: unparsed line in /tmp/bad_markers.rpt: something else
+   failed: no router report /tmp/none.rpt
+
+On run 14's own report it read all 10 markers.
+
 The gate-level checks
 ---------------------
 

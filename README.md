@@ -7,9 +7,9 @@ Batches of 256 rows are held in four 256x128 SRAMs, two batches ping-ponged, and
 another on a second 128-bit AXI4-Stream. The block is one flat ASAP7 design at 1.0 GHz with six lanes,
 each with its own 64x256 queue SRAM.
 
-![routed block, run 14](runs/r13_routing.png)
+![routed block, runs 14 and 15](runs/r13_routing.png)
 
-The routed base of run 14: queue macros in stacks of three at the west and east edges, the four column macros
+The routed base of runs 14 and 15: queue macros in stacks of three at the west and east edges, the four column macros
 as two facing pairs in the south centre, the ingest and register file in the south-west, and the clock trunk
 from the west edge.
 
@@ -17,42 +17,44 @@ from the west edge.
 
 The block is not signed off. The base RTL is frozen at commit 8371513 ("Register the ingest's room levels,
 add a skid after the rows stage, copy spine and read selects"), and the two late changes are patches in
-`eco/` applied to copies. Run 14 took the base to GDS with a converged detailed route: 10 router
-violations are left, six on the clock trunk's double-width wires on M5 and four at queue macro pin edges on
-M4. Its sign-off run, in parts, passed size, structure, placement, grid, macros, LVS (traced metal, no
-device deck in the kit), parasitics, corners, clocks, constraints and exceptions, with hold met in both modes and setup short by 12.3 ps on
-51 endpoints and one pin 0.6 ps over the slew limit. Its routing and antenna checks had not reported when
-these figures were written, and DRC and the checks of function, crossings and power were not run on it.
-Run 12 (a detailed route stopped after two passes) was judged in full by the sign-off command: the function checks, gate-level
-simulation, equivalence of the final and synthesized netlists, structure, crossings, placement, macros,
-grid, power, IR drop, clocks and constraints passed, while setup, shift-mode hold, slew, DRC and the
-comparison with the RTL failed. The cause of the last is known (runs/r12_register_merges.rst). The
+`eco/` applied to copies. Run 15 is the latest layout: run 14's detailed route after the post-route ECO
+stage, which swapped 72 cells to the faster threshold voltage of the same cell and changed no wire. The
+sign-off command judged runs 14 and 15 in full. On run 15 setup, hold, slew and capacitance pass in both
+modes and corners (setup +12.0 ps at SS, hold +1.1 ps at FF), as do the function checks, gate-level
+simulation, equivalence, structure, crossings, placement, macros, grid, LVS (traced metal, since the kit
+has no device deck), power, IR drop, DRC, clocks and the constraint checks. Three items are open. Routing
+keeps the 10 markers of run 14's route: six Rect Only on the clock trunk's double-width wires on M5 and four
+M4 spacing at the lowest pin of each stacked queue macro. The comparison with the RTL fails on 64 register
+bits that synthesis merged into equal registers of other names (runs/r12_register_merges.rst). The
 nine-item latency case with a 15-byte completing beat takes 21 cycles on the base, one over the bound.
-Run 14's figures come from the flow of commit "Global route: repair 20% under the slew and capacitance
-limits, since run 12 left 17 pins over 320 ps after routing", run 12's from commit "Run the function checks
-beside the flow in CI, and route under jemalloc", and the bench figures from commit "Bench: nine-item
-latency runs in every lane".
+The flow at the head of this repository removes the causes of the first two (double spacing only on the
+trunk, 0.288 um between stacked macros, both registers of each merged pair kept), and the run that carries
+these changes (run 16) has not reached the detailed route yet.
+Run 15's figures come from the flow of commit "Post-route ECO stage: threshold-voltage swaps against the
+extracted route first" on run 14's route, run 14's from commit "Global route: repair 20% under the slew and
+capacitance limits, since run 12 left 17 pins over 320 ps after routing", and the bench figures from
+commit "Bench: round-robin order, idle clock gates and a queue catch-up case".
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Input rate, sustained workload | 16 bytes a cycle | 16.000 | bench run `test=workload`, RTL | met |
 | Output rate, sustained workload | 4 values a cycle | 4.000 | bench run `test=workload`, RTL | met |
 | Batch-to-output latency | at most 20 cycles | 21 in the nine-item case with 15 bytes kept (20 with 16), every lane | bench, RTL | open |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make function` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `make function` | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `make function` | met |
-| Core clock, setup at SS with OCV | 1.0 GHz | WNS -12.3 ps, TNS -0.27 ns, 51 of 32,994 endpoints | run 14, sign-off | open |
-| Hold at SS and FF | no violation | +1.1 ps at FF and +28.9 ps at SS, both modes | run 14, sign-off | met |
-| Slew | Liberty's limits | one pin at 320.6 ps against 320 | run 14, sign-off | open |
-| Cells | about 50,000 planned, ceiling 100,000 | 132,668 at synthesis, 145,053 routed | runs 8 and 14 | over the plan |
+| Core clock, setup at SS with OCV | 1.0 GHz | WNS +12.0 ps in func, +4.29 ns in shift | run 15, sign-off | met |
+| Hold at SS and FF | no violation | +1.1 ps at FF and +28.9 ps at SS, both modes | run 15, sign-off | met |
+| Slew | Liberty's limits | no pin over | run 15, sign-off | met |
+| Cells | about 50,000 planned, ceiling 100,000 | 132,668 at synthesis, 145,053 routed | runs 8 and 15 | over the plan |
 | Lanes | 6 to 8 | 6 | runs 2 and 3 | set from the cell count |
 | Utilization at floorplan | 46% | 46.00% | run 8 | met |
 | Outline | 1.5:1, long edge south | 323.352 x 215.568 um | run 8 | met |
-| Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 12 | met |
-| Scan | 8 chains, balanced within 5% | 8 chains of 1,928 flops on the routed database, shift simulation passes | run 12 | met |
-| Clock skew at port registers | 30 ps | func 18.9 ps at SS; shift 81.9 ps at SS | run 14, `scripts/clock_report.tcl` | open in shift |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 12 | met |
-| Static IR drop | within 3% per rail | 1.19% (8.4 mV), estimate | run 12, sign-off | met |
-| Routing | signals M1 to M7, no violation | M2 to M7, 10 router violations after 64 passes, no antenna violation | run 14 | open |
+| Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 15, `scripts/check_floorplan.py --final` | met |
+| Scan | 8 chains, balanced within 5% | 8 chains of 1,928 flops on the routed database, shift simulation passes | run 15, `scripts/shift_sim.py` | met |
+| Clock skew at port registers | 30 ps | func 18.9 ps at SS; shift 81.9 ps at SS | run 15, `scripts/clock_report.tcl` | open in shift |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 15, `scripts/check_floorplan.py --final` | met |
+| Static IR drop | within 3% per rail | 1.19% on VDD (8.4 mV), 1.09% on VSS, estimate | run 15, sign-off | met |
+| Routing | signals M1 to M7, no violation | M2 to M7, 10 violations (router and sign-off agree) | runs 14 and 15 | open |
 | Stepping B | signs off | bench passes (single-tag rate 2.000 fields a cycle); patch adds 173 cells on the global-routed base | bench, `flow/eco/patch.py` | not routed |
 | B with overlong flag | signs off | bench passes; patch adds 200 cells, the limit, on B's global-routed database | bench, `flow/eco/patch.py` | not routed |
 
