@@ -189,4 +189,7 @@ the same figures as run 8 (setup WNS -20.5 ps, TNS -1.3 ns), the floorplan check
 With the function checks beside the flow (``make -j3 ci``), a clean clone of commit "Add the physical ECO flow
 and the sign-off configurations of both late changes" passed in 44 minutes with the same placement figures, on a machine that ran run 12's
 final report and both parts of its sign-off at the same time, so its time says nothing about an idle
-machine.
+machine. A clean clone of commit "Record runs 14 and 15 in full sign-off", the first with the kept
+registers, the stack gap and the new bench, passed in 39 minutes (2,326 s) beside run 16's global route:
+29 of 30 mutants, a global placement at setup WNS -8.6 ps and TNS -79.1 ps, the floorplan check with an
+outline of 324.324 by 216.216 um and 8 chains of 1,936 flops, ``--early`` and the four-state simulation.

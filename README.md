@@ -48,7 +48,7 @@ commit "Bench: round-robin order, idle clock gates and a queue catch-up case".
 | Cells | about 50,000 planned, ceiling 100,000 | 132,668 at synthesis, 145,053 routed | runs 8 and 15 | over the plan |
 | Lanes | 6 to 8 | 6 | runs 2 and 3 | set from the cell count |
 | Utilization at floorplan | 46% | 46.00% | run 8 | met |
-| Outline | 1.5:1, long edge south | 323.352 x 215.568 um | run 8 | met |
+| Outline | 1.5:1, long edge south | 323.352 x 215.568 um in runs 8 to 15; 324.324 x 216.216 um with the 64 kept registers | runs 8 to 15, CI placement | met |
 | Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 15, `scripts/check_floorplan.py --final` | met |
 | Scan | 8 chains, balanced within 5% | 8 chains of 1,928 flops on the routed database, shift simulation passes | run 15, `scripts/shift_sim.py` | met |
 | Clock skew at port registers | 30 ps | func 18.9 ps at SS; shift 81.9 ps at SS | run 15, `scripts/clock_report.tcl` | open in shift |
@@ -77,8 +77,9 @@ preloads to keep its memory within the machine.
 This runs the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through
 global placement, the floorplan and scan check (`scripts/check_floorplan.py`), `signoff run --early` on
 the placed database and the four-state simulation on the synthesized netlist. CI runs it as
-`make -j3 ci NUM_CORES=6`, the function checks beside the flow. It took 41.5 minutes one after the other on a
-clean checkout with an empty HOME, and 44 minutes side by side on a machine busy with other runs.
+`make -j3 ci NUM_CORES=6`, the function checks beside the flow. A clean clone of commit "Record runs 14 and
+15 in full sign-off" passed in 39 minutes with an empty HOME, on a machine busy with other runs, against an
+aim of 20 minutes that is not met.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make early`,
 `make function`, `make fourstate` and `make shift` (the project's gate-level checks) and `make gate-faults`
