@@ -169,6 +169,16 @@ are not measured before routing.
      - 0
      - 10 (router and sign-off)
      - not measured
+   * - 16
+     - r14_route_eco.rst
+     - kept registers, trunk at double spacing only, gaps between stacked macros
+     - global route
+     - -10.1
+     - -0.03
+     - +19.6 ps at FF
+     - 0
+     - not run
+     - not measured
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst.
 

@@ -184,3 +184,64 @@ buffers into the queue macro, whose clock leads the register's by 122 ps. Slew p
 320 at SS, capacitance at 14.9 fF against 23.0. Power is 119.8 mW on the workload at TT and the static drop
 1.19% on VDD and 1.09% on VSS, both estimates since the macro views are typical only. The routing check took
 84 minutes and again found exactly the router's 10 markers.
+
+Run 16, up to the global route
+------------------------------
+
+Run 16 is the first run from synthesis with the flow of commit "Next run from synthesis: keep both
+registers of the 64 bit pairs that synthesis merged", started with ``make grt`` at 4 threads. It keeps
+both registers of each merged pair, gives the clock trunk double spacing at the default width, and leaves
+0.288 um (six M4 pitches) between the stacked queue macros. A first start with a gap of 0.27 um (one row)
+was stopped during its global route, since that gap put every pin of the lower macros off the M4 track
+grid. With 0.288 um a count of the macro pins against the M4 tracks of the floorplan found none off the
+grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Runs 8 to 14
+     - Run 16
+   * - Flip-flops at synthesis
+     - 15,424
+     - 15,488
+   * - Cells at synthesis
+     - 132,668
+     - 133,114
+   * - Outline
+     - 323.352 x 215.568 um
+     - 324.324 x 216.216 um
+   * - Setup at global placement
+     - -20.5 ps, TNS -1.3 ns (run 8)
+     - -8.6 ps, TNS -79.1 ps
+   * - Setup after the tree, placement parasitics
+     - -81.8 ps, 526 endpoints (run 10)
+     - -79.4 ps, 548 endpoints
+   * - Hold buffers of the tree stage
+     - 13,126 (run 10)
+     - 12,881
+   * - Hold buffers of the global route
+     - 1,486 (run 14)
+     - 2,299
+   * - Global route overflow
+     - 0 (run 14)
+     - 0
+   * - Global route wire length
+     - 1,429,809 um (run 14)
+     - 1,410,655 um
+   * - Setup and hold of the written database, flow's report
+     - -5.8 ps and +19.6 ps (run 14)
+     - -10.1 ps on 5 endpoints and +19.6 ps
+   * - Standard cells after the global route
+     - 145,053 routed (run 14)
+     - 144,797
+
+The synthesis hook added exactly the 64 flip-flops. The placement of CI at 6 threads gave the same setup
+figures as run 16's at 4. The global route took 80 minutes and 5.0 GB, and its heat map for the congestion
+picture was not written (GUI-0072, "Routing Congestion" is not populated with data), so run 16 has no
+congestion picture yet. Its detailed route, which must run alone, has not been started.
+
+.. image:: r15_placement.png
+
+The picture is drawn by ``scripts/layout_picture.py`` from the global route's database. Most cells of the
+flat netlist carry no unit name and are drawn grey.

@@ -28,8 +28,9 @@ M4 spacing at the lowest pin of each stacked queue macro. The comparison with th
 bits that synthesis merged into equal registers of other names (runs/r12_register_merges.rst). The
 nine-item latency case with a 15-byte completing beat takes 21 cycles on the base, one over the bound.
 The flow at the head of this repository removes the causes of the first two (double spacing only on the
-trunk, 0.288 um between stacked macros, both registers of each merged pair kept), and the run that carries
-these changes (run 16) has not reached the detailed route yet.
+trunk, 0.288 um between stacked macros, both registers of each merged pair kept). Run 16 carries these
+changes up to a global route with no overflow (setup -10.1 ps on 5 endpoints and hold +19.6 ps by the
+flow's report), and its detailed route has not been started.
 Run 15's figures come from the flow of commit "Post-route ECO stage: threshold-voltage swaps against the
 extracted route first" on run 14's route, run 14's from commit "Global route: repair 20% under the slew and
 capacitance limits, since run 12 left 17 pins over 320 ps after routing", and the bench figures from
