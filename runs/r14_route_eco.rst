@@ -3,8 +3,8 @@ Run 15: post-route ECO by threshold-voltage swaps
 
 Run 15 is run 14's detailed route (``5_3_fillcell.odb``) taken through the post-route ECO stage of commit
 "Post-route ECO stage: threshold-voltage swaps against the extracted route first" (``flow/lvcd/route_eco.tcl``)
-and then fill, the final report and the GDS, with the commands of ``make route`` and ``make final``, started
-by hand in a scratch folder at 8 threads. Run 14 is judged in full below as well, since both runs share
+and then fill, the final report and the GDS, with the commands of the Makefile's ECO stage and of ``make
+final``, started by hand in a scratch folder at 8 threads. Run 14 is judged in full below as well, since both runs share
 every wire.
 
 The stage
@@ -29,17 +29,18 @@ The hold figure here combines both modes under the flow constraints, whose scan 
 -2.1 ps before the stage as well, while sign-off measures +1.1 ps at FF on run 14, and the stage leaves it
 as it was. The stage took 6.5 minutes and 3.9 GB. The NETS section of run 15's final DEF equals run 14's
 (same checksum), and a comparison of the two databases found 72 cells with another master and no net that
-lost its wire. The final report's routing view equals run 14's byte for byte, so ``r13_routing.png``
-and ``r13_congestion.png`` stand for run 15 as well.
+lost its wire. The final report's routing view, shrunk as for run 14, is identical to ``r13_routing.png``,
+so that picture and ``r13_congestion.png`` (the same global route) stand for run 15 as well.
 
-Three earlier tries of the stage failed and shaped it:
+Earlier tries of the stage failed and shaped it:
 
 * With resizing and hold repair in one step (56 cells resized, 2 hold buffers, 181 nets to reroute), the
   detailed route on the whole block was killed by the kernel at 30 GB in its first pass, at 8 threads
   with a sign-off run beside it. That branch of the stage has not yet run to its end. It must run
   alone, like the base's detailed route.
 * ``repair_design`` on the routed database stopped with RSZ-0074 ("Failed to build tree from global
-  routes"), so the stage repairs slew by changing the driver of each pin over the limit.
+  routes"), so the stage repairs slew by changing the driver of each pin over the limit. One try of that
+  repair stopped on a wrong call in the script (``sta::equiv_cells`` compares two cells).
 * A cell swap without the global router in incremental mode crashed in its database callback (SIGSEGV in
   ``GlobalRouter::addDirtyNet``). Ending incremental mode after the swaps then destroyed the wires of all
   222 nets on the swapped cells. A count of routed nets in the final database showed this before any
@@ -112,9 +113,9 @@ TT, an estimate since the macro views are typical only), parasitics, corners, mu
 VDD and 1.09% on VSS, an estimate), clocks (16 of 16), constraints, exceptions and sdc passed. The kit has
 no antenna rules, so ``antenna`` does not apply. DRC found nothing in the 146 windows that it drew
 (70,869 markers in 15 rules that stock blocks break too are not judged), so its pending row went. The
-record wrote ``runs/signoff.csv`` for the first time, so that row went too. The routing check took 94
-minutes of the 96. It found exactly the router's 10 markers, and notes that it holds nets with a
-non-default rule to the LEF's spacing only.
+record wrote ``runs/signoff.csv`` for the first time, so that row went too. The routing check reported
+last, 94 minutes into the run. It found exactly the router's 10 markers, and notes that it holds nets
+with a non-default rule to the LEF's spacing only.
 
 Own checks and views of run 15
 ------------------------------
@@ -182,8 +183,8 @@ corner, from the slack check:
 The worst setup path at SS runs from the lane's staged length through two 16-load nets and two hold
 buffers into the queue macro, whose clock leads the register's by 122 ps. Slew peaks at 305.6 ps against
 320 at SS, capacitance at 14.9 fF against 23.0. Power is 119.8 mW on the workload at TT and the static drop
-1.19% on VDD and 1.09% on VSS, both estimates since the macro views are typical only. The routing check took
-84 minutes and again found exactly the router's 10 markers.
+1.19% on VDD and 1.09% on VSS, both estimates since the macro views are typical only. The routing check
+reported last, 84 minutes into the run, and again found exactly the router's 10 markers.
 
 Run 16, up to the global route
 ------------------------------
