@@ -78,9 +78,10 @@ preloads to keep its memory within the machine.
 This runs the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through
 global placement, the floorplan and scan check (`scripts/check_floorplan.py`), `signoff run --early` on
 the placed database and the four-state simulation on the synthesized netlist. CI runs it as
-`make -j3 ci NUM_CORES=6`, the function checks beside the flow. A clean clone of commit "Record runs 14 and
-15 in full sign-off" passed in 39 minutes with an empty HOME, on a machine busy with other runs, against an
-aim of 20 minutes that is not met.
+`make -j3 ci NUM_CORES=6`, the function checks beside the flow. Clean clones with an empty HOME passed in
+39 minutes beside other runs (commit "Record runs 14 and 15 in full sign-off") and in 40 minutes on an
+otherwise idle machine (commit "Record run 16 up to its global route"), against an aim of 20 minutes that
+is not met.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make early`,
 `make function`, `make fourstate` and `make shift` (the project's gate-level checks) and `make gate-faults`
