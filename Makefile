@@ -76,16 +76,14 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha
 	  $(OPENROAD) flow/cell_report.tcl
 
 # floorplan, macros, taps and power grid
-FLOORPLAN_INPUTS = $(STAMPS)/netlist.sha flow/size_core.tcl \
+FLOORPLAN_INPUTS = $(STAMPS)/netlist.sha \
 	flow/lvcd/floorplan.tcl flow/lvcd/pins.tcl flow/lvcd/pdn.tcl flow/scan_replace.tcl
 
 $(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.odb FORCE
 	$(call digest,$(FLOORPLAN_INPUTS),$(DONT_USE) $(call section,timing corners) $(call section,floorplan))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
-	RESULTS_DIR=$(RESULTS) UTILIZATION=46 ASPECT=1.5 $(OPENROAD) flow/size_core.tcl
-	$(ORFS) DIE_AREA="$$(sed -n 1p $(RESULTS)/core_size.txt)" \
-	  CORE_AREA="$$(sed -n 2p $(RESULTS)/core_size.txt)" do-floorplan
+	$(ORFS) do-floorplan
 
 # global placement
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl \

@@ -13,7 +13,7 @@ package lvcd_pkg;
   localparam int MAP_ENTRIES = 16;
 
   // per-lane staging, counted in items (one field or one filler)
-  localparam int STAGE_DEPTH = 8;
+  localparam int STAGE_DEPTH = 9;
   localparam int CREDIT_BITS = 4;
 
   // batches and columns

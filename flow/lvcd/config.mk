@@ -25,6 +25,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
+# the outline is fixed at RTL freeze. The core keeps 2.16 um to the die on every side, and
+# its height of 784 rows puts the north macros' pins on the M4 track grid.
+export DIE_AREA = 0 0 324.324 216.216
+export CORE_AREA = 2.160 2.160 322.164 213.840
 export FOOTPRINT_TCL = $(LVCD_FLOW)/lvcd/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LVCD_FLOW)/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 1
