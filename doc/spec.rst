@@ -520,15 +520,13 @@ Floorplan
 Outline
 -------
 
-The die is a rectangle of 1.5 to 1 with the long edge south.
-Its size is set for 46% utilization, counted as standard-cell and macro area over core area at the floorplan of the synthesized netlist.
-The core keeps 2.16 um to the die on the west, south and east, and 1.08 um to 3.24 um on the north, which makes the die exactly 1.5 to 1.
-The core height is a multiple of eight rows (2.16 um), because only then do the macros that are flush with the north core edge have their pins on the M4 track grid.
-The target core area is the cell and macro area of the synthesized netlist divided by 0.46.
-For each such height the core width is the target area divided by the height, on the site grid, and the height whose 1.5 to 1 die leaves a north margin in that range is taken.
-The flow applies this rule in ``flow/size_core.tcl``.
+The die is a rectangle of 324.324 x 216.216 um (70,124.0 um2, 1.5 to 1) with the long edge south, and the flow takes it as fixed.
+It was set at RTL freeze for 46% utilization, counted as standard-cell and macro area over core area at the floorplan of the synthesized netlist.
+The core keeps 2.16 um to the die on every side.
+Its height of 784 rows (211.68 um) is a multiple of eight rows, because only then do the macros that are flush with the north core edge have their pins on the M4 track grid.
+The floorplan check holds the utilization of each new synthesis to 46% within one point, and a change that needs more area reopens the outline.
 
-.. list-table:: Outline of run 3
+.. list-table:: Outline of run 17
    :header-rows: 1
    :widths: 60 40
 
@@ -539,21 +537,17 @@ The flow applies this rule in ``flow/size_core.tcl``.
    * - Column macros, 4 of 16.72 x 84.00 um
      - 5,617.9 um2
    * - Standard cells of the synthesized netlist
-     - 14,435.5 um2
+     - 16,474.2 um2
    * - Sum
-     - 29,390.0 um2
-   * - Core area for 46%
-     - 63,891 um2
-   * - Core, 760 rows by 5,766 sites
-     - 311.364 x 205.200 um, 63,892 um2, 46.00%
+     - 31,428.7 um2
+   * - Core, 784 rows by 5,926 sites
+     - 320.004 x 211.680 um, 67,738.4 um2, 46.40%
    * - Core in die coordinates
-     - 2.16 to 313.524 by 2.16 to 207.36 um
-   * - Die, north margin 3.096 um
-     - 315.684 x 210.456 um
+     - 2.16 to 322.164 by 2.16 to 213.84 um
+   * - Die
+     - 324.324 x 216.216 um
 
-After global placement run 3 holds 31,056 um2 of cells and macros in the same core, which is 48.6%.
-The macros leave 48,937 um2 for standard cells, of which the synthesized cells take 29.5% and the placed cells 32.9%.
-The plan had estimated 8,000 um2 of standard cells and a core of about 57,000 um2 at eight lanes.
+The macros leave 52,783.9 um2 for standard cells, of which the synthesized cells of run 17 take 31.2%.
 
 Macro placement
 ---------------

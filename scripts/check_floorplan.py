@@ -6,10 +6,9 @@ import sys
 
 import odb
 
+OUTLINE = (324.324, 216.216)
 UTILIZATION = 46.0
-UTILIZATION_TOLERANCE = 0.25
-ASPECT = 1.5
-ASPECT_TOLERANCE = 0.005
+UTILIZATION_TOLERANCE = 1.0
 EDGE_GAP = 14.0
 CHANNEL = 20.0
 CHAINS = 8
@@ -91,11 +90,11 @@ def check_outline(results, synth_block, block):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * cells / core_area
     results.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.2f}% of the core at synthesis (target {UTILIZATION}%)")
+                 f"{utilization:.2f}% of the fixed core at synthesis (target {UTILIZATION} +- {UTILIZATION_TOLERANCE}%)")
     width, height = die[2] - die[0], die[3] - die[1]
-    aspect = width / height
-    results.item("outline", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE and width > height,
-                 f"{width:.3f} by {height:.3f} um, {aspect:.4f} to 1, long edge south")
+    fixed = abs(width - OUTLINE[0]) < 0.0005 and abs(height - OUTLINE[1]) < 0.0005 and die[0] == 0 and die[1] == 0
+    results.item("outline", fixed,
+                 f"{width:.3f} by {height:.3f} um, {width / height:.4f} to 1 (fixed {OUTLINE[0]} by {OUTLINE[1]})")
     return core
 
 

@@ -40,7 +40,6 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LVCD_FLOW)/scan_stitch.tcl
-export HOLD_SLACK_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -53,6 +52,7 @@ export PRE_DETAIL_PLACE_TCL = $(LVCD_FLOW)/lvcd/dpl_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(LVCD_FLOW)/lvcd/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 20
 export POST_CTS_TCL = $(LVCD_FLOW)/lvcd/cts_post.tcl
 export LVCD_CTS_SDC = $(LVCD_ROOT)/constraints/lvcd_flow.sdc
 
