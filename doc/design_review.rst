@@ -6,6 +6,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 They worked concrete cases through it and reported only faults that they could show, each with its failing case.
 Findings R1 to R10 come from that review.
 The revised plan was reviewed a second time, which gave cases C1 to C6.
+Case L1 came later from the latency count of the specification and the sign-off of run 14, and it changed the staging depth.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 Runs named ``test=`` are the twelve runs of the top-level testbench, which all pass on the RTL.
 Over them the bench detects 26 of 30 mutants and all 20 in control logic, and covers every line and 310 of 313 branches of the RTL.
@@ -30,7 +31,7 @@ A case marked planned is covered by no run yet.
      - high
      - The first latency budget of 17 cycles left out the serialized last writes of four lanes that end on one macro (3 cycles), a second ingest pass when the completing beat holds more than four fields, and a last varint that straddles a queue word already in the SRAM (3 cycles through the macro). These cases came to 20 to 22 cycles against the bound of 20.
      - The base path is cut to 14 cycles, because the arbiter drives the macro, the macro output loads the output register and the decode takes 3 cycles. The queue also bypasses from the last word written. With the fix of C4 the worst case meets the bound (specification, section Latency).
-     - ``test=latency``, with all lanes ending together, a completing beat of eight 2-byte fields and ``tlast``, and a 5-byte varint in row 0 so that row 255 straddles a queue word. ``test=backlog``, with every lane closing a batch by a 5-byte varint that spills into its next queue word. The nine-item case of the specification, section Latency, measures 20 cycles with 16 bytes kept and 21 with 15 bytes, one over the bound, which is open in the base.
+     - ``test=latency``, with all lanes ending together, a completing beat of eight 2-byte fields and ``tlast``, and a 5-byte varint in row 0 so that row 255 straddles a queue word. ``test=backlog``, with every lane closing a batch by a 5-byte varint that spills into its next queue word. The nine-item case of the specification, section Latency, measures 18 cycles with 16 bytes kept and 19 with 15 bytes (case L1).
    * - R3
      - high
      - Rows of 2-byte fields put eight complete fields in one beat. The ingest takes four and can carry only the bytes of one incomplete field, so the other four are lost and their lanes slip by one row.
@@ -89,7 +90,7 @@ A case marked planned is covered by no run yet.
    * - C4
      - high
      - A completing beat of eight one-field rows of 2-byte fields ends at ``tlast`` while row 247 is still open. Each lane receives nine items from it, the second group waits for credits, and each lane decodes its last five items in three cycles. With the packer waiting until all columns of the batch are written, and the last words of eight lanes serialized on two macros, the first beat comes 23 cycles after the completing beat.
-     - The packer starts each column as soon as its lane has written all 64 words, the lane that it waits for gets write priority after the packer's read, and latency is counted with the column stream idle and ready and no backlog. The worst case then meets the bound with no margin when the completing beat keeps all 16 bytes. With 15 bytes it comes to 21 cycles, which is open (specification, section Latency).
+     - The packer starts each column as soon as its lane has written all 64 words, the lane that it waits for gets write priority after the packer's read, and latency is counted with the column stream idle and ready and no backlog. At a staging depth of eight items the worst case then met the bound with no margin when the completing beat kept all 16 bytes, and came to 21 cycles with 15 bytes (case L1).
      - ``test=latency`` and ``test=backlog`` as for R2, with the nine-item case of the specification, section Latency, in every lane.
    * - C5
      - high
@@ -101,3 +102,8 @@ A case marked planned is covered by no run yet.
      - A beat ends at ``tlast`` inside the first field of a new row. If the row opened on its tag, ``tlast`` would close it and send fillers to all enabled lanes, adding a row of zeros that the model does not have and shifting the later rows of the batch.
      - A row opens only when its first field is complete. A truncated first field opens no row and produces no fillers, and it sets TRUNCATED and counts in DROPPED.
      - ``test=malformed``, with a truncated first field at ``tlast``, against the model and the counters.
+   * - L1
+     - high
+     - The nine-item case of C4 with a completing beat that keeps 15 bytes, because its first byte ends a field carried from the beat before. At a staging depth of eight items the lane has four credits after the first group, the second group waits three cycles for credits, and the beat's keep adds one cycle, so the first column beat comes 21 cycles after the completing beat against the bound of 20. Run 14's sign-off failed its latency goal at 21.
+     - The staging depth is nine items (``STAGE_DEPTH`` = 9), the most that one beat can give a lane, so both groups of a completing beat are accepted without a credit wait (specification, section Latency).
+     - ``test=latency``, with the nine-item case in every lane at 16 and 15 bytes kept, measures 18 and 19 cycles on the RTL of the base, and 17 for the case with three items in the first group.

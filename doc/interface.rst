@@ -348,6 +348,12 @@ The flags are sampled with the fields above and are cleared by a core reset.
 The bit table, the clear handshake with its latencies, the error response and the reset behaviour are given in the specification, section Late changes.
 In the base revision and in revision b, OVERLONG reads 0 and writes are ignored without error.
 
+A write of 1 to a flag clears it at the 4th or 5th ``clk`` edge after the ``pclk`` edge that ends the write's setup phase, called the clear edge here.
+When the lane's decoder sets the flag at the clear edge, the set wins.
+The flag stays 1, so the event is not lost, and every read whose setup phase ends at least 16 ``pclk`` cycles later returns 1 until a later clear.
+A set after the clear edge is kept in the same way.
+A set before the clear edge, including one in the few ``clk`` cycles between the write and the clear edge, is cleared with the flag, because the write takes effect at the clear edge.
+
 
 Map and commit
 ==============

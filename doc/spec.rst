@@ -164,11 +164,12 @@ The base revision accepts a group only when all its valid slots have room.
 The ingest register keeps one accept bit per slot, which is the only place that stepping B changes.
 
 Credits count the free staging items of each lane.
-They start at ``STAGE_DEPTH`` after a core reset, fall by the items accepted, and rise by the lane's registered ``credit_release``.
-The credit loop must take four cycles.
+They start at ``STAGE_DEPTH`` = 9 after a core reset, fall by the items accepted, and rise by the lane's registered ``credit_release``.
+The credit loop takes four cycles.
 A group accepted in cycle c is on the spine after that cycle, in staging one cycle later, and taken by the byte packer in cycle c + 2, when the release is registered.
 The credit counter adds it at the end of cycle c + 3, in time for the accept decision of cycle c + 4.
-The latency budget below depends on this loop length.
+Nine items are the most that one beat can give a lane (section Latency), so with no backlog both groups of a completing beat are accepted without a credit wait, and the latency does not depend on the loop length.
+The rate of a single-tag log does (section Stepping B acceptance).
 
 While the ingest register waits, the next group moves into a skid register behind it.
 The search and extraction stages stall only when that register is full, on its registered flag, so the accept decision drives no stall across the block in the cycle in which it is made.
@@ -241,11 +242,18 @@ The base path is that of an item in the first group of the completing beat.
      - 14
 
 A completing beat holds at most eight complete fields, because a field has at least two bytes, and the ingest takes them in at most two groups.
-The worst case is a beat of eight one-field rows of 2-byte fields (rows 248 to 255) ended by ``tlast``, when row 247 is still open at the start of the beat and lacks the lane.
-The lane then receives nine items from that beat, the filler of row 247 and one item for each of rows 248 to 255.
+A lane therefore receives at most nine items from it, the filler of the row open at the start of the beat and one item for each of eight rows.
+The staging holds nine items, so with no backlog the lane has credits for both groups and neither waits.
+The byte packer takes the lane's items two a cycle in row order, and the decoder follows it two a cycle.
+Each two items after the first therefore add one cycle.
+The second group is accepted one cycle after the first, or two when the completing beat is short (section Units).
+The packer takes it without a gap when the first group gives the lane at least two items in the first case and at least four in the second, and the second group's delay is then hidden.
+
+The worst case is a beat of eight one-field rows of 2-byte fields (rows 248 to 255) ended by ``tlast``, while row 247 is still open at the start of the beat and lacks the lane.
+The lane receives nine items, the filler of row 247 and one item for each of rows 248 to 255.
 Unless the beat's fourth field belongs to the lane, four of them come in the first group and five in the second.
-After the first group the lane has four credits, and the second group must wait until the first group's credits return.
-The lane then decodes the second group's five items two at a time, and the item of row 255 comes in the third decode cycle.
+The item of row 255 is the ninth and leaves the byte packer four cycles after the first.
+A completing beat can keep only 15 bytes and still complete eight fields when its first byte ends a field carried from the beat before, and it then adds one cycle.
 
 .. list-table:: Worst case
    :header-rows: 1
@@ -253,38 +261,55 @@ The lane then decodes the second group's five items two at a time, and the item 
 
    * - Step
      - Cycles
-   * - Base path
+   * - Base path, first item of the first group
      - 14
-   * - Second group, one cycle behind the first
+   * - Eight further items, two a cycle
+     - 4
+   * - Nine items, all 16 bytes kept
+     - 18
+   * - Keep not all ones in the completing beat
      - 1
-   * - Credit wait of the second group (STAGE_DEPTH = 8, four-cycle loop)
-     - 3
-   * - Decode of the second group's five items
-     - 2
-   * - Worst case
-     - 20
+   * - Nine items, 15 bytes kept
+     - 19
 
-With all 16 bytes kept in the completing beat, the worst case meets the bound of 20 with no margin.
-Each cycle added to the credit loop adds one cycle here and breaks the bound.
-A staging depth of nine items would remove the credit wait and give 18 cycles.
+Every case is counted in the table below.
+The measured column gives the values that ``test=latency`` prints on the RTL of the base, where the run covers the case.
 
-Other cases stay lower.
-When the eighth field opens row 256 instead of ``tlast`` ending the beat, the lane has one item fewer for rows up to 255, and the latency is at most 19 cycles.
-A single row of eight 2-byte fields ended by ``tlast`` gives 15 cycles when the first lane's field is in the second group.
-All lanes ending together give at most 15 cycles, since the waiting lane has priority.
-When the first group leaves the lane five credits (three one-field rows, a row without the lane and four one-field rows ended by ``tlast``), the second group's five items are accepted at once, and the latency is 14 + 1 + 2 = 17 cycles.
-``test=latency`` runs this case once for each lane and fails any of them above 17.
-It also runs the nine-item worst case once for each lane, with both lengths of the completing beat.
-A varint of row 255 that straddles a queue word already written is read through the bypass from the last word written and adds nothing.
-A completing beat whose keep is not all ones adds one cycle to each case (section Units).
-Such a beat can still complete eight fields when its first byte ends a field carried from the beat before.
-The nine-item case with 15 bytes in its completing beat therefore comes to 21 cycles by this count, one over the bound.
-This case is open, and the bench carries it as a listed miss of the base: the run prints its figure and does not fail, and the sign-off goal on ``batch_latency_cycles`` fails on it.
+.. list-table:: Latency by case
+   :header-rows: 1
+   :widths: 56 22 22
 
-These counts rest on the unit cycle counts above.
-The runs ``test=latency`` and ``test=backlog`` print ``FIGURE batch_latency_cycles`` only when the column stream is idle and ready at the batch close, and the largest value must be 20 or less.
-On the RTL of the base the nine-item case measures 20 cycles in every lane with 16 bytes kept and 21 cycles with 15 bytes, as counted above.
-Under stepping B the leading slots of the second group that have room are accepted at once, and both late revisions measure 18 and 19 cycles for the two lengths.
+   * - Completing beat
+     - Count
+     - Measured
+   * - Nine items for the lane, 16 bytes kept
+     - 18
+     - 18 in every lane
+   * - Nine items for the lane, 15 bytes kept
+     - 19
+     - 19 in every lane
+   * - Three one-field rows, a row whose only field is dropped and four one-field rows ended by ``tlast``, so three items in the first group and five in the second
+     - 14 + 3 = 17
+     - 17 in every lane
+   * - As the nine-item case, but the eighth field opens row 256 instead of ``tlast`` ending the beat, so row 255 ends at the eighth item
+     - 17, or 18 with 15 bytes kept
+     - not run
+   * - A single row of eight 2-byte fields ended by ``tlast``
+     - 14, or 15 when the lowest lane's field is in the second group
+     - 14
+   * - Eight lanes ending together on a 2-byte beat, since the waiting lane has write priority
+     - 14 + 1 = 15
+     - 15 in both halves
+   * - A 9-byte beat after a 5-byte varint in row 0, so that the last varint of each lane straddles a queue word already written and is read through the bypass from the last word written
+     - 14 + 1 = 15
+     - 15
+
+These counts rest on the unit cycle counts above and were checked against a cycle trace of ``test=latency`` on the RTL of the base, which printed the ingest's accepted groups, the credits and each lane's staging count, byte packer and decoder around every latency mark.
+In the nine-item case with 16 bytes kept the two groups leave the ingest register 4 and 5 cycles after the completing beat, the lane has 5 credits left after the first, the byte packer takes the items in cycles 6 to 10, the decoder in cycles 8 to 12, and the first column beat transfers in cycle 18.
+With 15 bytes kept the groups leave in cycles 5 and 7, the packer takes the items in cycles 7 to 11, and the beat transfers in cycle 19.
+
+The runs ``test=latency`` and ``test=backlog`` print ``FIGURE batch_latency_cycles`` only when the column stream is idle and ready at the batch close, and the sign-off goal holds the largest value to 20.
+Stepping B accepts the same groups in the same cycles here, because no slot lacks room, and its bench measures the same 17, 18 and 19 cycles.
 
 
 Memories
@@ -364,7 +389,7 @@ Each cycle then brings one 16-byte beat with four fields, and a batch of 256 row
 
 Because the lanes decode and write at least twice as fast as the packer drains, they catch up after waiting for a half.
 The packer sends one beat a cycle with no gap between columns or batches, because the next batch's first column is complete when the packer finishes the previous batch.
-In a group of four consecutive fields each lane has at most one item, and the credit loop then holds at most four of its eight credits. Credits therefore do not stall the sustained workload.
+In a group of four consecutive fields each lane has at most one item, and the credit loop then holds at most four of its nine credits. Credits therefore do not stall the sustained workload.
 The workload run (``test=workload``) must print ``FIGURE input_bytes_per_cycle`` of 16 and ``FIGURE output_values_per_cycle`` of 4 over its steady state, with one tag on each lane.
 The run ``test=rate4`` does the same with four tags on lanes 0 to 3.
 Each sends 10 batches and measures from the first output beat of batch 2 to the last of batch 7.
@@ -404,8 +429,8 @@ Depths
      - Depth
      - Reason
    * - Staging, per lane
-     - 8 items
-     - at least the five items of one group, and at least the four items that the sustained rate keeps in the four-cycle credit loop
+     - 9 items
+     - the nine items that one completing beat can give a lane, so that its second group needs no credit wait (section Latency), which also covers the five items of one group and the four that the sustained rate keeps in the four-cycle credit loop
    * - Lane queue
      - 2,048 bytes
      - about 680 three-byte varints, which is 680 cycles of a lane's input at four lanes and 1,020 at six, far above the wait for a half at a batch boundary with the column stream ready
@@ -815,7 +840,7 @@ C(L) rises by the lane's ``credit_release`` in every cycle.
 It falls by the group's total for lane L only in the cycle in which the group's last held slot is accepted.
 The free staging entries, C(L) less the items already accepted from the group in the ingest register, therefore fall in each cycle by the items of the slots accepted in that cycle.
 The counter, its levels and its update are the base's logic, and the accept decision adds only the ordered AND of the slots' room bits, so the accept path is about as deep as in the base.
-C(L) never exceeds ``STAGE_DEPTH`` + 5 = 13, which fits the 4-bit counter.
+C(L) never exceeds ``STAGE_DEPTH`` + 5 = 14, which fits the 4-bit counter.
 
 The example below is one lane with a single mapped tag.
 The group holds four one-field rows, each field 1 item, so N(k, 0) is 1, 2, 3 and 4 for slots 0 to 3, and the lane has 2 free staging entries when the group is loaded.
@@ -858,8 +883,11 @@ The latency budget of section Latency is that of the base.
 
 The change shows in the rate of a single-tag log, in which every field of a group targets one lane.
 With beats of fields of 3, 3, 3, 3, 2 and 2 bytes, each beat forms a group of four and a group of two.
-The lane's 8 staging entries and the 4-cycle credit loop then let the base take 1.5 fields a cycle, since a group of four waits until all four entries are free, while revision b takes 2.0, the lane's decode rate.
+In the base a group of four waits until four staging entries are free, and with the four-cycle credit loop the lane takes six fields in every four cycles, 1.5 a cycle, with nine entries as with eight.
+Revision b takes each field as soon as one entry is free and reaches 2.0 fields a cycle, the lane's decode rate.
 The testbench requires at least 1.95 fields a cycle in revision b (``FIGURE single_tag_fields_per_cycle``), and batches 11 to 13 of that stream must start at most 260 cycles apart.
+The stream is part of the stepping B testbench (``test=fields``).
+Run with that testbench on the RTL of the base at ``STAGE_DEPTH`` = 9, it gives 1.500 fields a cycle and batches 11 to 13 start 341 cycles apart, so both checks fail there as intended, while revision b gives 2.000 and passes.
 
 Overlong flags
 --------------
@@ -867,6 +895,9 @@ Overlong flags
 Revision b_flag adds one sticky flag per lane, on top of revision b.
 The flag of lane L is the register ``gen_lane[L].u_lane.overlong`` on the free-running ``clk``.
 It is set at the edge at which the lane's decoder takes a varint of five bytes whose fifth byte has bit 7 set.
+A varint ends on a byte with bit 7 set only when it is cut, so the set term is that bit of the last byte of each varint taken, read from the decoder's search registers.
+The decoder takes up to two varints a cycle.
+For the first, the last byte is byte 4 of the window when the varint has five bytes, and for the second it is the byte just below the count of bytes consumed in the cycle, which is 6 to 10 whenever the second varint has five bytes.
 The ingest cuts such a varint after five bytes as in the base, and its value, its row and the next field are the same as in the base, so the flag only records the event.
 Fillers never set a flag.
 Firmware reads the flags at OVERLONG and clears them by writing ones.

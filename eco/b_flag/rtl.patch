@@ -277,7 +277,7 @@ diff -ruN a/rtl/lvcd_lane_decode.sv b/rtl/lvcd_lane_decode.sv
    logic                               take_first;
    logic                               take_second;
    logic [WINDOW:0]                    consumed;
-+  logic                               second_last_more;
++  logic                               second_cut;
    logic [WINDOW:0][5:0]               offset_step;
    logic [5:0]                         offset_next;
    logic [WINDOW-1:0]                  search_more_next;
@@ -286,18 +286,18 @@ diff -ruN a/rtl/lvcd_lane_decode.sv b/rtl/lvcd_lane_decode.sv
    assign take_second = take_first && (second_end & search_valid[WINDOW-1:1]) != '0;
  
 +  // overlong varint taken
-+  // a varint ends on a byte with bit 7 set only when it is cut after five bytes, so the bit of its last
-+  // byte is the flag. the last window byte has no search register and takes its bit from the ring window,
-+  // which holds the same bit because a byte that ends a valid varint is not reloaded before it is consumed.
++  // a varint ends on a byte with bit 7 set only when it is cut after five bytes. a cut second varint ends at
++  // byte 5 or later, so its bit is picked by the consumed count. the last window byte has no search
++  // register and takes its bit from the ring window, which holds the same bit because a byte that ends a
++  // valid varint is not reloaded before it is consumed.
 +  always_comb begin
-+    second_last_more = second_end[WINDOW-1] && ahead[WINDOW-1];
-+    for (int e = VARINT_BYTES; e < WINDOW - 1; e++) begin
-+      second_last_more = second_last_more || (second_end[e] && search_more[e]);
++    second_cut = consumed[WINDOW] && ahead[WINDOW-1];
++    for (int n = VARINT_BYTES + 1; n < WINDOW; n++) begin
++      second_cut = second_cut || (consumed[n] && search_more[n-1]);
 +    end
 +  end
 +
-+  assign overlong_seen = (take_first && first_end[VARINT_BYTES-1] && search_more[VARINT_BYTES-1])
-+                      || (take_second && second_last_more);
++  assign overlong_seen = (take_first && first_end[VARINT_BYTES-1] && search_more[VARINT_BYTES-1]) || second_cut;
 +
    always_comb begin
      consumed = '0;
