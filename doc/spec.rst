@@ -13,7 +13,7 @@ Firmware writes the tag map and reads status over a 32-bit APB in a separate clo
 The design is one flat block ``lvcd`` in ASAP7 at 1.0 GHz with ``LANES`` = 6 (6 to 8 accepted) and 10 SRAM macros (six lane queues and four column banks).
 The plan estimated about 50,000 cells.
 The first synthesis, at eight lanes, gave 151,877 cells (run 2), and one lane is about 13,000 cells, so ``LANES`` was set to 6.
-At six lanes synthesis gives 120,559 cells (run 3), about 2.4 times the estimate.
+At six lanes with a staging depth of nine items synthesis gives 135,186 cells (run 17), about 2.7 times the estimate (section Size).
 Ports and registers are specified in the Leichhardt-VCD interface document.
 
 
@@ -680,8 +680,8 @@ Both regions are placed at no more than 45% density, so that late changes find r
 The packer sits in the strip below the column buffer and reaches east towards the column-stream pins.
 The crossbar spine register sits at the centre of the lanes, above the column buffer and between the two stacks.
 The per-lane copies of the slot valid and lane fields can be placed near their lanes.
-Each lane's logic lies between its queue macro and the column buffer.
-The floorplan of run 3 had no placement region for the lanes, and each lane's logic spread over the north half of the core.
+Each lane's logic is meant to lie between its queue macro and the column buffer, but the flow gives the lanes no placement region.
+In run 17's global placement only lanes 3 and 4 do so, and parts of lanes 0 and 5 lie in the centre above the column buffer (section Size, and the run record of run 17's units).
 
 Both streams are on the south edge in the DMA hub's order.
 The APB, reset and scan pins are on the west edge below the west stack, and the core clock pin is near the middle of the west edge.
@@ -770,6 +770,176 @@ Only the sign-off modes hold them by case analysis.
 A shift simulation (``make shift``) traces each chain in the placed database and flushes alternating and walking-one patterns through it.
 A four-state simulation in Icarus (``make fourstate``) starts every flop at X, holds each reset for its minimum length and checks that no control output or register read is unknown afterwards.
 It runs on the synthesized netlist, because Icarus does not compile the RTL.
+
+
+Size
+====
+
+The size of the block is taken from the synthesized netlist of run 17, which has ``LANES`` = 6 and ``STAGE_DEPTH`` = 9.
+It contains 135,176 standard cells with 15,806 flops in 16,474 um2, and the ten macros in 14,955 um2.
+Areas are the cell footprints of the kit's LEF, as the placement counts them. They are about 2% above the Liberty areas that Yosys reports.
+
+Cells by unit
+-------------
+
+A register or macro belongs to the unit in its instance name.
+Every other cell of the flat netlist is counted in the unit whose registers or macro pins its output reaches.
+A cell that reaches several units is counted in the unit that drives it, and one that is driven from several units as well is listed apart.
+Logic on a boundary is therefore counted in the unit that receives it. The lanes' output multiplexers, for example, count in the column buffer because they load the column macros.
+``scripts/unit_cells.py`` applies this rule and lists the parts of each unit with ``--parts``.
+A hierarchical synthesis of the same RTL gives 1.3% more cells, and 5.7% more when every module is kept apart, because no logic is shared or simplified across a kept boundary. It counts the boundary logic in the unit that sends it.
+
+.. list-table:: Cells by unit, run 17, synthesized netlist
+   :header-rows: 1
+   :widths: 40 15 12 15 18
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Share of cell area
+   * - Ingest
+     - 16,665
+     - 2,285
+     - 2,151.9
+     - 13.1%
+   * - Crossbar
+     - 1,780
+     - 304
+     - 199.0
+     - 1.2%
+   * - Lanes 0 to 5
+     - 105,986
+     - 12,096
+     - 12,874.1
+     - 78.1%
+   * - Column buffer
+     - 5,380
+     - 163
+     - 582.7
+     - 3.5%
+   * - Packer
+     - 2,873
+     - 529
+     - 366.9
+     - 2.2%
+   * - Register file and its synchronizers
+     - 2,264
+     - 423
+     - 278.1
+     - 1.7%
+   * - Reset synchronizers and reset fan-out
+     - 98
+     - 6
+     - 8.4
+     - 0.1%
+   * - Between units, and tie cells
+     - 130
+     - 0
+     - 13.1
+     - 0.1%
+   * - Standard cells
+     - 135,176
+     - 15,806
+     - 16,474.2
+     - 100%
+   * - Macros, 6 queue and 4 column
+     - 10
+     -
+     - 14,954.5
+     -
+   * - Total
+     - 135,186
+     - 15,806
+     - 31,428.7
+     -
+
+The six lanes lie between 17,572 and 17,723 cells and have 2,016 flops each.
+
+.. list-table:: Parts of the large units, run 17
+   :header-rows: 1
+   :widths: 52 16 14 18
+
+   * - Part
+     - Cells
+     - Flops
+     - Area (um2)
+   * - Ingest, boundary search
+     - 4,662
+     - 725
+     - 599.6
+   * - Ingest, field extraction and tag lookup
+     - 6,955
+     - 636
+     - 904.3
+   * - Ingest, rows, ingest register and skid register
+     - 4,510
+     - 862
+     - 579.2
+   * - Ingest, credits and control
+     - 538
+     - 62
+     - 68.7
+   * - Lane 0, input (staging and byte packer)
+     - 7,333
+     - 797
+     - 941.6
+   * - Lane 0, queue control and bypass
+     - 664
+     - 17
+     - 70.4
+   * - Lane 0, decode with its two windows
+     - 9,545
+     - 1,202
+     - 1,125.1
+   * - Lane 0, clock gate and control
+     - 30
+     - 0
+     - 3.3
+   * - Column buffer, write multiplexers and lane FIFO reads
+     - 4,136
+     - 0
+     - 435.4
+   * - Column buffer, arbiters
+     - 150
+     - 20
+     - 16.6
+   * - Column buffer, batch FIFO and read select
+     - 1,094
+     - 143
+     - 130.7
+
+Planned size
+------------
+
+The plan estimated about 50,000 cells at eight lanes, or about 8,000 um2 of standard cells, without a split by unit.
+Run 17 has 2.7 times as many cells and 2.1 times the area at six lanes.
+The planned size is therefore corrected to the synthesized netlist, which gives about 135,000 standard cells in 16,500 um2 at six lanes, with the ten macros.
+Each lane costs about 17,700 cells and 2,150 um2, so the lane count moves the size most, and the column buffer's write multiplexers also grow with it.
+The correction changes the estimate and not the design. No function was removed and no cell was added to meet a figure.
+
+The count at synthesis includes 17,329 buffers, which global placement removes before it repairs timing, and placement, the clock tree and hold repair then add their own.
+Run 16 had 133,114 cells at synthesis and 144,797 standard cells after the global route, so run 17 can be expected to hold about 147,000 standard cells after its global route. This figure is an estimate.
+
+Reasons for the large units
+---------------------------
+
+A lane must take the items of a whole group in row order, and its input and decoder each handle two items a cycle, so that the lane catches up after waiting for a column buffer half (section Rate budget).
+The lane input holds nine staged items of up to 40 data bits (360 flops).
+Its byte packer places two items a cycle at any of the 32 byte positions of a 256-bit queue word, which takes two byte shifters across 32 positions and the 256-bit word register.
+The decoder holds two queue words as a 64-byte ring (512 flops), so that a varint can straddle a word.
+Two windows rotate the ring to the read position, one of 10 bytes for the values and one of 20 continuation bits for the boundary search.
+In a synthesis that keeps every module apart the two windows of a lane take 2,513 cells.
+Every cycle the decoder then ends two varints, undoes the zigzag coding and adds a two-value prefix sum on 32 bits. Its output FIFO holds two four-value words (256 flops).
+
+The ingest works on the 16 bytes of a beat and up to 5 carried bytes in every cycle.
+The boundary search finds a field length at each of the 21 byte positions and chains four field starts.
+The extraction takes the tag and up to five varint bytes of four fields from any position of that window, and looks each tag up in both the active and the next map of 16 entries, which hold 336 flops.
+The rows stage holds the ingest register with the credit level that each slot needs in each lane (138 flops), the skid register for a second group (389 flops), and the ROWS and DROPPED counters.
+
+In the column buffer 4,136 of the 5,380 cells drive the column macros. They select 128 data bits and 8 address bits from the six lanes for each of the four banks, and they include the reads of the lanes' output FIFOs, which the counting rule places here.
+The crossbar registers the accepted group once (304 flops), and 1,020 of its 1,780 cells are the buffers that fan the spine out to the six lanes.
+The packer holds up to three output beats, because it sees ``m_axis_tready`` only through a register.
 
 
 Revisions
