@@ -232,21 +232,22 @@ signoff: views
 	exit $$status
 
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
-	openroad -python -no_splash -exit scripts/check_floorplan.py \
+	$(call timed,check-floorplan) openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/3_3_place_gp.odb \
 	  --config flow/lvcd/config.mk
 
 # sign-off of the sources: lock, design, bench, coverage and mutants
 function:
-	signoff run signoff/lvcd.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/lvcd.function
+	$(call timed,function) signoff run signoff/lvcd.toml --only lock,design,bench,coverage,mutants \
+	  -j $(NUM_CORES) --out build/signoff/lvcd.function
 
 # constraints and taps on the placed database
 early: $(RESULTS)/3_3_place_gp.odb
-	signoff run signoff/lvcd.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
+	$(call timed,early) signoff run signoff/lvcd.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 
 # gate-level checks of the project's own
 fourstate: $(RESULTS)/1_2_yosys.v
-	python3 scripts/fourstate_sim.py $< --work $(BUILD)/sim/fourstate
+	$(call timed,fourstate) python3 scripts/fourstate_sim.py $< --work $(BUILD)/sim/fourstate
 
 shift: $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/shift_sim.py $< --work $(BUILD)/sim/shift --threads 2
@@ -265,7 +266,10 @@ gate-faults: $(RESULTS)/1_2_yosys.v $(RESULTS)/3_3_place_gp.odb
 include eco/source.mk
 include eco/layout.mk
 
-# the landing checks
+# the landing checks. They skip the stock metrics of the floorplan and global placement,
+# which nothing reads and whose power report takes minutes at this size. The databases
+# come out the same.
+ci: export SKIP_REPORT_METRICS = 1
 ci: function place check-floorplan early fourstate
 
 clean:

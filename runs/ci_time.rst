@@ -1,0 +1,143 @@
+CI time
+=======
+
+CI runs ``make -j3 ci NUM_CORES=6`` on a clean clone with an empty HOME. The function checks start at
+once beside synthesis, the four-state simulation runs beside the floorplan, and the floorplan check runs
+beside ``signoff run --early``. Everything else is one chain: synthesis, floorplan, global placement, the
+flow's placement report and the early run. That chain sets the CI time. The clean clones of commits
+"Record runs 14 and 15 in full sign-off" (clone A) and "Record run 16 up to its global route" (clone B)
+took 2,326 s and 2,384 s, against an aim of 1,200 s.
+
+Steps
+-----
+
+The times of clones A and B are wall-clock times between the files that each step wrote, with the tools'
+own figures for the parts of a step. The times after the change come from single steps at two threads on
+a shared machine with a load of about 20, on commit "Staging depth of nine items" with the changes below.
+Synthesis was not repeated for them, because its inputs have the same digest as in run 17, whose netlist
+was used. Steps marked beside run in parallel with the chain and add nothing to the total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clone A (s)
+     - Clone B (s)
+     - After, two threads (s)
+   * - package installs
+     - 0
+     - 0
+     - 0
+   * - function checks, beside
+     - 310
+     - 326
+     - 980
+   * - design, bench, coverage, mutants, as the command reports them
+     - 7, 53, 64, 310
+     - 8, 52, 66, 326
+     - 20, 197, 219, 976
+   * - synthesis (of which ABC)
+     - 489 (358)
+     - 530 (395)
+     - 632 (406) in run 17
+   * - synthesized database and cell report
+     - 31
+     - 29
+     - 22
+   * - four-state simulation, beside
+     - 85
+     - 81
+     - 60
+   * - outline from the netlist
+     - 3
+     - 3
+     - removed with the fixed outline
+   * - floorplan, first step (of which stock metrics)
+     - 333 (about 285)
+     - 338 (about 290)
+     - 52 (none)
+   * - macros, taps and power grid
+     - 64
+     - 67
+     - 51
+   * - placement without pins, pin placement
+     - 43
+     - 41
+     - 31
+   * - global placement (of which the placer)
+     - 1,110 (812)
+     - 1,108 (824)
+     - 1,112 (1,043)
+   * - cell report and the flow's placement report
+     - 52
+     - 56
+     - 77
+   * - floorplan and scan check, beside the early run
+     - not timed
+     - 8, later on its databases
+     - 11
+   * - ``signoff run --early``
+     - 199
+     - 212
+     - 516
+   * - total
+     - 2,326
+     - 2,384
+     - about 1,880 expected at six threads
+
+The lock check was not applicable in either clone, because a bare clone has no ``../shared/lock``
+beside it.
+
+Cause
+-----
+
+The stock flow ends its floorplan and its global placement with a metrics report (timing, unconstrained
+paths, slew, capacitance and power) in ``2_floorplan_final.rpt`` and ``3_global_place.rpt``. No check
+reads either file, and at about 134,000 cells the power report alone takes minutes. The stages after
+global placement already skip it. Run 17 built both steps with the report at four threads, and the same
+steps without it at two threads wrote the same databases:
+
+.. code-block:: text
+
+   2_1_floorplan                    352           1296 9b623fcf069de358b32a    run 17
+   2_1_floorplan                     49           1262 9b623fcf069de358b32a    without the report
+   3_3_place_gp                    1432           2458 33b30b420ae606c7da65    run 17
+   3_3_place_gp                    1110           2505 33b30b420ae606c7da65    without the report
+
+Outside the placer and its parasitic estimate, the global placement step took 40 s without the report,
+256 s in clone B and 305 s in run 17. The report therefore cost about 215 s there and about 290 s in the
+floorplan.
+
+Fix
+---
+
+The ``ci`` target exports ``SKIP_REPORT_METRICS = 1`` to every stage that it builds. The CI-only steps
+(``function``, ``check-floorplan``, ``early``, ``fourstate``) each write their wall-clock time to
+``build/lvcd/logs/STEP.time`` beside the flow's logs, so that the next record can take every time from
+one run. The CI script no longer installs rsync, which nothing uses, and it also checks for ``vvp``.
+
+The thread count does not change the placed database. Run 16 at four threads and both clones at six
+wrote the same ``3_3_place_gp.odb`` (66b0b835daa64939937d), and run 17 at four threads matches the
+steps above at two. CI keeps six threads.
+
+What is left
+------------
+
+The chain after the fix is about 1,880 s (clone B's 2,384 s less the two reports and the outline step),
+so the aim of 1,200 s is still missed. Synthesis (ABC alone
+358 s and 395 s, on one thread) and the placer (812 s and 824 s at six threads) make up most of it, and
+faster settings for either would change the design that CI checks. Two smaller items lie in the
+placement rules, outside the CI targets. The flow's placement report runs inside the global placement
+rule, so the checks after it wait about 55 s for it. The stock macro placement, placement without pins
+and pin placement steps leave the database unchanged in every run and cost about 60 s.
+
+A clean clone with these changes has not been timed as a whole.
+
+The floorplan check fails on the placed database of commit "Staging depth of nine items":
+
+.. code-block:: text
+
+   FAIL utilization: 46.40% of the core at synthesis (target 46.0%)
+
+With the ninth staging item the fixed outline is filled 0.40 points above the target, and the check
+allows 0.25, so CI fails on that commit whatever its time.
