@@ -26,8 +26,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place resize cts grt route final views signoff clock-report \
-	check-final fourstate-final shift-final \
+.PHONY: synth floorplan place resize cts grt route final views keep-views signoff own-checks \
+	clock-report check-final fourstate-final shift-final read-views \
 	check-floorplan early function fourstate shift gate-faults ci clean FORCE
 
 synth: $(RESULTS)/1_synth.odb
@@ -38,7 +38,6 @@ cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
-views: $(VIEWS)/lvcd.lef $(VIEWS)/lvcd_slow.lib $(VIEWS)/lvcd_fast.lib $(VIEWS)/lvcd.v $(VIEWS)/lvcd.sdc
 
 # a stage reruns only when the digest of its inputs changes. The digest file is
 # rewritten only then, so its time stamp follows content, not edits.
@@ -180,54 +179,113 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 # hand-off views
 # each corner's Liberty is written in a session of its own, because with both loaded
-# the fast view takes the slow clock-to-output. The views read the functional SDC
+# the fast view takes the slow clock-to-output. The Liberty views read the functional SDC
 # without its driving cells, which the timing model would add to every arc.
-VIEW_INPUTS = $(STAMPS)/final.sha flow/write_views.tcl constraints/lvcd_func.sdc
+VIEW_FILES = lvcd.gds lvcd.lef lvcd.v lvcd_func.sdc lvcd_shift.sdc \
+	lvcd_slow.lib lvcd_fast.lib lvcd_slow.spef lvcd_fast.spef
+VIEW_INPUTS = $(STAMPS)/final.sha flow/write_views.tcl constraints/lvcd_func.sdc constraints/lvcd_shift.sdc
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
 $(STAMPS)/views.sha: $(RESULTS)/6_final.odb FORCE
 	$(call digest,$(VIEW_INPUTS),$(DONT_USE))
 
-$(VIEWS)/lvcd.lef $(VIEWS)/lvcd.v $(VIEWS)/lvcd.sdc &: $(STAMPS)/views.sha
-	@mkdir -p $(VIEWS)
-	grep -v set_driving_cell constraints/lvcd_func.sdc > $(VIEWS)/lvcd_views.sdc
-	RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEW=layout CORNER=slow $(OPENROAD) flow/write_views.tcl
+# the LEF and Liberty are kept in the repository, so they name the step that wrote them
+written = written by make views (flow/write_views.tcl) from $(RESULTS)/6_final.odb
 
-$(VIEWS)/lvcd_%.lib: $(STAMPS)/views.sha $(VIEWS)/lvcd.sdc
+$(VIEWS)/lvcd.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/lvcd.lef $(VIEWS)/lvcd.v &: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS)
+	RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEW=layout CORNER=slow $(OPENROAD) flow/write_views.tcl
+	sed -i '1i # $(written)' $(VIEWS)/lvcd.lef
+
+$(VIEWS)/lvcd_func.sdc $(VIEWS)/lvcd_shift.sdc: $(VIEWS)/lvcd_%.sdc: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS)
+	RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEW=constraints MODE=$* CORNER=slow $(OPENROAD) flow/write_views.tcl
+
+$(VIEWS)/lvcd_views.sdc: constraints/lvcd_func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/lvcd_%.lib $(VIEWS)/lvcd_%.spef: $(STAMPS)/views.sha $(VIEWS)/lvcd_views.sdc
 	RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEW=timing CORNER=$* $(OPENROAD) flow/write_views.tcl
+	sed -i 's|^\(  comment *: \)"";|\1"$(written)";|' $(VIEWS)/lvcd_$*.lib
+
+# copies of the built LEF and Liberty for the repository, which sign-off compares with
+# the ones it builds. The netlist, SPEF and GDS are never kept.
+KEPT_VIEWS ?= views/lvcd
+
+keep-views:
+	mkdir -p $(KEPT_VIEWS)
+	cp $(VIEWS)/lvcd.lef $(VIEWS)/lvcd_slow.lib $(VIEWS)/lvcd_fast.lib $(KEPT_VIEWS)/
+
+# the project's own checks of a final database. They build nothing and read their inputs
+# as they stand, so that make can run them on a revision's folder or on a planted fault.
+# A revision keeps the base's outline, so its floorplan is held to the base's netlist.
+OWN_CHECKS = clock-report check-final fourstate-final shift-final read-views
+SYNTH_ODB ?= $(RESULTS)/1_synth.odb
+CLOCK_MODES ?= func shift
+CLOCK_REPORT = $(BUILD)/reports/clock_report.txt
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # clock skew and insertion at the port registers and macros, in every mode and corner
-clock-report: $(RESULTS)/6_final.odb
-	rm -f $(BUILD)/reports/clock_report.txt
+clock-report:
+	@mkdir -p $(BUILD)/reports
+	rm -f $(CLOCK_REPORT)
 	status=0; \
-	for mode in func shift; do \
+	for mode in $(CLOCK_MODES); do \
 	  MODE=$$mode ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
-	    REPORT=$(BUILD)/reports/clock_report.txt $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	    REPORT=$(CLOCK_REPORT) $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; \
-	cat $(BUILD)/reports/clock_report.txt; \
+	cat $(CLOCK_REPORT); \
+	exit $$status
+
+check-final:
+	openroad -python -no_splash -exit scripts/check_floorplan.py --final \
+	  --synth $(SYNTH_ODB) --placed $(RESULTS)/6_final.odb \
+	  --config flow/lvcd/config.mk
+
+fourstate-final:
+	python3 scripts/fourstate_sim.py $(VIEWS)/lvcd.v --work $(BUILD)/sim/fourstate_final
+
+shift-final:
+	python3 scripts/shift_sim.py $(RESULTS)/6_final.odb --work $(BUILD)/sim/shift_final --threads 2
+
+# the views as an integrator reads them: the abstract and both timing models under a top of
+# its own in OpenROAD and OpenSTA, then the netlist with each mode's constraints. The chip's
+# registers at the ports are clocked at the mean arrival that the clock report gives.
+read-views:
+	status=0; \
+	for corner in slow fast; do \
+	  for tool in "$(OPENROAD)" "sta -no_splash -exit"; do \
+	    VIEWS_DIR=$(VIEWS) CLOCK_REPORT=$(CLOCK_REPORT) PART=block CORNER=$$corner \
+	      $$tool scripts/read_views.tcl || status=1; \
+	  done; \
+	done; \
+	for mode in func shift; do \
+	  VIEWS_DIR=$(VIEWS) PART=netlist MODE=$$mode CORNER=slow \
+	    sta -no_splash -threads $(NUM_CORES) -exit scripts/read_views.tcl || status=1; \
+	done; \
 	exit $$status
 
 # the whole sign-off: every stage from a clean checkout, the command, then the project's
-# own checks. Every check runs, and the target fails if any of them failed.
-OWN_CHECKS = clock-report check-final fourstate-final shift-final
-
-check-final: $(RESULTS)/6_final.odb
-	openroad -python -no_splash -exit scripts/check_floorplan.py --final \
-	  --synth $(RESULTS)/1_synth.odb --placed $(RESULTS)/6_final.odb \
-	  --config flow/lvcd/config.mk
-
-fourstate-final: $(VIEWS)/lvcd.v
-	python3 scripts/fourstate_sim.py $< --work $(BUILD)/sim/fourstate_final
-
-shift-final: $(RESULTS)/6_final.odb
-	python3 scripts/shift_sim.py $< --work $(BUILD)/sim/shift_final --threads 2
-
+# own checks, for the base and each revision. Every check runs, and the target fails if
+# any of them failed.
 signoff: views
 	status=0; \
 	signoff run signoff/lvcd.toml -j $(NUM_CORES) --out build/signoff/lvcd.full || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	for revision in b b_flag; do \
 	  { $(MAKE) --no-print-directory eco-$$revision && \
 	    signoff run signoff/lvcd_$$revision.toml -j $(NUM_CORES) --out build/signoff/lvcd_$$revision.full; } || status=1; \
+	  $(MAKE) --no-print-directory own-checks-$$revision || status=1; \
 	done; \
 	exit $$status
 

@@ -3,14 +3,26 @@ Leichhardt-VCD integration notes
 ================================
 
 The Leichhardt-VCD slice is a hard ASAP7 block, one of four slices of the streaming-log offload ASIC.
-The DMA hub abuts its south edge, where both AXI4-Stream ports lie.
+It takes one port's tagged rows on a 128-bit AXI4-Stream and sends column batches on a second one, both on the south edge, where the DMA hub abuts.
 The APB port, the clocks, the resets and the scan ports are on the west edge.
-It has a core clock ``clk`` and an APB clock ``pclk``, and it will be delivered in three revisions with the same outline, pins, macro placement and clock tree.
-The outline is derived in the Leichhardt-VCD specification, section Floorplan, and the ports are specified in the Leichhardt-VCD interface document.
+The block is delivered in three revisions: the base, stepping B and B with the overlong flag.
+They share the outline, the pins, the macro placement and the clock tree, so any revision can replace another in the chip without a floorplan change.
 
+The figures in these notes come from run 15, the routed base of the previous RTL (a staging depth of eight items).
+No revision of the current RTL has been routed yet.
+Each measured figure is listed once, in section Measured figures, with the command that gives it, so that the final runs of the three revisions can fill the same table.
+
+
+Outline and pins
+================
+
+The block is a rectangle of 1.5 to 1 with the long edge south.
+The outline of each revision is given in section Measured figures.
+The outline of the current RTL is fixed by the specification at 324.324 by 216.216 um, and the pin positions below are those of run 15, whose die is 323.352 by 215.568 um.
+The LEF view of each revision gives the exact position of every pin.
 
 Pins
-====
+----
 
 The south edge carries both streams in the DMA hub's order, from west to east:
 
@@ -20,78 +32,315 @@ The south edge carries both streams in the DMA hub's order, from west to east:
 #. ``m_axis_tuser[0]`` to ``m_axis_tuser[15]``,
 #. ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tready`` at the east end.
 
-These 294 pins are on M5, spread from the west end of the core at a pitch of 1.008 um, and moved by a track where an M5 power strap would cover them.
+These 294 pins are on M5.
+In run 15 they run from ``s_axis_tdata[0]`` at x = 4.188 um to ``m_axis_tready`` at x = 313.596 um, at a pitch of 1.056 um, with a wider step where an M5 power strap would cover a pin.
 
 The west edge carries 103 pins.
-All but ``clk`` are on M4 at a pitch of 0.576 um, in the part of the edge below the west queue macros, and from south to north they are ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``presetn``, ``pclk``, ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and ``rst_n``, each bus from bit 0 upwards.
-``clk`` is the exception. It enters on M6 near the middle of the west edge, between two M6 straps, so that its trunk runs straight over the west queue macros to the centre of the core.
+All but ``clk`` are on M4 at a pitch of 0.624 um in the part of the edge below the west queue macros.
+From south to north they are ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``presetn``, ``pclk``, ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and ``rst_n``, each bus from bit 0 upwards.
+In run 15 they run from ``scan_in[0]`` at y = 4.188 um to ``rst_n`` at y = 67.212 um.
+``clk`` enters on M6 near the middle of the west edge (y = 107.92 um in run 15), between two M6 straps, so that its trunk runs straight over the west queue macros to the centre of the core.
 
-The supply pins VDD and VSS are the M9 straps of the block's grid.
-The pitches above follow from the core of run 3.
-The LEF of run 12 (``build/lvcd/views/lvcd.lef``) gives the exact position of each pin.
+Supply pins and layers
+----------------------
 
-Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh. No layer is left for chip wiring over the block.
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid.
+Each net has 15 straps of 1.6 um, running north to south over the core at a pitch of 21.6 um, with the ``VSS`` strap 3.2 um west of each ``VDD`` strap.
+In run 15 the straps span y = 2.151 um to 213.849 um, and the first ``VSS`` strap starts at x = 5.36 um.
+The drop figures in section Measured figures assume that the chip's grid feeds every strap.
+
+Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
+No layer is left for chip wiring over the block.
 
 
-Clocks and resets
+Ports and budgets
 =================
-
-``clk`` and ``pclk`` are asynchronous to each other in functional mode.
-In scan shift mode the tester drives both clocks in phase.
-The shift constraints then drop the hold check of the D inputs of the registers that take data across the clocks, since every scan flop takes its scan input while ``scan_en`` is 1, and the chains' own steps between the clocks stay timed.
-Periods, uncertainties and corners are given in the specification, section Clocks and crossings.
-
-``rst_n`` and ``presetn`` are asynchronous, active-low inputs with no timing relation to either clock or to each other.
-Each is synchronized inside the block, so after power-on the chip's reset controller may assert and release them at any time.
-Each must stay low for its minimum length with both clocks running (specification, section Resets).
-
-At power-up both resets must be asserted together, and ``rst_n`` must be released no earlier than ``presetn`` has been low for its minimum length.
-The registers of the APB domain power up at random, and an unreset commit request could otherwise reach a core that has already left reset.
-The testbench releases both resets together at power-on.
-A short core reset may not show in STATUS.CORE_IN_RESET (interface document, section Resets). Where firmware needs to see the reset, the reset controller holds ``rst_n`` low long enough for it to show.
-With ``test_mode`` = 1 both resets follow their pins directly.
-
-
-Timing budgets
-==============
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 29 29
+   :widths: 28 10 10 26 26
 
    * - Ports
+     - Clock
      - Mode
      - Input delay, min and max
      - Output delay, min and max
-   * - ``s_axis_*`` and ``m_axis_*``
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``clk``
      - ``func``
      - 0 and 400 ps
      - 0 and 450 ps
    * - ``apb_*``
+     - ``pclk``
      - ``func``
      - 0 and 4.5 ns
      - 0 and 4.5 ns
    * - every port
+     - ``clk`` or ``pclk``
      - ``shift``
      - 0 and 4.0 ns
      - 0 and 4.0 ns
 
 Each port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
-The delays count from the mean clock arrival at the block's port registers.
-The chip's clock tree must therefore bring ``clk`` to those registers at the same time as to the DMA hub's registers, allowing for the block's insertion delay.
-That delay is known only once the block's clock tree has been built.
-The skew and insertion targets are given in the specification, section Clock tree.
+The delays count from the mean clock arrival at the block's port registers, so the chip's tree must bring ``clk`` and ``pclk`` to the registers on the other side of each port at that arrival.
+The mean arrival at each corner is the insertion in section Measured figures.
 Stream inputs go straight into flops, and only ``s_axis_tready`` and ``m_axis_tready`` pass a few gates first.
-``rst_n``, ``presetn`` and the crossings inside the block are bounded by the block's constraints and need nothing from the chip.
+Every output and every ready is driven from a register.
+``rst_n``, ``presetn``, ``scan_in`` and ``scan_out`` have no budget in ``func``, and the block's constraints bound them to one period of their clock.
+
+
+Clocks and resets
+=================
+
+``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous to each other in functional mode.
+In scan shift mode the tester drives both clocks at 100 MHz in phase.
+The shift constraints then drop the hold check of the D inputs of the registers that take data across the clocks, since every scan flop takes its scan input while ``scan_en`` is 1, and the chains' own steps between the clocks stay timed.
+Periods, uncertainties and corners are given in the specification, section Clocks and crossings.
+
+``rst_n`` and ``presetn`` are asynchronous, active-low inputs with no timing relation to either clock or to each other.
+Each is synchronized inside the block, so after power-on the chip's reset controller may assert and release them at any time.
+Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - clears every core register, including both maps, the queues and the batches in flight, and keeps the APB registers
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - clears CTRL, COMMIT_PENDING and the sampled status, and keeps MAP and every core register
+
+At power-up both resets must be asserted together, and ``rst_n`` must be released no earlier than ``presetn`` has been low for its minimum length.
+The registers of the APB domain power up at random, and an unreset commit request could otherwise reach a core that has already left reset.
+The testbench releases both resets together at power-on.
+While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and while the APB domain is in reset, ``apb_pready`` is low.
+A short core reset may not show in STATUS.CORE_IN_RESET (interface document, section Resets). Where firmware needs to see the reset, the reset controller holds ``rst_n`` low long enough for it to show.
+With ``test_mode`` = 1 both resets follow their pins directly.
+The rules are the same in all three revisions.
 
 
 Power
 =====
 
-The static IR drop of the block, within 3% on each rail, counts from its M9 supply pins.
+The static IR drop of the block, within 3% on each rail, counts from its M9 supply pins with ideal supplies there.
 The drop in the chip's grid above those pins adds to it and belongs to the chip's budget.
-The block's analysis assumes 4 mW for each of the 6 queue macros and 6 mW for each of the 4 column macros.
-No drop figure has been measured yet.
+Power is taken on the testbench's sustained workload at the typical corner.
+The block's power and drop are estimates, because the memories' share is the assumed 4 mW for each of the 6 queue macros and 6 mW for each of the 4 column macros.
+
+
+Measured figures
+================
+
+``make signoff`` gives every figure below for each revision.
+The insertion and skew come from the project's clock report (``make clock-report``, which writes ``reports/clock_report.txt`` in the revision's build folder).
+The others are figures of the sign-off command's run of the revision (``report.json`` in ``build/signoff/lvcd.full``, ``lvcd_b.full`` or ``lvcd_b_flag.full``), under the names in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 15 12 12 27
+
+   * - Figure
+     - Base
+     - Stepping B
+     - B with flag
+     - Source
+   * - Die
+     - 323.352 x 215.568 um, run 15
+     - not routed
+     - not routed
+     - ``die_width_um``, ``die_height_um``
+   * - ``clk`` insertion at the port registers, ``func``, SS and FF
+     - 424.0 and 257.0 ps, run 15
+     - not routed
+     - not routed
+     - clock report, mean
+   * - ``clk`` skew at the port registers, ``func``, SS and FF
+     - 18.9 and 17.8 ps, run 15
+     - not routed
+     - not routed
+     - clock report, skew
+   * - ``pclk`` insertion at the port registers, ``func``, SS and FF
+     - 123.8 and 70.1 ps, run 15
+     - not routed
+     - not routed
+     - clock report, mean
+   * - ``pclk`` skew at the port registers, ``func``, SS and FF
+     - 7.9 and 5.8 ps, run 15
+     - not routed
+     - not routed
+     - clock report, skew
+   * - ``clk`` skew at the port registers, ``shift``, SS and FF
+     - 81.9 and 53.6 ps, run 15
+     - not routed
+     - not routed
+     - clock report, skew
+   * - Setup slack, ``func``, SS
+     - 12.0 ps, run 15 (estimate)
+     - not routed
+     - not routed
+     - ``setup_slack_func_SS_ns``
+   * - Hold slack, ``func``, FF
+     - 1.1 ps, run 15
+     - not routed
+     - not routed
+     - ``hold_slack_func_FF_ns``
+   * - Power, sustained workload, TT
+     - 119.8 mW, run 15 (estimate)
+     - not routed
+     - not routed
+     - ``power_mw``
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 1.19% (8.36 mV) and 1.09% (7.64 mV), run 15 (estimate)
+     - not routed
+     - not routed
+     - ``ir`` items ``drop/VDD``, ``drop/VSS``
+
+The clock skew in ``shift`` is over the specification's 30 ps and stands as an open item.
+Sign-off of run 15 found the same 1.1 ps of hold slack at FF in ``shift`` as in ``func``.
+The worst setup path of run 15 ends at a queue macro's write data, so that slack rests on the macros' typical-only timing and is an estimate.
+The port paths themselves touch no macro.
+
+
+Hand-off views
+==============
+
+``make views`` writes the views of the base into ``build/lvcd/views/``, and ``make eco-b`` and ``make eco-b_flag`` write those of the revisions into ``build/eco/b/views/`` and ``build/eco/b_flag/views/``.
+Every revision's views have the same file names, because the module is ``lvcd`` in all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``lvcd.gds``
+     - full layout with the standard cells and macros
+   * - LEF
+     - ``lvcd.lef``
+     - outline, pins, obstructions on M1 to M7, supply pins on M9
+   * - Liberty
+     - ``lvcd_slow.lib``, ``lvcd_fast.lib``
+     - timing model of the ports in ``func`` at SS (0.63 V, 100 C) and FF, with the clock insertion as clock tree path arcs
+   * - Netlist
+     - ``lvcd.v``
+     - gate-level Verilog with the scan chains, the revision's ECO cells and the macros as instances, without taps and fillers
+   * - SPEF
+     - ``lvcd_slow.spef``, ``lvcd_fast.spef``
+     - parasitics of the final layout for the SS and FF corners (ASAP7 has one extraction rule set, so both hold the same values)
+   * - SDC
+     - ``lvcd_func.sdc``, ``lvcd_shift.sdc``
+     - the block's constraints of each mode, with the port budgets referred to a port register at the mean arrival of the routed tree
+
+Each Liberty view is written in an OpenROAD session of its own, with one corner loaded, from the functional constraints without their driving cells, since the timing model would otherwise count the driver into every arc.
+The LEF and both Liberty views of each revision are kept in the repository, in ``views/lvcd/``, ``views/lvcd_b/`` and ``views/lvcd_b_flag/``, and each names the step that wrote it in its first line or its ``comment`` attribute.
+``make keep-views``, ``make keep-views-b`` and ``make keep-views-b_flag`` copy them there from the build, and sign-off compares the kept views with the ones it has just built.
+The GDS, netlist and SPEF are built, never kept.
+No view is kept yet, because no revision of the current RTL has been routed.
+
+The views are timing and layout abstracts.
+The Liberty views model the ports only, and timing that reaches a queue or column macro rests on the macros' typical-only views.
+The kit's ``fakeram`` macros are stand-ins in the GDS, and the chip takes the memories' real views from their supplier.
+
+Reading the views back
+----------------------
+
+``make read-views`` reads the views as an integrator would, and fails on a missing view or on any error while a view is loaded.
+A small top of the chip's own (``tests/cases/lvcd_integrator.v``) instantiates the block.
+OpenROAD loads it with the LEF and each Liberty view and checks that both name the same pins, and OpenSTA loads it with each Liberty view alone.
+In each session the budgets of ``lvcd_func.sdc`` are set on the top's ports against a clock whose registers see the edge at the block's mean insertion, and the worst setup and hold path of each port group is timed.
+OpenSTA then reads the netlist with each mode's SDC and the SPEF of the slow corner.
+
+In run 15 every group met its budget through the Liberty views.
+The netlist with ``lvcd_func.sdc`` and the SPEF gave 12.0 ps of setup and 28.9 ps of hold slack at SS, the sign-off figures.
+With ``lvcd_shift.sdc`` it gave 39.2 ps of hold slack against the 28.9 ps of sign-off, because OpenSTA passes no clock edge through the lane clock gates while ``scan_en`` is held at 1, and so leaves the lane registers untimed in ``shift``.
+A chip that times ``shift`` flat in OpenSTA must time the lanes' scan paths some other way.
+
+.. list-table:: Worst slack through the Liberty views of run 15, in ps
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Port group
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - Row stream in
+     - 288.1
+     - 102.7
+     - 435.2
+     - 52.3
+   * - Row stream out (``s_axis_tready``)
+     - 249.1
+     - 251.5
+     - 384.6
+     - 126.6
+   * - Column stream out
+     - 270.4
+     - 154.7
+     - 392.5
+     - 75.6
+   * - Column stream in (``m_axis_tready``)
+     - 111.2
+     - 125.4
+     - 328.7
+     - 56.3
+   * - APB in
+     - 4818.7
+     - 96.8
+     - 5149.8
+     - 37.8
+   * - APB out
+     - 5262.6
+     - 149.9
+     - 5369.3
+     - 73.5
+
+Note that the Liberty views are optimistic for hold at the row stream inputs.
+At FF the worst row stream input (``s_axis_tdata[95]``) keeps 52.3 ps through ``lvcd_fast.lib`` and 1.1 ps in the block's flat sign-off of run 15.
+The chip must therefore time hold at the row stream inputs flat, with the netlist and SPEF, or allow there for the 51 ps by which the Liberty view is optimistic.
+
+
+Revisions
+=========
+
+Stepping B is an ECO on the routed base, and the flag revision is an ECO on stepping B.
+Each adds at most 200 cells and moves at most 400, keeps the macros and the clock tree, and hooks its new flops onto existing leaf buffers and scan chains.
+The ports, their budgets, the reset rules and the register map outside OVERLONG are the same in all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - Item
+     - Base
+     - Stepping B
+     - B with flag
+   * - Acceptance of a field group
+     - the whole group, once every slot has room
+     - every held slot ahead of the first held slot without room, the rest held in the ingest register
+     - as stepping B
+   * - OVERLONG at 0x080
+     - reads 0, without error
+     - reads 0, without error
+     - one sticky flag per lane, cleared by writing 1, a write while a clear crosses completes with PSLVERR
+   * - Sign-off configuration
+     - ``signoff/lvcd.toml``
+     - ``signoff/lvcd_b.toml``
+     - ``signoff/lvcd_b_flag.toml``
+   * - Views
+     - ``build/lvcd/views``
+     - ``build/eco/b/views``
+     - ``build/eco/b_flag/views``
+
+The values, their order, the columns, the batches and the counters at the ports are the same in every revision, and only the cycle in which a group is accepted differs (specification, section Stepping B acceptance).
+The flags, their age when read and the clear handshake are given in the interface document, section OVERLONG in the flag revision.
 
 
 Scan and test
@@ -100,46 +349,7 @@ Scan and test
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` at 1.
 In functional use both must be tied or driven to 0.
 The scan flops have only an inverting output, and a chain can therefore invert between its ends.
-Run 8 stitched 1,928 flops into each chain after global placement, and run 12's routed layout keeps those lengths. The late changes add flops to the chains.
-
-
-Hand-off views
-==============
-
-``make final`` writes the routed database and the GDS (``build/lvcd/results/6_final.odb`` and ``6_final.gds``), and ``make views`` writes the other views into ``build/lvcd/views/``: ``lvcd.lef``, ``lvcd_slow.lib``, ``lvcd_fast.lib`` with ``lvcd_slow.spef`` and ``lvcd_fast.spef``, ``lvcd.v`` and ``lvcd.sdc``.
-Each Liberty view is written in an OpenROAD session of its own, with one corner loaded, from the functional constraints without their driving cells.
-No view of the base has been released yet, since no routed database has been signed off.
-Run 12 wrote a full set of views from a layout whose detailed route still holds 12,659 violations, so those views serve only to try the integration flow.
-Each revision's views will carry its name, ``lvcd`` for the base, ``lvcd_b`` for stepping B and ``lvcd_b_flag`` for B with the flag.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 56 30
-
-   * - View
-     - Content
-     - Notes
-   * - GDS
-     - full layout of the block with its standard cells and macros
-     - the kit's ``fakeram`` macros are stand-ins, and the chip takes the memories' real views from their supplier
-   * - LEF
-     - outline, pins, obstructions on M1 to M7, supply pins on M9
-     - the same in all three revisions
-   * - Liberty
-     - timing model of the ports in ``func``, at SS and at FF, each written in a separate session
-     - estimates, because the macros have typical-only timing views
-   * - Netlist
-     - gate-level Verilog with scan chains, the ECO cells of the revision and the macros as instances
-     -
-   * - SPEF
-     - parasitics of the final layout from sign-off extraction
-     - ASAP7 has one extraction set
-   * - SDC
-     - the block's constraints for ``func`` and ``shift``
-     - the same constraints in all three revisions
-
-The ECOs add no port and change neither the macros nor the clock tree, so any revision can replace another in the chip without a floorplan change.
-No revision has been signed off.
+Run 15 has 8 chains of 1,928 flops, and the late changes add their flops to the existing chains.
 
 
 Firmware rules

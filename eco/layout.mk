@@ -4,7 +4,7 @@ ECO = build/eco
 ECO_MAX_ADDED = 200
 ECO_MAX_MOVED = 400
 
-.PHONY: eco-b eco-b_flag
+.PHONY: eco-b eco-b_flag own-checks-b own-checks-b_flag keep-views-b keep-views-b_flag
 
 # the stages from synthesis to the patched global route belong to the revision. Route,
 # fill, final report, GDS and views are the base recipes, run by a second make on the
@@ -53,6 +53,13 @@ $(ECO)/$(1)/results/6_final.odb: $(ECO)/$(1)/results/5_1_grt.odb FORCE
 	  RTL="$$$$(echo $(ECO)/$(1)/src/rtl/*.sv)" -o $(ECO)/$(1)/results/5_1_grt.odb final views
 
 eco-$(1): $(ECO)/$(1)/results/6_final.odb
+
+# the project's own checks on the revision's final database and views
+own-checks-$(1):
+	$$(MAKE) --no-print-directory ECO_REVISION=$(1) BUILD=$(ECO)/$(1) SYNTH_ODB=$$(RESULTS)/1_synth.odb own-checks
+
+keep-views-$(1):
+	$$(MAKE) --no-print-directory ECO_REVISION=$(1) BUILD=$(ECO)/$(1) KEPT_VIEWS=views/lvcd_$(1) keep-views
 
 endef
 

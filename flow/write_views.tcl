@@ -24,12 +24,14 @@ switch $::env(VIEW) {
       }
     }
     write_verilog -remove_cells $physical $views/lvcd.v
-
-    # constraints with the port budgets at the mean arrival of the routed tree
+  }
+  constraints {
+    # constraints of one mode with the port budgets at the mean arrival of the routed tree
+    set mode $::env(MODE)
     read_spef $::env(RESULTS_DIR)/6_final.spef
     set ::clock_tree_built 1
-    read_sdc constraints/lvcd_func.sdc
-    write_sdc -no_timestamp $views/lvcd.sdc
+    read_sdc constraints/lvcd_$mode.sdc
+    write_sdc -no_timestamp $views/lvcd_$mode.sdc
   }
   timing {
     # one extraction rule set serves both corners
