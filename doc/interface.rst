@@ -333,7 +333,7 @@ Sampled fields
 --------------
 
 KEEP_ERROR, TRUNCATED, ROWS, BATCHES and DROPPED are copied from the core by a continuous four-phase handshake.
-Each sample takes all five at one ``clk`` cycle, and a read returns a sample that is at most 16 ``pclk`` cycles old at the read's setup phase.
+Each sample takes all five at one ``clk`` cycle, and a read returns a sample that is at least 2 and at most 16 ``pclk`` cycles old at the read's setup phase, because the core holds its sample from the request until the synchronized acknowledge returns.
 Two reads can return different samples.
 BATCHES counts a batch when the packer pops it, which is up to three beats before the batch's last beat leaves the column stream.
 An APB reset clears the APB-side copies, which read 0 until the next sample arrives.

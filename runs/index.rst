@@ -172,7 +172,7 @@ are not measured before routing.
    * - 16
      - r14_route_eco.rst
      - kept registers, trunk at double spacing only, gaps between stacked macros
-     - global route
+     - global route; detailed route stopped in its second pass
      - -10.1
      - -0.03
      - +19.6 ps at FF

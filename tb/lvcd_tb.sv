@@ -11,6 +11,9 @@ module lvcd_tb;
   localparam int MAX_ERRORS = 8;
   localparam int LATENCY_BOUND = 20;
   localparam int BANKS = 4;
+  localparam real PCLK_PERIOD_NS = 10.006;
+  localparam int SAMPLE_MIN_AGE_PCLK = 2;
+  localparam real HISTORY_NS = 1000.0;
 
   // program operations, as tests/cases/gen_cases.py writes them
   localparam logic [7:0] OP_HEADER = 8'h00;
@@ -31,6 +34,8 @@ module lvcd_tb;
   localparam logic [7:0] OP_COMMIT = 8'h13;
   localparam logic [7:0] OP_CHECK = 8'h14;
   localparam logic [7:0] OP_WAIT_COMMIT = 8'h15;
+  localparam logic [7:0] OP_SAMPLE_READS = 8'h18;
+  localparam logic [7:0] OP_COUNT_GATES = 8'h19;
   localparam logic [7:0] OP_CORE_RESET = 8'h20;
   localparam logic [7:0] OP_APB_RESET = 8'h21;
   localparam logic [7:0] OP_WAIT_RESETS = 8'h22;
@@ -41,7 +46,6 @@ module lvcd_tb;
 
   localparam logic [7:0] FLAG_NOSYNC = 8'h01;
   localparam logic [7:0] FLAG_FORK = 8'h02;
-  localparam logic [7:0] FLAG_MISS = 8'h04;
 
   localparam logic [7:0] HEADER_RATE = 8'h01;
   localparam logic [7:0] HEADER_LATENCY = 8'h02;
@@ -201,8 +205,6 @@ module lvcd_tb;
   int latency_max;
   int latency_bound;
   int latency_limit;
-  bit latency_miss;
-  bit latency_listed;
   bit rate_started;
   bit rate_done;
   int rate_start_cycle;
@@ -222,6 +224,16 @@ module lvcd_tb;
   logic [31:0] apb_result_data;
   logic apb_result_error;
   int apb_wait_cycles;
+  real apb_setup_time;
+
+  // rows opened at the row stream, the ceiling for the age of every ROWS sample
+  int rows_opened;
+  bit field_open;
+  bit field_first;
+  int field_bytes;
+  real opened_time [$];
+  int opened_count [$];
+  real sample_check_from;
 
   // interpreter
   int pc;
@@ -248,7 +260,7 @@ module lvcd_tb;
     pclk = 1'b0;
     #2.718;
     forever begin
-      #5.003;
+      #(PCLK_PERIOD_NS / 2.0);
       pclk = ~pclk;
     end
   end
@@ -398,9 +410,6 @@ module lvcd_tb;
       if (cycle - latency_mark_cycle > latency_limit) begin
         fail($sformatf("latency of batch %0d is %0d cycles, above the bound of %0d", batch,
                        cycle - latency_mark_cycle, latency_limit));
-      end else if (latency_listed && cycle - latency_mark_cycle > LATENCY_BOUND) begin
-        $display("latency of batch %0d is %0d cycles, above the bound of %0d, a listed miss", batch,
-                 cycle - latency_mark_cycle, LATENCY_BOUND);
       end
     end
     segment_beats++;
@@ -445,6 +454,45 @@ module lvcd_tb;
       end
     end
   endtask
+
+  // a row opens with a complete field whose tag has bit 7 set, so the core can have completed no more rows
+  task automatic count_openings(input logic [127:0] data, input int bytes, input logic last, input real fire_time);
+    logic [7:0] value;
+    for (int i = 0; i < bytes; i++) begin
+      value = data[8*i +: 8];
+      if (!field_open) begin
+        field_open = 1;
+        field_first = value[7];
+        field_bytes = 0;
+      end else begin
+        field_bytes++;
+        if (!value[7] || field_bytes == VARINT_BYTES) begin
+          field_open = 0;
+          if (field_first) begin
+            rows_opened++;
+          end
+        end
+      end
+    end
+    if (last) begin
+      field_open = 0;
+    end
+    while (opened_time.size() > 1 && opened_time[1] < fire_time - HISTORY_NS) begin
+      void'(opened_time.pop_front());
+      void'(opened_count.pop_front());
+    end
+    opened_time.push_back(fire_time);
+    opened_count.push_back(rows_opened);
+  endtask
+
+  function automatic int opened_before(input real limit);
+    int count;
+    count = opened_count[0];
+    for (int i = 1; i < opened_time.size() && opened_time[i] <= limit; i++) begin
+      count = opened_count[i];
+    end
+    return count;
+  endfunction
 
   task automatic source_load();
     logic [159:0] entry;
@@ -503,6 +551,11 @@ module lvcd_tb;
           core_reset_low = 0;
           active_segment++;
           source_busy = 0;
+          rows_opened = 0;
+          field_open = 0;
+          opened_time = '{$realtime};
+          opened_count = '{0};
+          sample_check_from = $realtime + 18 * PCLK_PERIOD_NS;
         end
       end else if (core_reset_active) begin
         core_reset_low++;
@@ -549,6 +602,7 @@ module lvcd_tb;
       end
       if (in_fire) begin
         fired_bytes = keep_bytes(s_axis_tkeep);
+        count_openings(s_axis_tdata, fired_bytes, s_axis_tlast, $realtime + 0.5 * period_ns);
         beats_in++;
         bytes_in += fired_bytes;
         progress_cycle = cycle;
@@ -558,8 +612,6 @@ module lvcd_tb;
           latency_mark_cycle = cycle;
           latency_limit = latency_bound;
           latency_bound = LATENCY_BOUND;
-          latency_listed = latency_miss;
-          latency_miss = 0;
           if (m_axis_tvalid !== 1'b0 || sink_percent != 100 || sink_hold != 0) begin
             fail("latency mark while the column stream is busy or not ready");
           end else begin
@@ -699,8 +751,15 @@ module lvcd_tb;
     end
   end
 
+  always @(posedge pclk) begin
+    if (apb_psel === 1'b1 && apb_penable === 1'b0) begin
+      apb_setup_time = $realtime;
+    end
+  end
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error);
+    int limit;
     apb_request_write = write;
     apb_request_address = address;
     apb_request_data = data;
@@ -714,6 +773,16 @@ module lvcd_tb;
     end
     read_data = apb_result_data;
     error = apb_result_error;
+
+    // the core keeps its snapshot from the request until the acknowledge has passed the synchronizer in
+    // pclk, so the sample that a read returns was taken at least two pclk cycles before its setup phase
+    if (!write && address == ADDRESS_ROWS && error === 1'b0 && apb_setup_time >= sample_check_from) begin
+      limit = opened_before(apb_setup_time - SAMPLE_MIN_AGE_PCLK * PCLK_PERIOD_NS);
+      if (read_data > limit) begin
+        fail($sformatf("ROWS reads %0d at %0.3f ns, but only %0d rows had opened %0d pclk cycles before",
+                       read_data, apb_setup_time, limit, SAMPLE_MIN_AGE_PCLK));
+      end
+    end
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit error_expected);
@@ -886,8 +955,11 @@ module lvcd_tb;
         end
       end
       OP_LATENCY_BOUND: begin
+        // a case may be held tighter than the specification's bound, never looser
+        if (int'(entry[31:0]) > LATENCY_BOUND) begin
+          fail($sformatf("latency bound of %0d cycles asked for, above the bound of %0d", entry[31:0], LATENCY_BOUND));
+        end
         latency_bound = int'(entry[31:0]);
-        latency_miss = (flags & FLAG_MISS) != 0;
       end
       OP_APB_WRITE: begin
         apb_write(entry[43:32], entry[31:0], entry[64]);
@@ -914,6 +986,35 @@ module lvcd_tb;
       end
       OP_WAIT_COMMIT: begin
         poll_commit();
+      end
+      OP_COUNT_GATES: begin
+        int unsigned clocks [LANES];
+        for (int l = 0; l < LANES; l++) begin
+          clocks[l] = lvcd_mem_pkg::queue_clocks[l];
+        end
+        repeat (int'(entry[31:0])) @(negedge clk);
+        for (int l = 0; l < LANES; l++) begin
+          if (entry[32 + l] && lvcd_mem_pkg::queue_clocks[l] - clocks[l] != entry[95:64]) begin
+            fail($sformatf("lane %0d: %0d clock edges at its queue macro in %0d cycles, expected %0d", l,
+                           lvcd_mem_pkg::queue_clocks[l] - clocks[l], entry[31:0], entry[95:64]));
+          end
+        end
+      end
+      OP_SAMPLE_READS: begin
+        logic [31:0] previous;
+        int changes;
+        changes = 0;
+        previous = 32'h0;
+        for (int n = 0; n < int'(entry[31:0]); n++) begin
+          apb_read(ADDRESS_ROWS, value);
+          if (n > 0 && value != previous) begin
+            changes++;
+          end
+          previous = value;
+        end
+        if (changes < int'(entry[31:0]) / 4) begin
+          fail($sformatf("ROWS changed only %0d times in %0d reads during traffic", changes, entry[31:0]));
+        end
       end
       OP_CHECK: begin
         check_counters(entry);
@@ -974,6 +1075,10 @@ module lvcd_tb;
                  4.0 * real'(rate_beats) / real'(rate_end_cycle - rate_start_cycle + 1));
       end
     end
+    if (latency_armed) begin
+      fail("latency mark without a column beat after it");
+    end
+
     if ((header_flags & HEADER_LATENCY) != 0) begin
       if (latency_count == 0) begin
         fail("no batch latency measured");
@@ -1085,8 +1190,6 @@ module lvcd_tb;
     latency_max = 0;
     latency_bound = LATENCY_BOUND;
     latency_limit = LATENCY_BOUND;
-    latency_miss = 0;
-    latency_listed = 0;
     rate_started = 0;
     rate_done = 0;
     rate_start_cycle = 0;
@@ -1104,6 +1207,14 @@ module lvcd_tb;
     apb_result_data = 32'h0;
     apb_result_error = 1'b0;
     apb_wait_cycles = 0;
+    apb_setup_time = 0.0;
+    rows_opened = 0;
+    field_open = 0;
+    field_first = 0;
+    field_bytes = 0;
+    opened_time = '{0.0};
+    opened_count = '{0};
+    sample_check_from = 0.0;
     loop_active = 0;
     loop_left = 0;
     loop_index = 0;

@@ -10,7 +10,7 @@
  module lvcd_tb;
  
    import lvcd_pkg::*;
-@@ -24,6 +28,7 @@
+@@ -28,6 +32,7 @@
    localparam logic [7:0] OP_EXPECT_NO_INPUT = 8'h0A;
    localparam logic [7:0] OP_EXPECT_PACE = 8'h0B;
    localparam logic [7:0] OP_LATENCY_BOUND = 8'h0C;
@@ -18,7 +18,7 @@
    localparam logic [7:0] OP_APB_WRITE = 8'h10;
    localparam logic [7:0] OP_APB_READ = 8'h11;
    localparam logic [7:0] OP_WAIT_ROWS = 8'h12;
-@@ -53,6 +58,7 @@
+@@ -60,6 +65,7 @@
    localparam logic [11:0] ADDRESS_ROWS = 12'h008;
    localparam logic [11:0] ADDRESS_BATCHES = 12'h00C;
    localparam logic [11:0] ADDRESS_DROPPED = 12'h010;
@@ -26,7 +26,7 @@
  
    localparam int CORE_RESET_LENGTH = 8;
    localparam int APB_RESET_LENGTH = 4;
-@@ -161,6 +167,7 @@
+@@ -168,6 +174,7 @@
    int source_segment_queue [$];
    bit source_busy;
    bit source_mark;
@@ -34,7 +34,7 @@
    int source_percent;
    int beats_in;
    int bytes_in;
-@@ -201,6 +208,10 @@
+@@ -212,6 +219,10 @@
    int rate_bytes_base;
    int rate_bytes_end;
    int rate_beats;
@@ -45,7 +45,7 @@
  
    // apb master
    int apb_state;
-@@ -428,6 +439,7 @@
+@@ -522,6 +533,7 @@
          s_axis_tkeep = entry[143:128];
          s_axis_tlast = entry[144];
          source_mark = entry[145];
@@ -53,7 +53,7 @@
          source_busy = 1;
        end
        break;
-@@ -505,6 +517,15 @@
+@@ -607,6 +619,15 @@
          bytes_in += fired_bytes;
          progress_cycle = cycle;
          source_busy = 0;
@@ -69,7 +69,7 @@
          if (source_mark) begin
            source_mark = 0;
            latency_mark_cycle = cycle;
-@@ -724,6 +745,7 @@
+@@ -841,6 +862,7 @@
      logic [31:0] batches;
      logic [31:0] dropped;
      logic [31:0] status;
@@ -77,7 +77,7 @@
      logic [3:0] status_expected;
  
      // samples are at most 16 pclk cycles old
-@@ -732,6 +754,7 @@
+@@ -849,6 +871,7 @@
      apb_read(ADDRESS_BATCHES, batches);
      apb_read(ADDRESS_DROPPED, dropped);
      apb_read(ADDRESS_STATUS, status);
@@ -85,7 +85,7 @@
      status_expected = {entry[97], entry[96], 1'b0, entry[98]};
      if (rows != entry[31:0]) begin
        fail($sformatf("ROWS %0d, expected %0d", rows, entry[31:0]));
-@@ -745,6 +768,9 @@
+@@ -862,6 +885,9 @@
      if (status[3:0] != status_expected) begin
        fail($sformatf("STATUS %b, expected %b", status[3:0], status_expected));
      end
@@ -95,9 +95,9 @@
    endtask
  
    task automatic execute(input logic [159:0] entry);
-@@ -814,6 +840,21 @@
+@@ -961,6 +987,21 @@
+         end
          latency_bound = int'(entry[31:0]);
-         latency_miss = (flags & FLAG_MISS) != 0;
        end
 +      OP_EXPECT_RATE: begin
 +        real rate;
@@ -117,7 +117,7 @@
        OP_APB_WRITE: begin
          apb_write(entry[43:32], entry[31:0], entry[64]);
        end
-@@ -909,13 +950,13 @@
+@@ -1092,13 +1133,13 @@
      int handle;
      string name;
      stem = test_name;
@@ -133,7 +133,7 @@
      handle = $fopen(name, "r");
      if (handle == 0) begin
        fail($sformatf("no vectors for test %s", test_name));
-@@ -923,7 +964,7 @@
+@@ -1106,7 +1147,7 @@
      end
      $fclose(handle);
      $readmemh(name, program_memory);
@@ -142,7 +142,7 @@
      if (program_memory[0][159:152] != OP_HEADER) begin
        fail("program vectors have no header");
        finish_run();
-@@ -979,6 +1020,7 @@
+@@ -1162,6 +1203,7 @@
      source_segment_queue.delete();
      source_busy = 0;
      source_mark = 0;
@@ -150,7 +150,7 @@
      source_percent = 100;
      beats_in = 0;
      bytes_in = 0;
-@@ -1014,6 +1056,10 @@
+@@ -1197,6 +1239,10 @@
      rate_bytes_base = 0;
      rate_bytes_end = 0;
      rate_beats = 0;
@@ -171,7 +171,7 @@
  OP_APB_WRITE = 0x10
  OP_APB_READ = 0x11
  OP_WAIT_ROWS = 0x12
-@@ -54,6 +55,7 @@
+@@ -57,6 +58,7 @@
  
  BEAT_LAST = 0x01
  BEAT_MARK = 0x02
@@ -179,7 +179,18 @@
  
  HEADER_RATE = 0x01
  HEADER_LATENCY = 0x02
-@@ -184,11 +186,11 @@
+@@ -79,8 +81,8 @@
+ ADDRESS_OVERLONG = 0x080
+ MAP_MASK = 0x8000077F
+ 
+-# clock edges at each idle lane's queue macro in case C1, none in the base
+-SPLIT_GATE_EDGES = 0
++# clock edges at each idle lane's queue macro in case C1, in the two cycles in which the group is split
++SPLIT_GATE_EDGES = 2
+ 
+ 
+ def record(op, flags=0, arg=0, data=0):
+@@ -190,11 +192,11 @@
              self.output_beats += len(beats)
  
      # row stream
@@ -193,9 +204,9 @@
          self.emit(record(OP_BEAT, flags, keep, value))
          self.model.beat(data, keep, last)
          self.input_beats += 1
-@@ -236,6 +238,9 @@
-     def latency_bound(self, cycles, listed_miss=False):
-         self.emit(record(OP_LATENCY_BOUND, FLAG_MISS if listed_miss else 0, data=cycles))
+@@ -250,6 +252,9 @@
+     def latency_bound(self, cycles):
+         self.emit(record(OP_LATENCY_BOUND, data=cycles))
  
 +    def expect_rate(self, beats, fields, minimum):
 +        self.emit(record(OP_EXPECT_RATE, data=(beats << 64) | (round(1000 * minimum) << 32) | fields))
@@ -203,33 +214,25 @@
      # register file
      def apb_write(self, address, value, error=False, nosync=False):
          data = (int(error) << 64) | (address << 32) | value
-@@ -470,8 +475,8 @@
-             keep = (1 << len(final)) - 1
-             check_nine_items(run, final, keep, lane, carried)
+@@ -673,6 +678,8 @@
+     run.check()
  
--            # the base takes 21 cycles with 15 bytes kept, one over the bound: a listed miss, held to 21
--            run.latency_bound(21 if carried else 20, listed_miss=carried)
-+            # stepping B meets the bound in both cases
-+            run.latency_bound(20)
-             run.beat(final, keep, last=True, mark=True)
-     run.check()
-     return run
-@@ -645,9 +650,74 @@
-             stream.extend(row_bytes([(tag, random_varint(rng, rng.randint(2, 5)))]))
-         run.send(stream, last=lane == lanes - 1)
-     run.check()
-+
+     split_group(run, [tag for tag in range(1, 128) if tag not in tags][1], SPLIT_GATE_EDGES)
 +    single_tag_rate(run, [tag for tag in range(1, 128) if tag not in tags][0])
 +    partial_groups(run, rng.sample([tag for tag in range(1, 128) if tag not in tags], 4))
      return run
  
  
+@@ -703,6 +710,68 @@
+     run.check()
+ 
+ 
 +# A single-tag log of 3-, 3-, 3-, 3-, 2- and 2-byte fields fills each beat with six fields, which the
 +# ingest takes as a group of four and a group of two. Each field is one item of the same lane. The base
 +# accepts a group of four only with four free staging entries and takes 6 fields in every 4 cycles of
-+# the credit loop (1.5 a cycle). Stepping B accepts each field as soon as an entry is free, so the 8
-+# entries carry 8 fields in every 4 cycles (2.0 a cycle), which also paces the column at 128 cycles a
-+# batch against about 171. The bound of 1.95 allows a lost cycle in 40 and still fails the base.
++# the credit loop (1.5 a cycle). Stepping B accepts each field as soon as an entry is free, so the lane
++# takes fields at its decode rate of 2.0 a cycle, which also paces the column at 128 cycles a batch
++# against about 171. The bound of 1.95 allows a lost cycle in 40 and still fails the base.
 +def single_tag_rate(run, tag):
 +    rng = run.rng
 +    run.source(100)
@@ -289,7 +292,7 @@
  def register_checks(run):
      run.apb_read(ADDRESS_CTRL, 0, 0x3)
      run.apb_read(ADDRESS_STATUS, 0, 0xF)
-@@ -840,9 +910,33 @@
+@@ -895,9 +964,33 @@
          run.send(stream, last=False, sizes=lambda: rng.choice([16, 16, 3, 7, 11]))
      run.beat([], 0, last=True)
      run.check()

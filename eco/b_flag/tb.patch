@@ -22,18 +22,79 @@
          row = self.rows_opened
 --- a/tb/lvcd_tb.sv
 +++ b/tb/lvcd_tb.sv
-@@ -35,6 +35,7 @@
+@@ -39,6 +39,8 @@
    localparam logic [7:0] OP_COMMIT = 8'h13;
    localparam logic [7:0] OP_CHECK = 8'h14;
    localparam logic [7:0] OP_WAIT_COMMIT = 8'h15;
 +  localparam logic [7:0] OP_APB_READ_EITHER = 8'h16;
++  localparam logic [7:0] OP_RACE_CLEAR = 8'h17;
+   localparam logic [7:0] OP_SAMPLE_READS = 8'h18;
+   localparam logic [7:0] OP_COUNT_GATES = 8'h19;
    localparam logic [7:0] OP_CORE_RESET = 8'h20;
-   localparam logic [7:0] OP_APB_RESET = 8'h21;
-   localparam logic [7:0] OP_WAIT_RESETS = 8'h22;
-@@ -869,6 +870,18 @@
+@@ -179,6 +181,7 @@
+   int beats_in;
+   int bytes_in;
+   int stall_cycles;
++  real handshake_time;
+ 
+   // column stream sink and checker
+   int sink_percent;
+@@ -615,6 +618,7 @@
+       if (in_fire) begin
+         fired_bytes = keep_bytes(s_axis_tkeep);
+         count_openings(s_axis_tdata, fired_bytes, s_axis_tlast, $realtime + 0.5 * period_ns);
++        handshake_time = $realtime + 0.5 * period_ns;
+         beats_in++;
+         bytes_in += fired_bytes;
+         progress_cycle = cycle;
+@@ -1016,6 +1020,62 @@
                           entry[95:64]));
          end
        end
++      OP_RACE_CLEAR: begin
++        logic [159:0] beat;
++        real setup_end;
++        real clear_edge;
++        real handshake;
++        logic signed [15:0] offset;
++        int shift;
++        int edges;
++        pc++;
++        beat = program_memory[pc];
++
++        // the write is requested at a pclk edge, so its setup phase ends two edges later, and its clear
++        // acts at the 4th clk edge after that. the beat is offered so that the edge at which the decoder
++        // takes its varint lies the given number of edges after the clear.
++        @(posedge pclk);
++        setup_end = $realtime + 2 * PCLK_PERIOD_NS;
++        clear_edge = 0.75 * period_ns + ($floor((setup_end - 0.75 * period_ns) / period_ns) + 4) * period_ns;
++        offset = entry[63:48];
++        edges = entry[47:32];
++        shift = offset - edges;
++        handshake = clear_edge + shift * period_ns;
++        if (handshake - period_ns < $realtime) begin
++          fail("race of a set and a clear scheduled in the past");
++        end
++        fork
++          begin
++            #(PCLK_PERIOD_NS);
++            apb_write(ADDRESS_OVERLONG, entry[31:0], 0);
++          end
++          begin
++            #(handshake - period_ns - $realtime);
++            source_queue.push_back(beat);
++            source_segment_queue.push_back(program_segment);
++          end
++        join
++        if (apb_setup_time < setup_end - 0.001 || apb_setup_time > setup_end + 0.001) begin
++          fail($sformatf("OVERLONG write of the race ends its setup phase at %0.3f ns, not at %0.3f ns",
++                         apb_setup_time, setup_end));
++        end
++        wait_source_idle();
++        if (handshake_time < handshake - 0.001 || handshake_time > handshake + 0.001) begin
++          fail($sformatf("beat of the race taken at %0.3f ns, not at %0.3f ns", handshake_time, handshake));
++        end
++      end
 +      OP_APB_READ_EITHER: begin
 +        logic error;
 +        apb_transfer(0, entry[75:64], 32'h0, value, error);
@@ -49,17 +110,26 @@
        OP_WAIT_ROWS: begin
          poll_rows(entry[31:0]);
        end
+@@ -1208,6 +1268,7 @@
+     beats_in = 0;
+     bytes_in = 0;
+     stall_cycles = 0;
++    handshake_time = 0.0;
+     sink_percent = 100;
+     sink_hold = 0;
+     checker_enabled = 0;
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -43,6 +43,7 @@
+@@ -43,6 +43,8 @@
  OP_COMMIT = 0x13
  OP_CHECK = 0x14
  OP_WAIT_COMMIT = 0x15
 +OP_APB_READ_EITHER = 0x16
++OP_RACE_CLEAR = 0x17
+ OP_SAMPLE_READS = 0x18
+ OP_COUNT_GATES = 0x19
  OP_CORE_RESET = 0x20
- OP_APB_RESET = 0x21
- OP_WAIT_RESETS = 0x22
-@@ -78,6 +79,12 @@
+@@ -81,6 +83,17 @@
  ADDRESS_OVERLONG = 0x080
  MAP_MASK = 0x8000077F
  
@@ -69,12 +139,17 @@
 +SAMPLE_PCLK = 20
 +CLEAR_PCLK = 16
 +
++# clk edges from the handshake of a beat that ends a row with an overlong varint to the edge at which an
++# idle lane's decoder takes it and sets the flag: the 8 cycles of the specification's base path up to the
++# lane decode, and the decoder's first
++FLAG_SET_EDGES = 9
++
+ # clock edges at each idle lane's queue macro in case C1, in the two cycles in which the group is split
+ SPLIT_GATE_EDGES = 2
  
- def record(op, flags=0, arg=0, data=0):
-     return (op << 152) | (flags << 144) | (arg << 128) | data
-@@ -250,6 +257,23 @@
-         data = (int(error) << 96) | (mask << 64) | (address << 32) | expected
-         self.emit(record(OP_APB_READ, FLAG_NOSYNC if nosync else 0, data=data))
+@@ -268,6 +281,30 @@
+         mask = sum(1 << lane for lane in lanes)
+         self.emit(record(OP_COUNT_GATES, FLAG_NOSYNC, data=(edges << 64) | (mask << 32) | cycles))
  
 +    def apb_read_either(self, address, first, second, mask=MASK32, nosync=False):
 +        data = (mask << 96) | (address << 64) | (second << 32) | first
@@ -89,14 +164,21 @@
 +    def overlong_read(self, nosync=False):
 +        self.apb_read(ADDRESS_OVERLONG, self.model.overlong, nosync=nosync)
 +
++    # the clear reaches the flag at the given number of edges before the set, and from 0 on the flag stands
++    def race_clear(self, lane, data, offset):
++        self.emit(record(OP_RACE_CLEAR, data=((offset & 0xFFFF) << 48) | (FLAG_SET_EDGES << 32) | (1 << lane)))
++        self.beat(data, (1 << len(data)) - 1, last=True)
++        if offset < 0:
++            self.model.clear_overlong(1 << lane)
++
 +    def settle(self):
 +        self.wait_clk(SETTLE_CLK)
 +        self.wait_pclk(SAMPLE_PCLK)
 +
-     def write_map(self, entries, verify=False):
-         tag_map = TagMap(entries, self.lanes)
-         for index, value in enumerate(tag_map.registers()):
-@@ -289,6 +313,7 @@
+     def sample_reads(self, count):
+         self.emit(record(OP_SAMPLE_READS, FLAG_NOSYNC, data=count))
+ 
+@@ -310,6 +347,7 @@
          data |= int(counters["keep_error"]) << 96
          data |= int(counters["truncated"]) << 97
          data |= int(pending) << 98
@@ -104,7 +186,7 @@
          self.emit(record(OP_CHECK, data=data))
  
      # resets
-@@ -915,25 +940,143 @@
+@@ -969,25 +1007,152 @@
      return run
  
  
@@ -241,6 +323,15 @@
 +        run.wait_pclk(CLEAR_PCLK)
 +        run.overlong_read()
 +
++    # the clear and the set of lane 4 at the same edge, and one edge apart either way
++    for offset in (-1, 0, 1, 0):
++        run.race_clear(4, row_bytes([(tags[4], overlong_varint(rng))]), offset)
++        run.settle()
++        run.overlong_read()
++        run.overlong_write(0x10)
++        run.wait_pclk(CLEAR_PCLK)
++        run.overlong_read()
++
 +    # a lane that still takes overlong varints after the clear keeps its flag
 +    stream = flag_rows(run, (4,), 60)
 +    run.send(stream, last=False)
@@ -260,7 +351,7 @@
      run.check()
  
  
-@@ -1026,9 +1169,71 @@
+@@ -1139,9 +1304,71 @@
          run.check(pending=False)
  
      run.repeat(40, 0, block)
@@ -332,7 +423,7 @@
  def apb_reset_run(lanes):
      run = Run("reset_apb", lanes, 91)
      rng = run.rng
-@@ -1088,9 +1293,48 @@
+@@ -1201,9 +1428,48 @@
      run.commit()
      run.send(rows(260), last=True)
      run.check()

@@ -42,6 +42,8 @@ OP_WAIT_ROWS = 0x12
 OP_COMMIT = 0x13
 OP_CHECK = 0x14
 OP_WAIT_COMMIT = 0x15
+OP_SAMPLE_READS = 0x18
+OP_COUNT_GATES = 0x19
 OP_CORE_RESET = 0x20
 OP_APB_RESET = 0x21
 OP_WAIT_RESETS = 0x22
@@ -52,7 +54,6 @@ OP_END = 0x3F
 
 FLAG_NOSYNC = 0x01
 FLAG_FORK = 0x02
-FLAG_MISS = 0x04
 
 BEAT_LAST = 0x01
 BEAT_MARK = 0x02
@@ -77,6 +78,9 @@ ADDRESS_DROPPED = 0x010
 ADDRESS_MAP = 0x040
 ADDRESS_OVERLONG = 0x080
 MAP_MASK = 0x8000077F
+
+# clock edges at each idle lane's queue macro in case C1, none in the base
+SPLIT_GATE_EDGES = 0
 
 
 def record(op, flags=0, arg=0, data=0):
@@ -243,8 +247,8 @@ class Run:
         mask = sum(1 << lane for lane in lanes)
         self.emit(record(OP_EXPECT_ROTATION, data=(half << 32) | mask))
 
-    def latency_bound(self, cycles, listed_miss=False):
-        self.emit(record(OP_LATENCY_BOUND, FLAG_MISS if listed_miss else 0, data=cycles))
+    def latency_bound(self, cycles):
+        self.emit(record(OP_LATENCY_BOUND, data=cycles))
 
     # register file
     def apb_write(self, address, value, error=False, nosync=False):
@@ -254,6 +258,13 @@ class Run:
     def apb_read(self, address, expected, mask=MASK32, error=False, nosync=False):
         data = (int(error) << 96) | (mask << 64) | (address << 32) | expected
         self.emit(record(OP_APB_READ, FLAG_NOSYNC if nosync else 0, data=data))
+
+    def count_gates(self, lanes, cycles, edges):
+        mask = sum(1 << lane for lane in lanes)
+        self.emit(record(OP_COUNT_GATES, FLAG_NOSYNC, data=(edges << 64) | (mask << 32) | cycles))
+
+    def sample_reads(self, count):
+        self.emit(record(OP_SAMPLE_READS, FLAG_NOSYNC, data=count))
 
     def write_map(self, entries, verify=False):
         tag_map = TagMap(entries, self.lanes)
@@ -378,6 +389,9 @@ def rate_run(name, lanes, seed, tag_count, blocks, batches_per_block):
         run.send(stream, last=True)
 
     run.repeat(blocks, batches_per_block, block)
+
+    # ROWS read back to back while the rows stream in, each against the sample age
+    run.sample_reads(64)
     run.check()
     return run
 
@@ -483,8 +497,7 @@ def latency_run(lanes):
             keep = (1 << len(final)) - 1
             check_nine_items(run, final, keep, lane, carried)
 
-            # the base takes 21 cycles with 15 bytes kept, one over the bound: a listed miss, held to 21
-            run.latency_bound(21 if carried else 20, listed_miss=carried)
+            run.latency_bound(20)
             run.beat(final, keep, last=True, mark=True)
     run.check()
     return run
@@ -658,7 +671,36 @@ def fields_run(lanes):
             stream.extend(row_bytes([(tag, random_varint(rng, rng.randint(2, 5)))]))
         run.send(stream, last=lane == lanes - 1)
     run.check()
+
+    split_group(run, [tag for tag in range(1, 128) if tag not in tags][1], SPLIT_GATE_EDGES)
     return run
+
+
+# Case C1 of the design review. Lane 0 is idle with all its credits, and a beat of seven one-field rows
+# gives it groups of four and three, which leave it STAGE_DEPTH - 7 = 2 credits. The next beat's group of
+# four fields reaches the ingest register in the following cycle. The base accepts none of them until the
+# first group's credits return two cycles later. Stepping B accepts the first two at once and keeps every
+# credit_full low until it accepts the other two, so the gates of the idle lanes open for those cycles and
+# their queue macros see the edges.
+def split_group(run, tag, edges):
+    rng = run.rng
+    run.source(100)
+    run.sink(100)
+    run.write_map(make_map([(tag, 0)], rng=rng))
+    run.commit()
+    padding = -run.model.rows_opened % ROWS_PER_BATCH + 3
+    run.send(sum((row_bytes([(tag, random_varint(rng, 1))]) for _ in range(padding)), []), last=True)
+    run.drain()
+    run.wait_clk(100)
+
+    run.beat(sum((row_bytes([(tag, random_varint(rng, length))]) for length in (1, 1, 1, 1, 1, 2, 2)), []))
+    run.beat(sum((row_bytes([(tag, random_varint(rng, 3))]) for _ in range(4)), []))
+    run.count_gates(range(1, run.lanes), 40, edges)
+    stream = []
+    for _ in range(ROWS_PER_BATCH - 14):
+        stream.extend(row_bytes([(tag, random_varint(rng, 1))]))
+    run.send(stream, last=True)
+    run.check()
 
 
 def register_checks(run):
@@ -892,11 +934,14 @@ def stall_run(lanes):
     if remaining:
         run.send(rows(remaining, [0x41, 0x43]), last=True)
     everyone = make_map([(0x44 + lane, lane) for lane in range(lanes)], rng=rng)
-    for alone in (2, 3):
+    # The third release holds the column stream two cycles longer, which puts it at the other parity of
+    # its banks' idle cycles than the first, so that a round-robin state that changes while a bank is idle
+    # is checked both ways.
+    for alone, hold in ((2, 2500), (3, 2500), (2, 2502)):
         run.write_map(make_map([(0x44 + alone, alone)], rng=rng))
         run.commit()
         run.write_map(everyone)
-        run.sink(100, hold=2500)
+        run.sink(100, hold=hold)
         run.send(rows(ROWS_PER_BATCH, [0x44 + alone]), last=True)
         run.commit()
         half = (run.model.rows_completed // ROWS_PER_BATCH + 1) % 2

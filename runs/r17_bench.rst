@@ -1,0 +1,217 @@
+Bench run 17: nine staging items, the latency bound and three new checks
+========================================================================
+
+The bench was run on the RTL of commit "Staging depth of nine items", in which ``STAGE_DEPTH`` is 9 and
+the rest of the RTL is that of run 16. The change removes the credit wait of the nine-item latency case,
+so the bench now holds that case to the bound itself. Three checks were added, one in each revision: the
+age of the status sample in the base, the split group of review case C1 in stepping B, and a flag set and
+cleared at the same edge in the flag revision.
+
+Latency
+-------
+
+Before the change the nine-item case with 15 bytes in its completing beat was a listed miss. The program
+gave it a bound of 21 with a flag, and the bench printed the figure above 20 without failing. The flag and
+its handling are gone. Every latency case is held to 20 cycles, the five-credit case keeps its bound of 17
+from the specification, section Latency, and a program that asks for a bound above 20 fails the run. On
+this RTL ``test=latency`` measures the same in every lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bound
+     - Cycles
+   * - Five credits left after the first group
+     - 17
+     - 17
+   * - Nine items, 16 bytes kept
+     - 20
+     - 18
+   * - Nine items, 15 bytes kept
+     - 20
+     - 19
+   * - Eight lanes ending together, both halves
+     - 20
+     - 14 and 15
+
+The check was seen to fail twice in a scratch copy of the cases. With the five-credit bound set to 16 the
+run ends with ``BENCH FAIL latency of batch 4 is 17 cycles, above the bound of 16`` in each of the six
+lanes. With the nine-item bound set back to 21 it ends with ``BENCH FAIL latency bound of 21 cycles asked
+for, above the bound of 20``.
+
+Status sample age
+-----------------
+
+Mutant 22 of the default draw lets the core refresh its status snapshot in every cycle of a sample
+request. The crossing rule is that the core holds the snapshot from the request until the synchronized
+acknowledge returns, and the APB side copies it on that acknowledge. Since the acknowledge passes two
+``pclk`` flops, a sample is at least two ``pclk`` cycles old when it is copied, and one more when a read
+loads it. The mutant's sample is only about one ``pclk`` cycle old.
+
+The bench now counts the rows opened at the row stream (complete fields whose tag has bit 7 set, the most
+rows the core can have completed) and keeps them against time. Every read of ROWS is checked against
+that count two ``pclk`` cycles before the read's setup phase, except in the 18 ``pclk`` cycles after a core
+reset, while a sample from before the reset may still be read. ``test=workload`` and ``test=rate4`` now
+read ROWS 64 times back to back while the rows stream in, and fail unless the value changes in at least a
+quarter of the reads. The design still passes with the age set to three ``pclk`` cycles. In a scratch copy of
+the RTL with the mutant applied, ``test=workload`` fails with::
+
+   BENCH FAIL ROWS reads 19 at 718.147 ns, but only 17 rows had opened 2 pclk cycles before
+
+Split group in stepping B
+-------------------------
+
+``test=fields`` now ends with review case C1: lane 0 alone, a beat of seven one-field rows that leaves it
+two credits, and a beat of four one-field rows whose group reaches the ingest register in the next cycle.
+A display of the ingest's held and accept bits and lane 0's credits in a scratch copy of each revision
+shows the expected decision. The base accepts nothing in that cycle:
+
+.. code-block:: text
+
+   PROBE t=8998000 held=01111 accept=00000 credits0=2
+
+Stepping B accepts slots 0 and 1, holds slots 2 and 3, and accepts them when the credits return:
+
+.. code-block:: text
+
+   PROBE t=8800000 held=01111 accept=00011 credits0=2
+   PROBE t=8801000 held=01100 accept=00000 credits0=2
+   PROBE t=8802000 held=01100 accept=01100 credits0=4
+
+The bench may not reach inside the design, and in this case the lane's decoder hides the two cycles at
+the ports, because it is still busy with the first seven items when the early pair arrives. The check uses
+the clock gates instead. While stepping B holds part of a group it keeps every ``credit_full`` low, so each
+idle lane's gate opens for the two cycles of the split, and its queue macro sees two clock edges. The base
+never splits a group and those gates stay closed. The bench counts the edges at the queue macros of lanes
+1 to 5 over 40 cycles and expects none in the base and two in stepping B. Stepping B's bench run on the
+base RTL fails with ``lane 1: 0 clock edges at its queue macro in 40 cycles, expected 2`` in every idle
+lane, and also with ``single-tag rate 1.500 fields a cycle, at least 1.950 expected``. The single-tag rate
+of stepping B prints as ``FIGURE single_tag_fields_per_cycle 2.000``.
+
+Set and clear at one edge
+-------------------------
+
+The flag revision's bench now schedules an OVERLONG clear of lane 4 against a beat that ends a row with an
+overlong varint of lane 4. The write is requested at a ``pclk`` edge so that its setup phase ends two edges
+later, and its clear reaches the flag at the 4th ``clk`` edge after that (specification, section Late
+changes). The decoder of an idle lane takes the varint at the 9th ``clk`` edge after the beat's
+handshake, which is the base path of the specification up to the lane decode and the decoder's first
+cycle. The beat is offered so that the set falls one edge before the clear, at the same edge and one edge
+after it, and the bench fails if the write or the handshake lands at another time. The interface document,
+section Concurrent requests, states that a flag set and cleared at the same edge stays set, and the bench
+expects the flag cleared only when the set comes first. In a scratch copy of the flag revision in which
+the clear wins, the run fails with ``apb read of 080: 00000009, expected 00000019`` at both same-edge
+trials.
+
+Catch-up case
+-------------
+
+The catch-up case of ``test=stall`` (a queue slot cleared at the write word while that word spills) is
+still reached on this RTL. A display in a scratch copy of the lane queue counted it 3, 7, 5, 7, 5 and 7
+times in lanes 0 to 5 with the program of run 14's bench, and 9, 10, 7, 10, 6 and 6 times with the third
+round-robin release in front of it, against 12, 5, 5, 5, 6 and 5 on the RTL of run 14. No retuning was
+needed, and mutant 7 of the second draw is still caught. The bench still has no coverage point for it,
+because the case is decided by the decoder's read word, which no pin of the queue macro model shows. A
+model that also published the address of each read would allow one.
+
+Runs
+----
+
+.. code-block:: text
+
+   signoff run signoff/lvcd.toml --only bench -j 2 --out build/base_bench
+   signoff run signoff/lvcd.toml --only bench,coverage,mutants -j 3 --out build/r17_base2
+   signoff run signoff/lvcd.toml --only bench,mutants --seed 2 -j 3 --out build/r17_seed2_2
+   make eco-source-b eco-source-b_flag
+   signoff run signoff/lvcd_b.toml --only bench -j 3 --out build/r17_b_bench2
+   signoff run signoff/lvcd_b_flag.toml --only bench -j 3 --out build/r17_b_flag_bench2
+
+The first run is the bench before the change, on the same RTL. The others were run first without the
+third round-robin release of ``test=stall`` (below), and then again as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Bench runs passed, base
+     - 12 of 12
+     - 12 of 12
+   * - Bench runs passed, stepping B and flag revision
+     - not run
+     - 12 of 12 each
+   * - Largest ``batch_latency_cycles``, every revision
+     - 19
+     - 19
+   * - Latency cases above 20 carried as a listed miss
+     - one
+     - none
+   * - ``single_tag_fields_per_cycle``, stepping B
+     - not run
+     - 2.000
+   * - Lines covered
+     - 1,053 of 1,053 (run 14)
+     - 1,053 of 1,053
+   * - Branches covered
+     - 314 of 317 (run 14)
+     - 314 of 317
+   * - Mutants, default draw
+     - 29 of 30 (run 14)
+     - 30 of 30
+   * - Mutants, control logic
+     - 20 of 20 (run 14)
+     - 20 of 20
+   * - Mutants, ``--seed 2``
+     - 29 of 30 (run 14)
+     - 29 of 30
+   * - Mutants, control logic, ``--seed 2``
+     - 20 of 20 (run 14)
+     - 20 of 20
+   * - Bench simulation time, base (``rtl_simulation_s``)
+     - 6.2 s
+     - 6.2 s
+
+The uncovered branches are the three named in the record "Bench run: mutants on the shortened lanes", the ``need[current_slot]``
+arm of the queue's read select and the two ``test_mode`` arms of the reset synchronizer.
+
+Survivors
+---------
+
+Mutant 22 is now caught by ``test=rate4``, and mutant 14 by the gate count of case C1 in ``test=fields``.
+Mutant 24 was proved equivalent.
+
+Mutant 5 of the default draw survived the first run on this RTL, although the round-robin check of
+``test=stall`` caught it on the RTL of run 14::
+
+   survivor 5 (all): rtl/lvcd_column_buffer_arbiter.sv:56: bit 0 of the value after 'eligible <= eligible_next;' inverted, in the logic of u_column_buffer.gen_bank[0].u_arbiter.eligible (Yosys's $mux, pin Y, bit 0 of 6)
+
+The inverted bit is the output of the hold multiplexer, so lane 0's eligibility on bank 0 toggles in every
+cycle in which the bank takes no write. Whether lane 0 wins the first write after the release then depends
+on the parity of the idle cycles, and the one release that checks bank 0 now falls on the parity at which
+the round robin is right. ``test=stall`` has a third release, with lane 2 alone again and the column stream
+held two cycles longer, which checks bank 0 at the other parity. A copy of the arbiter with the toggling
+bit fails it with ``bank 0: lane 0 written first after the release, round robin from lane 2 gives lane 4``,
+and the rerun catches the mutant in ``test=stall``. The stall program now holds 7,667 of its 8,192 records.
+
+In the second draw mutant 7 (``!word_spill`` stuck at 1 in lane 4's copy path) is still caught by
+``test=stall``, the catch-up case. Mutant 1 (``!favoured[j]`` stuck at 1 on bank 2) survives as before and
+stays argued unreachable: the packer waits for lane 4 only after lane 2's column of the same batch is
+complete, so the two never request bank 2 in one cycle while lane 4 is favoured.
+
+Open
+----
+
+* The catch-up case has no coverage point in the bench, as described above, so a later change of the
+  lane's timing can still move it out of reach without a failure. Mutant 7 of the second draw is then the
+  only sign.
+* The two bank 0 round-robin checks of ``test=stall`` rest on the RTL's timing in the same way: they catch
+  mutant 5 only while their releases fall on different parities of the bank's idle cycles.
+* The accepted count of case C1 is checked through its effect on the clock gates, which shows a split
+  group in exactly the cycles expected but not how many fields were taken. A split that takes one field
+  instead of two would give the same edges and the same column data. The count itself was read once,
+  with the display above.
+* The minimum sample age of two ``pclk`` cycles follows from the crossing rule but is not stated in the
+  interface document.
+* Neither ECO revision was run through coverage or mutants.
