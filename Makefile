@@ -116,7 +116,8 @@ $(RESULTS)/3_place.odb: $(STAMPS)/resize.sha
 	$(call report,3_place,placement,ideal)
 
 # clock tree, with timing repair against it
-CTS_INPUTS = $(STAMPS)/resize.sha flow/lvcd/cts_pre.tcl flow/lvcd/cts_post.tcl constraints/lvcd_flow.sdc
+CTS_INPUTS = $(STAMPS)/resize.sha flow/lvcd/cts_pre.tcl flow/lvcd/cts_post.tcl flow/lvcd/restitch.tcl \
+	constraints/lvcd_flow.sdc constraints/lvcd_flow_hold.sdc
 
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 	$(call digest,$(CTS_INPUTS),$(DONT_USE) $(call section,clock tree))

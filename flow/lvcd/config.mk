@@ -52,7 +52,7 @@ export PRE_DETAIL_PLACE_TCL = $(LVCD_FLOW)/lvcd/dpl_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(LVCD_FLOW)/lvcd/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 11
 export POST_CTS_TCL = $(LVCD_FLOW)/lvcd/cts_post.tcl
 export LVCD_CTS_SDC = $(LVCD_ROOT)/constraints/lvcd_flow.sdc
 
