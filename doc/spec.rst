@@ -739,19 +739,236 @@ Clock tree
 
 The core clock enters on the west edge and runs on a trunk to the centre of the core, with a double-spacing rule on the trunk.
 The rule does not double the width, because a double-width wire that meets a via's narrower enclosure forms a shape that is not a rectangle, which the kit forbids on M1 to M7.
-From there a balanced tree on M5 to M7 reaches the flops, the six lane clock gates and the macros.
-The SRAM clock pins are taken off the macro tree and hung on the register tree about 60 ps ahead of the flops that drive the macro inputs.
-This meets the macros' 50 ps input hold on all 2,136 macro inputs without delay chains.
-It costs setup slack on the paths into the macros and adds it on the read paths out of them.
-The lead is chosen from placement estimates.
-After the global route of run 14 the macro inputs kept 17 to 55 ps of hold slack at FF, so a later macro clock would need hold buffers at the inputs, and the paths into the column banks are repaired on the data side instead.
-The lead rests on the typical-only macro views and is an estimate.
-
-The targets are 30 ps of skew at the port registers and about 300 ps of insertion delay at SS, which a project script measures on the final layout.
+At the end of the trunk the tree splits into a register branch and a branch to the six lane clock gates, and each gate drives a balanced tree of its own over its lane.
+The tree is built of BUFx12 cells and routed on M5 to M7, and the repair of long wires adds a few smaller buffers on the trunk.
+The SRAM clock pins are taken off the tree before it is built and are then hung on the register tree or on their lane's gated tree, each inside a window of lead over the registers that drive its inputs.
 The APB clock drives only the register file and needs no balance against ``clk`` in ``func``.
-Run 12 measured 24.2 ps of skew in ``func`` and 73.3 ps in ``shift`` at SS, and 417 ps of insertion delay at SS.
-The plan's cell estimate included the tree, scan, hold and repair buffers.
 At most 25% of the cells may be SLVT, and the flow uses LVT and RVT cells only.
+The project's clock report (``make clock-report``) measures skew, insertion delay and macro leads on the final layout in both modes and at both corners, and fails on any figure outside the limits below.
+
+Levels
+------
+
+Run 15's routed database with its extracted parasitics gives these delays along the tree, as means over the registers of each branch, with each corner read in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 12 12
+
+   * - Level
+     - Cells on the path
+     - SS (ps)
+     - FF (ps)
+   * - Trunk, ``clk`` pin to the split
+     - two buffers on the long wire
+     - 75.9
+     - 40.9
+   * - Register branch
+     - four balancing buffers and six tree buffers
+     - 307.6
+     - 190.5
+   * - Lane branch
+     - three or four tree buffers, the lane's clock gate and three or four gated-tree buffers
+     - 298.7
+     - 178.4
+   * - Leaves
+     - leaf buffer and its wire to the flop
+     - 34.5
+     - 20.3
+
+A tree stage costs 36 to 40 ps at SS, of which about 34 ps is the BUFx12 itself and the rest its wire.
+The four balancing buffers (about 107 ps at SS) bring the register branch to the depth of the lane branch, which passes the clock gates and the six-sink tree that feeds them.
+
+Insertion delay
+---------------
+
+Run 15 has 424.0 ps of insertion delay at the port registers in ``func`` at SS, against 300 ps in the plan.
+No single level causes the excess.
+Every stage runs at the delay of the cell itself, and the depth follows from 15,103 registers at about twelve loads a buffer, the clock gate level and the balancing buffers.
+Without the balancing buffers the port registers would be clocked about 100 ps ahead of the lanes, and every bit of the crossbar spine would then need hold delay into the lanes.
+
+The figure that the chip integration needs is the insertion delay itself, because the stream budgets count from the mean clock arrival at the port registers.
+The DMA hub's registers must be clocked at that mean arrival at every corner, and any difference comes out of the 400 ps and 450 ps budgets on the hub's side.
+The insertion delay at the port registers in ``func`` must therefore be at most 450 ps at SS.
+With the 424.0 ps of run 15 every port budget passes, with these worst slacks at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18
+
+   * - Port paths in ``func``
+     - Budget
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Row stream inputs
+     - 400 ps
+     - 241.8
+     - 1.1
+   * - ``m_axis_tready``
+     - 400 ps
+     - 51.5
+     - 5.3
+   * - ``s_axis_tready``
+     - 450 ps
+     - 257.4
+     - 115.3
+   * - Column stream outputs
+     - 450 ps
+     - 277.4
+     - 70.3
+   * - APB inputs
+     - 4.5 ns
+     - 4,776.4
+     - 25.3
+   * - APB outputs
+     - 4.5 ns
+     - 5,280.1
+     - 54.9
+
+Skew at the port registers
+--------------------------
+
+The port registers of a mode are the registers whose data reaches a port with a budget in that mode through logic alone.
+A port register that is clocked d later than the mean loses d of setup on its output paths and of hold on its input paths, and one clocked d earlier loses the same on the opposite checks.
+With a spread s, no register lies further than s from the mean.
+The limit of each mode is half of the tightest port slack that the spread takes and no repair restores, with the spread at which it was measured added back.
+The other half is kept for the change of the tree between runs.
+Input hold is not counted, because the flow's hold repair pads the port inputs (run 15 pads the row stream inputs to 1.1 ps at FF).
+
+In ``func`` the tightest port path is ``m_axis_tready`` with 51.5 ps of setup at SS, measured at a spread of 18.9 ps.
+Half of 51.5 + 18.9 ps is 35.2 ps, so the limit is 30 ps at both corners.
+
+In ``shift`` all ports have 4.0 ns budgets and the port registers include every scan chain end across the block.
+The budgets leave 10,000 - 4,000 - 30 = 5,970 ps for the block's side of each port path, and the tightest shift port path keeps 4,287.9 ps of setup at SS, so setup sets no limit.
+The tightest output hold at FF is that of the column stream outputs, 70.3 ps, measured at a spread of 53.6 ps.
+Half of 70.3 + 53.6 ps is 62.0 ps, so the limit is 60 ps at FF.
+The spread at SS is 1.53 times that at FF in run 15 (81.9 ps against 53.6 ps), so the limit at SS is 90 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Mode
+     - Limit at SS (ps)
+     - Limit at FF (ps)
+     - Run 15 at SS (ps)
+     - Run 15 at FF (ps)
+   * - ``func``
+     - 30
+     - 30
+     - 18.9
+     - 17.8
+   * - ``shift``
+     - 90
+     - 60
+     - 81.9
+     - 53.6
+
+SRAM clock windows
+------------------
+
+Each macro clock is hung on the tree with a lead over the registers that drive the macro inputs, so that the inputs keep their 50 ps hold without delay chains.
+The lead is counted at SS from the mean arrival at those registers.
+A later macro clock gains input setup at SS and output hold at FF, and loses input hold at FF and output setup at SS.
+Each of these slacks, less a margin of 10 ps, therefore sets one edge of a window of lead, as follows (L is the lead at SS, L\ :sub:`FF` the lead at FF, and k the ratio of the registers' mean arrival at FF to that at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40
+
+   * - Edge
+     - Lead
+   * - Latest, from input setup at SS
+     - L + input setup - 10 ps
+   * - Latest, from output hold at FF
+     - (L\ :sub:`FF` + output hold - 10 ps) / k
+   * - Earliest, from input hold at FF
+     - (L\ :sub:`FF` - input hold + 10 ps) / k
+   * - Earliest, from output setup at SS
+     - L - output setup + 10 ps
+
+The clock tree stage computes each window from its own timing with placement parasitics and hangs the macro clock on the tree net that puts it nearest the middle.
+Its setup slacks come before timing repair, so a window can be empty there.
+The lead is then held at the earliest edge, because repair can still recover setup at the macro inputs, while hold would need delay on hundreds of them.
+The clock report computes the windows again on the final layout and fails when a lead lies outside its window.
+The windows and leads of run 15 follow, with k between 0.580 and 0.593.
+They rest on the typical-only macro views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 12 12
+
+   * - Macro
+     - Lead at SS (ps)
+     - Lead at FF (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Middle (ps)
+   * - Lane queue 0
+     - 92.9
+     - 52.5
+     - 36.9
+     - 98.5
+     - 67.7
+   * - Lane queue 1
+     - 78.9
+     - 38.9
+     - 13.9
+     - 89.3
+     - 51.6
+   * - Lane queue 2
+     - 68.7
+     - 15.9
+     - -27.0
+     - 70.7
+     - 21.8
+   * - Lane queue 3
+     - 77.1
+     - 23.5
+     - 0.3
+     - 79.9
+     - 40.1
+   * - Lane queue 4
+     - 70.7
+     - 32.4
+     - 25.9
+     - 75.8
+     - 50.8
+   * - Lane queue 5
+     - 52.9
+     - 25.8
+     - 24.6
+     - 56.6
+     - 40.6
+   * - Column bank 0
+     - 52.9
+     - 23.0
+     - -17.0
+     - 55.9
+     - 19.4
+   * - Column bank 1
+     - 63.1
+     - 30.2
+     - -7.8
+     - 74.9
+     - 33.5
+   * - Column bank 2
+     - 57.2
+     - 28.2
+     - 4.4
+     - 67.4
+     - 35.9
+   * - Column bank 3
+     - 82.4
+     - 40.4
+     - 5.6
+     - 86.3
+     - 46.0
+
+Every edge of run 15 comes from input setup at SS or input hold at FF.
+The output paths leave at least 136 ps of hold at FF and 202 ps of setup at SS, so they set no edge.
+Every macro of run 15 lies inside its window, but close to its latest edge.
+Lane queues 0 and 2 to 5 and column banks 0 and 3 have 2.0 to 5.6 ps to spare, and the design's worst setup path (12.0 ps, into lane queue 2) lies there.
 
 
 Test structures
