@@ -7,6 +7,8 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
+from layout_picture import lef_sizes
+
 NEUTRAL = "#c8c8c8"
 COLOURS = [
     ("ingest", "#1f77b4"),
@@ -29,20 +31,6 @@ QUEUE = re.compile(r"^gen_lane\[(\d+)\]\.u_lane\.u_queue\.u_sram\.u_macro$")
 BANK = re.compile(r"^u_column_buffer\.gen_bank\[(\d+)\]\.u_sram\.u_macro$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SYNTHESIZED = re.compile(r"^_\d+_$")
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def plain(name):
