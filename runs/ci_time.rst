@@ -141,3 +141,15 @@ The floorplan check fails on the placed database of commit "Staging depth of nin
 
 With the ninth staging item the fixed outline is filled 0.40 points above the target, and the check
 allows 0.25, so CI fails on that commit whatever its time.
+
+Clean clone after the change
+----------------------------
+
+A clean clone of commit "Hand-off: one common sign-off file for the three configurations", with the
+changes above and the staging depth of nine, passed ``.ci/run`` with an empty HOME in 1,677 s, on a
+machine that ran one clock-tree trial beside it. Its steps took: synthesis 548 s, floorplan 42 s,
+global placement 709 s, the function checks 328 s beside the flow (bench 64 s, coverage 78 s, mutants
+324 s), the four-state simulation 75 s beside the floorplan, the floorplan check 9 s and ``signoff run
+--early`` 203 s. Synthesis, global placement and the early run are 1,460 s of the chain, so the aim of
+1,200 s is not met. Cutting it further would change the synthesis or placement settings, and with them
+the design that CI checks.
