@@ -179,8 +179,20 @@ are not measured before routing.
      - 0
      - not run
      - not measured
+   * - 17
+     - r17_base.rst
+     - staging depth of nine, fixed outline, SRAM clock windows, chains restitched along the tree, hold margin 11 ps
+     - global route
+     - -3.0
+     - -0.02
+     - +11.0 ps at FF
+     - 0
+     - not run
+     - 31,429 at synthesis
 
-The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst.
+The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst. The bench,
+clock-tree, hold and unit records of run 17's changes are r17_bench.rst, r17_clock.rst, r17_hold.rst and
+r17_units.rst, and the CI step times are in ci_time.rst.
 
 The failures of run 12's ``rtl`` check and their cause, registers merged by synthesis, are recorded in
 r12_register_merges.rst.

@@ -1,0 +1,171 @@
+Run 17: the changed RTL and the head flow, from synthesis
+=========================================================
+
+Run 17 is the first run of the RTL with a staging depth of nine items (commit "Staging depth of nine
+items") and of the flow that carries every fix found on runs 14 to 16. It was started by hand in a
+worktree of main with ``make synth``, ``make resize`` and ``make grt``, at 4 threads up to detailed
+placement and 8 threads from the clock tree on, with the clock-tree stage and its inputs as in commit
+"Clock tree: each SRAM clock hung in a lead window". Run 16's detailed route, which had the same flow
+without the clock-tree changes, was stopped in its second pass to free the machine for this run: its
+first pass took 70 minutes at 8 threads, ended with 30,609 violations and held up to 43 GB.
+
+Changes against run 16
+----------------------
+
+* RTL: ``STAGE_DEPTH`` = 9 (bench: the nine-item latency case takes 18 and 19 cycles, was 20 and 21).
+* Floorplan: the outline is fixed at 324.324 x 216.216 um, the locked outline at RTL freeze, and no
+  longer sized from the netlist.
+* Clock tree: each SRAM clock is hung in a lead window derived from its setup at SS and its hold at FF
+  (runs/r17_clock.rst), and the scan chains are restitched along the tree's leaf nets before the repair
+  (runs/r17_hold.rst).
+* Hold: a repair margin of 11 ps (was 20), and 27 ps more at the stream inputs in a flow-only SDC.
+
+Synthesis and placement
+-----------------------
+
+.. code-block:: text
+
+   flops           15806       4609.0
+   logic           93632      10224.6
+   buffers         17329       1271.1
+   macros             10      14954.5
+   total          135186      31428.7
+
+Synthesis took 15 minutes beside a detailed route. The floorplan check reads 46.40% utilization of the
+fixed core (46.00% at freeze, with 318 more flops from the ninth staging entry of each lane). The
+``rtl`` check of the sign-off command passes 6 of 6 items on the placed netlist (``3_place.odb``, 255 s),
+so the 64 kept registers remove the failure of run 14.
+
+Global placement read setup -91.2 ps (TNS -3.67 ns) on 66 endpoints, all in lane 0's decoder behind a
+chain of six placement buffers from one register, where run 16 read -8.6 ps. The unit picture
+(runs/r17_units.png) shows lane 0 in three pieces, with 21% of its cells above the column buffer and
+1,545 east of bank 3. After resizing and detailed placement setup was -12.7 ps (TNS -0.17 ns, 20
+endpoints) and hold +3.3 ps at FF, against -11.4 ps in run 16.
+
+Clock tree
+----------
+
+The restitch left 8 chains of 1,975 or 1,976 flops:
+
+.. code-block:: text
+
+   [INFO FLW-0076] restitched 15806 flops with 15797 links within a domain, 10550 across leaf nets before and 1747 after, 2543 capturing late before and 116 after
+   [INFO FLW-0077] removed 10 buffers left without a load, buffered 273 links longer than 20 um
+
+Every queue macro's window was empty before the repair, so each lead was held at its input-hold edge
+(FLW-0047), and the column banks 1 and 3 landed 6 and 16 ps outside their narrow windows, since the
+tree offers only discrete taps:
+
+.. code-block:: text
+
+   gen_lane[0] queue: lead 37.4 ps, window 32.7 to -6.0 ps
+   gen_lane[1] queue: lead 19.4 ps, window 17.8 to -17.1 ps
+   gen_lane[2] queue: lead 21.3 ps, window 27.4 to -7.9 ps
+   gen_lane[3] queue: lead 23.4 ps, window 23.9 to -1.7 ps
+   gen_lane[4] queue: lead 21.9 ps, window 21.2 to -11.1 ps
+   gen_lane[5] queue: lead 35.2 ps, window 32.0 to -29.4 ps
+   bank 0: lead -1.5 ps, window -43.3 to 54.3 ps
+   bank 1: lead -37.0 ps, window -31.3 to -32.5 ps
+   bank 2: lead 30.1 ps, window 16.8 to 39.1 ps
+   bank 3: lead -7.6 ps, window 8.5 to 10.6 ps
+
+The stage took 14 minutes (run 16: 37) and inserted 2,521 hold buffers (run 16: 12,881). By
+``scripts/hold_buffers.py`` against ``3_place.odb``:
+
+.. list-table:: Hold buffers at the clock tree
+   :header-rows: 1
+
+   * - Class
+     - Run 16
+     - Run 17
+   * - scan link
+     - 9,862
+     - 20
+   * - functional
+     - 472
+     - 755
+   * - macro input
+     - 2,533
+     - 1,717
+   * - crossing
+     - 33
+     - 35
+   * - all
+     - 12,900
+     - 2,527
+
+.. code-block:: text
+
+   mode func, placement parasitics, propagated clocks
+   setup slow: worst -21.5 ps, total -333.9 ps, 63 failing endpoints
+   hold fast: worst 2.1 ps, total 0.0 ps, 0 failing endpoints
+   standard cells 133662, of which buffers 14487
+
+Run 16 read setup -79.4 ps on 548 endpoints after its tree. Run 17's worst setup path at this stage ends
+at lane 4's queue macro, whose clock now leads its registers by 22 ps rather than 60.
+
+Global route
+------------
+
+The global route has no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              786314        375680           47.78%             0 /  0 /  0
+   M3             1297580        491491           37.88%             0 /  0 /  0
+   M4             1164054        489668           42.07%             0 /  0 /  0
+   M5             1766550        272151           15.41%             0 /  0 /  0
+   M6             1298500        318957           24.56%             0 /  0 /  0
+   M7             1402298         22192            1.58%             0 /  0 /  0
+   Total          7715296       1970139           25.54%             0 /  0 /  0
+
+Its repair resized 18 cells and added 96 buffers for slew and capacitance, resized 141 cells for setup and
+added 381 hold buffers (run 16: 2,299), of which 325 at macro inputs, 44 functional and 12 on scan links.
+The stage took 28 minutes and 4.9 GB at 8 threads (run 16: 80 minutes at 4).
+
+.. code-block:: text
+
+   mode func, global_routing parasitics, propagated clocks
+   setup slow: worst -3.0 ps, total -21.2 ps, 14 failing endpoints
+   hold fast: worst 11.0 ps, total 0.0 ps, 0 failing endpoints
+   standard cells 134181, of which buffers 15006
+
+The worst setup path runs from ``m_axis_tready`` to ``u_packer.slot[203]`` through a 40-load buffer, against a
+budget referenced to the mean clock arrival at the port registers, which this stage's estimate puts at
+483 ps at SS. The clock report's bound on insertion is 450 ps at SS, and run 15 measured 424 ps on its
+extracted route, so insertion is the first figure to read on the routed database.
+
+.. list-table:: Run 16 and run 17 at the global route
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 17
+   * - setup WNS, flow report (ps)
+     - -10.1
+     - -3.0
+   * - setup TNS (ps)
+     - -30
+     - -21.2
+   * - hold at FF, flow report (ps)
+     - +19.6
+     - +11.0
+   * - hold buffers, tree and global route
+     - 12,881 and 2,299
+     - 2,521 and 381
+   * - standard cells
+     - 144,797
+     - 134,181
+   * - overflow
+     - 0
+     - 0
+
+Not done
+--------
+
+The detailed route of run 17 has not started: on this block it holds up to 43 GB at 8 threads (run 16)
+and takes three hours or more, so it must run alone. The post-route ECO stage, the final report, the
+views and the sign-off run follow it. The clock report, the skew at the port registers and the SRAM
+clock windows are therefore measured only on run 15 so far. Placement and global route figures are the
+flow's own report; the macros' typical-only views make every timing figure an estimate.
