@@ -200,12 +200,97 @@ In the second draw mutant 7 (``!word_spill`` stuck at 1 in lane 4's copy path) i
 stays argued unreachable: the packer waits for lane 4 only after lane 2's column of the same batch is
 complete, so the two never request bank 2 in one cycle while lane 4 is favoured.
 
+Catch-up coverage point
+-----------------------
+
+The queue macro model now publishes every access, as a count for each macro with the clock edge,
+direction and address of the last one, and the bench reads them in every ``clk`` cycle. The
+specification, sections Units and Reasons for the large units, gives the lane queue a bypass from the
+word being written and the decoder a ring of two queue words. A ring half that is freed while its next
+word is still being filled follows that word through the bypass, unless the next append completes the word and spills into the
+following one. The word is then written to the macro and read back at the next edge. The bench counts,
+for each lane, the queue words read at the macro edge right after the edge that wrote them, and
+``test=stall`` fails when a lane has fewer than 12 in its three catch-up passes.
+
+The pins show the same two accesses when the decoder frees the ring half at the write edge itself, one
+cycle after the catch-up case, which the mutant does not affect. The count is therefore the sum of
+both. A display in a scratch copy of the lane queue split the counts of ``test=stall`` on this RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Read back at the next edge
+     - Catch-up case
+     - Ring half freed at the write edge
+   * - 0
+     - 20
+     - 9
+     - 11
+   * - 1
+     - 21
+     - 10
+     - 11
+   * - 2
+     - 16
+     - 7
+     - 9
+   * - 3
+     - 21
+     - 10
+     - 11
+   * - 4
+     - 15
+     - 6
+     - 9
+   * - 5
+     - 15
+     - 6
+     - 9
+
+The floor of 12 equals the most of the second kind in one lane, so a run in which the catch-up case
+disappears while the other kind stays as it is fails in at least five of the six lanes. The point was
+seen to fail in two scratch copies of the cases. With the floor raised to 16 the run ends with::
+
+   BENCH FAIL lane 4: catch-up case not reached, 15 queue words read back at the edge after their write, at least 16 expected (test stall, cycle 45197)
+
+and the same for lane 5. With the column stream no longer held in the catch-up passes (``hold=0``
+instead of 360) every lane reads back 0 words and fails.
+
+.. code-block:: text
+
+   signoff run signoff/lvcd.toml --only bench,mutants --seed 2 -j 3 --out build/r17_catchup_seed2
+   make eco-source-b eco-source-b_flag
+   signoff run signoff/lvcd_b.toml --only bench -j 3 --out build/r17_catchup_b_bench
+   signoff run signoff/lvcd_b_flag.toml --only bench -j 3 --out build/r17_catchup_b_flag_bench
+   signoff run signoff/lvcd.toml --only bench,coverage,mutants -j 3 --out build/r17_catchup_base
+
+In the default draw the bench passed 16 of 16 items, coverage gave 1,053 of 1,053 lines and 314 of 317
+branches (the three named above), and the mutants 30 of 30 (20 of 20 in control logic), as before the
+change. In the second draw the bench passed 16 of 16 items and the mutants 29 of 30 (20 of 20 in control
+logic). Mutant 7 is still caught by ``test=stall``, with wrong column data before the coverage point
+is reached::
+
+   BENCH FAIL batch 53 lane 4 word 38: macro 2 address 147 holds 54537d8d74256ed7bc3ee1de488d9c18, expected e481cc5e0453bda8bc3ee1de488d9c18 (test stall, cycle 38513)
+
+Survivor 1 is unchanged. Both ECO revisions now fail ``test=stall``, because their catch-up passes read
+back no word in any lane::
+
+   BENCH FAIL lane 0: catch-up case not reached, 0 queue words read back at the edge after their write, at least 12 expected (test stall, cycle 45138)
+
+The other 15 items pass in each revision. Stepping B accepts the passes' rows in other cycles than the
+base, which moves the lanes' timing. The cause has not been traced further and the passes have not been
+retuned for the revisions, so the catch-up case is unchecked in stepping B and the flag revision.
+
 Open
 ----
 
-* The catch-up case has no coverage point in the bench, as described above, so a later change of the
-  lane's timing can still move it out of reach without a failure. Mutant 7 of the second draw is then the
-  only sign.
+* The catch-up coverage point counts the catch-up case together with a ring half freed at the write
+  edge, which the macro pins cannot tell apart. A change of the lane's timing that turns one into the
+  other keeps the count and passes, and mutant 7 of the second draw is then the only sign.
+* The specification does not yet state when a ring half takes its word through the bypass and when
+  from the macro, which is the rule that the coverage point rests on.
+* ``test=stall`` fails in stepping B and the flag revision on the catch-up coverage point, as above.
 * The two bank 0 round-robin checks of ``test=stall`` rest on the RTL's timing in the same way: they catch
   mutant 5 only while their releases fall on different parities of the bank's idle cycles.
 * The accepted count of case C1 is checked through its effect on the clock gates, which shows a split

@@ -41,6 +41,8 @@ module lvcd_tb;
   localparam logic [7:0] OP_WAIT_RESETS = 8'h22;
   localparam logic [7:0] OP_EXPECT_GATES = 8'h0E;
   localparam logic [7:0] OP_EXPECT_ROTATION = 8'h0F;
+  localparam logic [7:0] OP_MARK_READ_BACKS = 8'h1A;
+  localparam logic [7:0] OP_EXPECT_READ_BACKS = 8'h1B;
   localparam logic [7:0] OP_REPEAT = 8'h30;
   localparam logic [7:0] OP_END = 8'h3F;
 
@@ -197,6 +199,13 @@ module lvcd_tb;
   int unsigned bank_writes_seen [BANKS];
   bit [BANKS-1:0] rotation_armed;
   logic [LANES-1:0] rotation_lanes;
+
+  // queue words read back at the macro edge after their write
+  int unsigned queue_accesses_seen [LANES];
+  bit queue_last_write [LANES];
+  int unsigned queue_last_edge [LANES];
+  logic [5:0] queue_last_address [LANES];
+  int read_backs [LANES];
 
   // latency and rate figures
   bit latency_armed;
@@ -455,6 +464,33 @@ module lvcd_tb;
     end
   endtask
 
+  // A word read back at the macro edge after its write was wanted by the decoder's ring as it completed.
+  // That is the catch-up case, a ring half freed while its word was still being filled and whose next
+  // append spills, but also a half freed at the write edge itself. The pins cannot tell the two apart,
+  // so the count is the sum of both.
+  task automatic watch_queues();
+    for (int l = 0; l < LANES; l++) begin
+      if (core_reset_active) begin
+        queue_accesses_seen[l] = lvcd_mem_pkg::queue_accesses[l];
+        queue_last_write[l] = 0;
+      end else if (lvcd_mem_pkg::queue_accesses[l] != queue_accesses_seen[l]) begin
+        if (lvcd_mem_pkg::queue_accesses[l] - queue_accesses_seen[l] > 1) begin
+          fail($sformatf("lane %0d: %0d queue macro accesses in one cycle", l,
+                         lvcd_mem_pkg::queue_accesses[l] - queue_accesses_seen[l]));
+        end
+        if (!lvcd_mem_pkg::queue_access_write[l] && queue_last_write[l] &&
+            lvcd_mem_pkg::queue_access_address[l] == queue_last_address[l] &&
+            lvcd_mem_pkg::queue_access_edge[l] == queue_last_edge[l] + 1) begin
+          read_backs[l]++;
+        end
+        queue_last_write[l] = lvcd_mem_pkg::queue_access_write[l];
+        queue_last_edge[l] = lvcd_mem_pkg::queue_access_edge[l];
+        queue_last_address[l] = lvcd_mem_pkg::queue_access_address[l];
+        queue_accesses_seen[l] = lvcd_mem_pkg::queue_accesses[l];
+      end
+    end
+  endtask
+
   // a row opens with a complete field whose tag has bit 7 set, so the core can have completed no more rows
   task automatic count_openings(input logic [127:0] data, input int bytes, input logic last, input real fire_time);
     logic [7:0] value;
@@ -585,6 +621,7 @@ module lvcd_tb;
       end
 
       watch_banks();
+      watch_queues();
 
       // row stream source
       if (core_reset_active) begin
@@ -997,6 +1034,22 @@ module lvcd_tb;
           if (entry[32 + l] && lvcd_mem_pkg::queue_clocks[l] - clocks[l] != entry[95:64]) begin
             fail($sformatf("lane %0d: %0d clock edges at its queue macro in %0d cycles, expected %0d", l,
                            lvcd_mem_pkg::queue_clocks[l] - clocks[l], entry[31:0], entry[95:64]));
+          end
+        end
+      end
+      OP_MARK_READ_BACKS: begin
+        for (int l = 0; l < LANES; l++) begin
+          read_backs[l] = 0;
+        end
+      end
+      OP_EXPECT_READ_BACKS: begin
+        for (int l = 0; l < LANES; l++) begin
+          if (entry[32 + l]) begin
+            $display("catch-up read-backs of lane %0d: %0d", l, read_backs[l]);
+            if (read_backs[l] < int'(entry[31:0])) begin
+              fail($sformatf("lane %0d: catch-up case not reached, %0d queue words read back at the edge after their write, at least %0d expected",
+                             l, read_backs[l], entry[31:0]));
+            end
           end
         end
       end

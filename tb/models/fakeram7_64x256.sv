@@ -20,6 +20,10 @@ module fakeram7_64x256 (
   always @(posedge clk) begin
     lvcd_mem_pkg::queue_clocks[index] <= lvcd_mem_pkg::queue_clocks[index] + 1;
     if (ce_in) begin
+      lvcd_mem_pkg::queue_accesses[index] <= lvcd_mem_pkg::queue_accesses[index] + 1;
+      lvcd_mem_pkg::queue_access_edge[index] <= lvcd_mem_pkg::queue_clocks[index];
+      lvcd_mem_pkg::queue_access_write[index] <= we_in;
+      lvcd_mem_pkg::queue_access_address[index] <= addr_in;
       rd_out <= lvcd_mem_pkg::queue_mem[index][addr_in];
       if (we_in) begin
         lvcd_mem_pkg::queue_mem[index][addr_in] <= wd_in;

@@ -12,6 +12,12 @@ package lvcd_mem_pkg;
   logic [7:0] column_write_address [4];
   int unsigned queue_clocks [8];
 
+  // every access of each queue macro, numbered, with the clock edge, direction and address of the last one
+  int unsigned queue_accesses [8];
+  int unsigned queue_access_edge [8];
+  logic queue_access_write [8];
+  logic [5:0] queue_access_address [8];
+
   // macro number from an instance path: the digits after the last "[" that follows key
   function automatic int index_from_path(string path, string key);
     int position;

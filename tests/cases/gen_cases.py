@@ -49,6 +49,8 @@ OP_APB_RESET = 0x21
 OP_WAIT_RESETS = 0x22
 OP_EXPECT_GATES = 0x0E
 OP_EXPECT_ROTATION = 0x0F
+OP_MARK_READ_BACKS = 0x1A
+OP_EXPECT_READ_BACKS = 0x1B
 OP_REPEAT = 0x30
 OP_END = 0x3F
 
@@ -265,6 +267,13 @@ class Run:
 
     def sample_reads(self, count):
         self.emit(record(OP_SAMPLE_READS, FLAG_NOSYNC, data=count))
+
+    def mark_read_backs(self):
+        self.emit(record(OP_MARK_READ_BACKS))
+
+    def expect_read_backs(self, lanes, count):
+        mask = sum(1 << lane for lane in lanes)
+        self.emit(record(OP_EXPECT_READ_BACKS, data=(mask << 32) | count))
 
     def write_map(self, entries, verify=False):
         tag_map = TagMap(entries, self.lanes)
@@ -953,11 +962,20 @@ def stall_run(lanes):
     run.check()
 
     # each lane falls a few queue words behind its byte packer and then catches up while fields still arrive
+    run.mark_read_backs()
     for lane in range(lanes):
         for slow_rows in (90, 92, 95):
             catch_up(run, rng, 0x44 + lane, lane, 0x4F, slow_rows)
+    run.expect_read_backs(range(lanes), CATCH_UP_READ_BACKS)
     run.check()
     return run
+
+
+# Each lane must read back at least this many queue words at the edge after their write in its three
+# catch-up passes. The count also holds the words of a ring half freed at the write edge, about half of
+# it. On the RTL of run 17 the floor equals the most of those that one lane gave and lies three below
+# the fewest read-backs of a lane.
+CATCH_UP_READ_BACKS = 12
 
 
 # The column stream is held until the lane has written two batches and waits with the first word of the
