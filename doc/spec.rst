@@ -586,7 +586,7 @@ Lanes 0 to 2 form a stack flush with the west core edge in MY, and the last thre
 At seven or eight lanes the lanes between them are placed at the north core edge, centred on the core, and a pair faces each other across one shared 20 um channel, the west one in MY and the east one in R0.
 At six lanes there is no north pair.
 
-.. list-table:: Positions in run 3 (lower-left corner in die coordinates)
+.. list-table:: Positions in run 17 (lower-left corner in die coordinates)
    :header-rows: 1
    :widths: 40 12 12 12 24
 
@@ -598,51 +598,51 @@ At six lanes there is no north pair.
    * - ``gen_lane[0]`` queue
      - MY
      - 2.16
-     - 66.96
+     - 72.864
      - east
    * - ``gen_lane[1]`` queue
      - MY
      - 2.16
-     - 113.76
+     - 119.952
      - east
    * - ``gen_lane[2]`` queue
      - MY
      - 2.16
-     - 160.56
+     - 167.04
      - east
    * - ``gen_lane[3]`` queue
      - R0
-     - 280.274
-     - 160.56
+     - 288.914
+     - 167.04
      - west
    * - ``gen_lane[4]`` queue
      - R0
-     - 280.274
-     - 113.76
+     - 288.914
+     - 119.952
      - west
    * - ``gen_lane[5]`` queue
      - R0
-     - 280.274
-     - 66.96
+     - 288.914
+     - 72.864
      - west
    * - ``gen_bank[0]`` column
      - MY
-     - 104.382
+     - 108.702
      - 16.176
      - east, into channel A
    * - ``gen_bank[1]`` column
      - R0
-     - 141.102
+     - 145.422
      - 16.176
      - west, into channel A
    * - ``gen_bank[2]`` column
      - MY
-     - 157.822
+     - 162.142
      - 16.176
      - east, into channel B
    * - ``gen_bank[3]`` column
      - R0
-     - 194.542
+     - 198.862
      - 16.176
      - west, into channel B
 
