@@ -151,9 +151,8 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 	@test -f $(JEMALLOC) || { echo "missing $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
 	$(call timed,route) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) do-5_2_route do-5_3_fillcell
 
-# post-route ECO: threshold-voltage swaps, and only where they leave a miss new drives,
-# hold buffers and a new route of the changed nets (flow/lvcd/route_eco.tcl). The new
-# route runs the detailed router on the whole block, so it must run alone as well.
+# post-route ECO: threshold-voltage swaps on the routed database (flow/lvcd/route_eco.tcl).
+# The stage fails where the swaps leave a miss.
 ROUTE_ECO_INPUTS = $(STAMPS)/route.sha flow/lvcd/route_eco.tcl
 
 $(STAMPS)/route_eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE

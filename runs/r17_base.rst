@@ -161,6 +161,40 @@ extracted route, so insertion is the first figure to read on the routed database
      - 0
      - 0
 
+Repair branch of the post-route ECO stage
+-----------------------------------------
+
+The branch of ``flow/lvcd/route_eco.tcl`` that follows the threshold-voltage swaps (new drives, hold
+buffers, the trunk rule for Rect Only markers, a legalization and a detailed route of the changed nets)
+had never run to its end. It was tried on run 14's routed database, in a scratch folder with the
+Makefile's ECO command and a copy of the script.
+
+With a setup margin of 40 ps in place of 12 the swaps were still enough (847 cells, setup +38.2 ps), so
+the branch was not entered. With the swap-only exit switched off in the copy, the branch ran:
+
+.. code-block:: text
+
+   [INFO LVCD-ECO] after hold repair: setup 12.0 ps (TNS 0.0 ps, 0 endpoints), hold 5.1 ps, 0 slew and 0 capacitance violations
+   [INFO LVCD-ECO] net27185: trunk rule with double spacing only
+   [INFO LVCD-ECO] clk: trunk rule with double spacing only
+   [INFO LVCD-ECO] added 2 cells, resized 72
+   [INFO LVCD-ECO] moved 0 cells; rerouting 228 nets
+
+Its detailed route of the 228 nets was killed by the kernel in its first pass both times: at 44 GB with 6
+threads beside run 17's global route, and at 49 GB with 4 threads and nothing else running. The router
+held 24 GB 5 minutes into that pass. The full detailed routes of runs 14 and 16 held 46 GB at 11 threads
+and 43 GB at 8, so the router's memory on this block does not follow its thread count, and a reroute of
+a few nets needs as much as the whole route. Which region of the block drives it was not found.
+
+The branch is therefore taken out of the stage. The stage now ends with an error where the swaps leave
+a miss, and the fix of such a miss goes into the flow ahead of the detailed route. The stage as committed
+was run again on run 14's routed database and gave run 15's result (72 cells swapped, setup +12.0 ps, rc
+0). A copy with the swap-only exit switched off stopped as it should, with no ``5_route.odb`` written:
+
+.. code-block:: text
+
+   Error: route_eco_forced.tcl, 186 the threshold voltage swaps leave setup 12.0 ps, hold -2.1 ps (-2.1 ps before) and 0 slew or capacitance violations
+
 Not done
 --------
 

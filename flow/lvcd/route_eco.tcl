@@ -6,7 +6,6 @@ set reports $::env(REPORTS_DIR)
 
 # margins in ps
 set setup_margin 12
-set hold_margin 3
 
 proc eco_info {message} {
   puts "\[INFO LVCD-ECO\] $message"
@@ -36,10 +35,9 @@ proc cell_drive {name} {
 }
 
 # the driver of each pin over its slew limit takes the faster threshold voltage of its own
-# cell (mode vt), or else the next stronger drive of its family (mode drive).
-# repair_design can't serve on the routed database: it estimates every net from the
+# cell. repair_design can't serve on the routed database: it estimates every net from the
 # global route and stops (RSZ-0074) where a net's guides miss some of its pins.
-proc repair_slew_drivers {mode} {
+proc repair_slew_drivers {} {
   for {set round 0} {$round < 3} {incr round} {
     with_output_to_variable text {report_check_types -max_slew -violators}
     set pins {}
@@ -74,7 +72,6 @@ proc repair_slew_drivers {mode} {
       }
       lassign [cell_drive [get_name $cell]] family drive vt
       set best {}
-      set best_drive 0
       foreach equiv [get_lib_cells */${family}x*_ASAP7_75t_*] {
         if {![sta::equiv_cells $cell $equiv]} continue
         set equiv_name [get_name $equiv]
@@ -82,20 +79,12 @@ proc repair_slew_drivers {mode} {
         if {[llength [cell_drive $equiv_name]] == 0} continue
         lassign [cell_drive $equiv_name] equiv_family equiv_drive equiv_vt
         if {$equiv_family ne $family} continue
-        if {$mode eq "vt"} {
-          if {$vt eq "R" && $equiv_vt eq "L" && $equiv_drive == $drive} {
-            set best $equiv_name
-          }
-          continue
-        }
-        if {$equiv_vt ne $vt || $equiv_drive <= $drive} continue
-        if {$best eq "" || $equiv_drive < $best_drive} {
+        if {$vt eq "R" && $equiv_vt eq "L" && $equiv_drive == $drive} {
           set best $equiv_name
-          set best_drive $equiv_drive
         }
       }
       if {$best eq ""} {
-        eco_info "no $mode change for $inst_name ([get_name $cell])"
+        eco_info "no faster threshold voltage for $inst_name ([get_name $cell])"
         continue
       }
       eco_info "slew: $inst_name [get_name $cell] -> $best"
@@ -157,13 +146,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# threshold voltage swaps first, which keep every footprint, pin and wire. Only what they
-# leave is repaired with new drives and cells, and only that takes a new route. The
-# global router must be in incremental mode during any cell swap, whose callback
-# otherwise crashes (SIGSEGV in GlobalRouter::addDirtyNet).
+# threshold voltage swaps, which keep every footprint, pin and wire. The global router
+# must be in incremental mode during any cell swap, whose callback otherwise crashes
+# (SIGSEGV in GlobalRouter::addDirtyNet).
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
-repair_slew_drivers vt
+repair_slew_drivers
 lassign [timing_summary "after threshold voltage swaps"] setup hold electrical
 if {$setup >= 0 && $electrical == 0 && $hold >= min(0.0, $hold_before)} {
   set swaps {}
@@ -190,126 +178,9 @@ if {$setup >= 0 && $electrical == 0 && $hold >= min(0.0, $hold_before)} {
   exit
 }
 
-remove_fillers
-
-# setup by resizing only, so that every net keeps its pins and its extracted parasitics
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -skip_buffer_removal -verbose
-timing_summary "after setup resizing"
-repair_slew_drivers drive
-timing_summary "after slew repair"
-repair_timing -hold -hold_margin $hold_margin -verbose
-timing_summary "after hold repair"
-
-# a trunk net with a Rect Only marker keeps double spacing at the default width. A
-# double-width wire that meets a via's narrower enclosure is no rectangle, which the kit
-# forbids on M1 to M7 (LEF58_RECTONLY).
-set spacing_rule [$block findNonDefaultRule clock_trunk_spacing]
-set rect_nets {}
-foreach marker [read_markers $reports/5_route_drc.rpt] {
-  lassign $marker type sources
-  if {$type ne "Rect Only"} continue
-  foreach source $sources {
-    if {![regexp {^net:(.*)$} $source -> name]} continue
-    set net [$block findNet [string map {\\ ""} $name]]
-    if {$net eq "NULL"} {
-      error "Rect Only marker on unknown net $name"
-    }
-    if {[$net getNonDefaultRule] eq "NULL"} continue
-    if {[lsearch -exact $rect_nets $net] < 0} {
-      lappend rect_nets $net
-    }
-  }
-}
-if {[llength $rect_nets] > 0 && $spacing_rule eq "NULL"} {
-  create_ndr -name clock_trunk_spacing -spacing {M5:M7 *2}
-  set spacing_rule [$block findNonDefaultRule clock_trunk_spacing]
-}
-foreach net $rect_nets {
-  eco_info "[$net getName]: trunk rule with double spacing only"
-  $net setNonDefaultRule $spacing_rule
-}
-
-# legalize new and resized cells only
-set changed {}
-set locked {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-    lappend changed $inst
-    continue
-  }
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-    lappend changed $inst
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-eco_info "added $added cells, resized $resized"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# reroute the nets of changed and moved cells and the trunk nets above
-set moved 0
-set reroute [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set touched [expr {[lsearch -exact $changed $inst] >= 0}]
-  if {!$touched && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    incr moved
-    set touched 1
-  }
-  if {!$touched} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set reroute [$net getName] $net
-  }
-}
-foreach net $rect_nets {
-  dict set reroute [$net getName] $net
-}
-eco_info "moved $moved cells; rerouting [dict size $reroute] nets"
-dict for {name net} $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-
-# detailed route, which keeps the untouched wires, and antenna repair
-set route_args [list -output_drc $reports/5_4_route_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file $reports/5_4_route_eco_antennas.log
-if {![design_is_routed]} {
-  error "the ECO left unrouted nets"
-}
-set markers_after [marker_count $reports/5_4_route_eco_drc.rpt]
-eco_info "router markers after the ECO: $markers_after (before $markers_before)"
-if {$markers_after > $markers_before} {
-  error "the ECO raised the router markers from $markers_before to $markers_after"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# what the swaps leave would need new drives or cells, and with them a detailed route of the
+# changed nets. On this block that route ran out of memory in both tries on run 14's route,
+# at 44 GB with 6 threads and at 49 GB with 4 threads alone (runs/r17_base.rst), so the stage
+# stops here, and the fix goes into the flow ahead of the route.
+error [format "the threshold voltage swaps leave setup %.1f ps, hold %.1f ps (%.1f ps before) and %d slew or capacitance violations" \
+  $setup $hold $hold_before $electrical]
