@@ -114,3 +114,15 @@ The shift check must pass on it, and it does:
 
    python3 tests/cases/netlist_faults.py late-clock build/lvcd/results/3_3_place_gp.odb build/sim/faults/late_clock.v
    python3 scripts/shift_sim.py build/sim/faults/late_clock.v --work build/sim/faults/shift_late
+
+With the outline fixed, ``scripts/check_floorplan.py`` holds the die to 324.324 by 216.216 um. On run 17's
+placed database it passed all 19 items (utilization 46.40% of the fixed core). On run 14's placed
+database, whose outline was sized from its own netlist, it failed as it should:
+
+.. code-block:: text
+
+   FAIL outline: 323.352 by 215.568 um, 1.5000 to 1 (fixed 324.324 by 216.216)
+   FAILED: 1 items failed
+
+The post-route ECO stage's new stop was seen on a copy of the stage whose swap-only exit was switched
+off, on run 14's routed database (runs/r17_base.rst).
