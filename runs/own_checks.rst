@@ -126,3 +126,14 @@ database, whose outline was sized from its own netlist, it failed as it should:
 
 The post-route ECO stage's new stop was seen on a copy of the stage whose swap-only exit was switched
 off, on run 14's routed database (runs/r17_base.rst).
+
+Each own check of ``make signoff`` has a ``[[fault]]`` entry with ``release = true`` in
+``signoff/lvcd.toml``. Since ``--release`` refuses ``--only``, the entries were run with the sign-off
+command's ``faults`` check from a copy of the configuration without the release flag, on copies of run
+15's final database and views. All six failed their check as they should: ``macro_flipped``
+(check-final, "FAIL macro orientation"), ``control_output_unknown`` (fourstate-final, "FAIL power_on:
+m_axis_tvalid unknown"), ``view_missing`` and ``liberty_truncated`` (read-views, "missing view" and
+"lvcd_slow.lib line"), and in a second run ``clock_leaf_late`` (clock-report, exit 2 with "FAIL: skew
+at the clk port registers") and ``chain_link_cut`` (shift-final, exit 2 with "SHIFT FAIL"), which took
+1,185 s together. The first tries of the last two were killed by the kernel while a detailed route held
+the machine's memory.
