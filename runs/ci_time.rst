@@ -153,3 +153,8 @@ global placement 709 s, the function checks 328 s beside the flow (bench 64 s, c
 --early`` 203 s. Synthesis, global placement and the early run are 1,460 s of the chain, so the aim of
 1,200 s is not met. Cutting it further would change the synthesis or placement settings, and with them
 the design that CI checks.
+
+A clean clone of commit "Specification: macro positions of run 17 in the fixed outline" passed in 1,500 s
+with nothing else running but a small fault run. Synthesis took 397 s, global placement 741 s and the
+early run 178 s, and the function checks 264 s beside the flow (bench 46 s, coverage 56 s, mutants
+262 s, as the command reports them).
