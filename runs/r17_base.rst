@@ -161,6 +161,9 @@ extracted route, so insertion is the first figure to read on the routed database
      - 0
      - 0
 
+``signoff run signoff/lvcd.toml --early`` on the global route's database passed placement (taps of all
+134,182 cells), constrained (19 items), exceptions (3) and sdc (21), with 67,888 timed endpoints.
+
 Repair branch of the post-route ECO stage
 -----------------------------------------
 
