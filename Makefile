@@ -136,8 +136,14 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(call timed,grt) $(ORFS_LATE) do-5_1_grt
 	$(call report,5_1_grt,global_routing,propagated)
 
-# detailed route and filler cells
+# detailed route and filler cells. A revision routes only the nets that its patch opened.
+ifeq ($(ECO_REVISION),)
 ROUTE_INPUTS = $(STAMPS)/grt.sha
+ROUTE_STEP = do-5_2_route
+else
+ROUTE_INPUTS = $(STAMPS)/grt.sha flow/eco/route.py
+ROUTE_STEP = RUN_SCRIPT=$(abspath flow/eco/route.py) RUN_LOG_NAME_STEM=5_2_route run
+endif
 
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call digest,$(ROUTE_INPUTS),$(DONT_USE) $(call section,detailed route))
@@ -149,7 +155,7 @@ JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 	@test -f $(JEMALLOC) || { echo "missing $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
-	$(call timed,route) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) do-5_2_route do-5_3_fillcell
+	$(call timed,route) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) $(ROUTE_STEP) do-5_3_fillcell
 
 # post-route ECO: threshold-voltage swaps on the routed database (flow/lvcd/route_eco.tcl).
 # The stage fails where the swaps leave a miss.

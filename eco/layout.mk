@@ -7,7 +7,8 @@ ECO_MAX_MOVED = 400
 .PHONY: eco-b eco-b_flag own-checks-b own-checks-b_flag keep-views-b keep-views-b_flag
 
 # the stages from synthesis to the patched global route belong to the revision. Route,
-# fill, final report, GDS and views are the base recipes, run by a second make on the
+# fill, final report, GDS and views are the base recipes, with the detailed route held to
+# the nets that the patch opened (flow/eco/route.py). They are run by a second make on the
 # revision's build folder, which must not define these rules again.
 ifeq ($(ECO_REVISION),)
 
