@@ -141,7 +141,7 @@ ifeq ($(ECO_REVISION),)
 ROUTE_INPUTS = $(STAMPS)/grt.sha
 ROUTE_STEP = do-5_2_route
 else
-ROUTE_INPUTS = $(STAMPS)/grt.sha flow/eco/route.py
+ROUTE_INPUTS = $(STAMPS)/grt.sha flow/eco/route.py flow/eco/messages.py
 ROUTE_STEP = RUN_SCRIPT=$(abspath flow/eco/route.py) RUN_LOG_NAME_STEM=5_2_route run
 endif
 

@@ -11,6 +11,7 @@ from openroad import Design, Tech, Timing
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as eco
+from messages import fail, info
 
 REVISION = os.environ["ECO_REVISION"]
 MAX_ADDED = int(os.environ["ECO_MAX_ADDED"])
@@ -23,15 +24,6 @@ SCAN_OUTPUT = re.compile(r"^scan_out\[\d+\]$")
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"\.stage1\b")
 
 started = time.time()
-
-
-def info(message):
-    print(f"[INFO ECO] {message}", flush=True)
-
-
-def fail(message):
-    print(f"[ERROR ECO] {message}", flush=True)
-    sys.exit(1)
 
 
 def escaped(name):

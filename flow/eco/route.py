@@ -6,17 +6,10 @@ import time
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from messages import fail, info
+
 started = time.time()
-
-
-def info(message):
-    print(f"[INFO ECO] {message}", flush=True)
-
-
-def fail(message):
-    print(f"[ERROR ECO] {message}", flush=True)
-    sys.exit(1)
-
 
 tech = Tech()
 design = Design(tech)
