@@ -282,6 +282,82 @@ The other 15 items pass in each revision. Stepping B accepts the passes' rows in
 base, which moves the lanes' timing. The cause has not been traced further and the passes have not been
 retuned for the revisions, so the catch-up case is unchecked in stepping B and the flag revision.
 
+Catch-up case in the revisions
+------------------------------
+
+Each catch-up pass opens with two batches of one-field rows of 2 bytes, eight rows a beat, which give
+the lane groups of four items. The base accepts such a group only when four staging entries are free
+and takes 1.6 fields a cycle (a queue word every 20 cycles). Stepping B accepts each field as soon as
+one entry is free and takes 2.0, the lane's decode rate (a word every 16 cycles). The column stream was
+held for 360 cycles from the commit that maps the lane, so in stepping B more of the slow rows had
+reached the queue at the release. A display of lane 0's queue pointers in scratch copies of both
+revisions showed the decoder 9 words behind the write word at the release in the base and 19 in
+stepping B. In stepping B the decoder was still far behind when the rows of 1-byte fields began at
+row 200. It reached the write word while words filled at 2 bytes a cycle, and no ring half met a
+spilling append.
+
+The release is now timed from the stream. The pass still holds the column stream from the commit, and
+once the beat that ends the first eight slow rows has been taken, a sink command that waits for the
+source sets the hold to 30 more cycles. After that beat no group gives the lane more than two items
+before row 200, which its credits always cover, so every group is accepted in the cycle in which it is
+loaded under either rule (specification, section Stepping B acceptance). The rest of the pass runs
+alike in every revision, and the 30 cycles put the release where the 360 cycles from the commit put it
+in the base. The display found each read-back of stepping B at the same offset from the start of its
+pass as in the base. One program now serves the three revisions, with the same coverage point and the
+same floor of 12. The ``test=stall`` program grows by one record a pass, to 7,685 of its 8,192.
+
+.. list-table:: Words read back at the edge after their write, lanes 0 to 5
+   :header-rows: 1
+
+   * - Revision
+     - Before
+     - After
+   * - Base
+     - 20, 21, 16, 21, 15, 15
+     - 20, 21, 16, 21, 15, 15
+   * - Stepping B
+     - 0 in every lane
+     - 20, 21, 16, 21, 15, 15
+   * - Flag revision
+     - 0 in every lane
+     - 20, 21, 16, 21, 15, 15
+
+In the base and in stepping B the display split the counts as in section Catch-up coverage point: 9, 10, 7, 10, 6
+and 6 of the catch-up case, and 11, 11, 9, 11, 9 and 9 of a ring half freed at the write edge. The
+flag revision was not displayed. Its patch does not change the lane's timing, and its totals are the
+same. With the floor raised to 16 in scratch copies of the cases, each revision fails in lanes 4 and 5::
+
+   BENCH FAIL lane 4: catch-up case not reached, 15 queue words read back at the edge after their write, at least 16 expected (test stall, cycle 45197)
+   BENCH FAIL lane 4: catch-up case not reached, 15 queue words read back at the edge after their write, at least 16 expected (test stall, cycle 44048)
+
+The first line is the base. The second is stepping B, and the flag revision prints the same line. Both
+bench patches were made again from clean copies and apply without offset.
+
+.. code-block:: text
+
+   make eco-source-b eco-source-b_flag
+   signoff run signoff/lvcd.toml --only bench -j 3 --out build/r17_catchup2_base_bench
+   signoff run signoff/lvcd_b.toml --only bench -j 3 --out build/r17_catchup2_b_bench
+   signoff run signoff/lvcd_b_flag.toml --only bench -j 3 --out build/r17_catchup2_b_flag_bench
+   signoff run signoff/lvcd.toml --only bench,mutants --seed 2 -j 3 --out build/r17_catchup2_seed2
+   signoff run signoff/lvcd.toml --only bench,coverage,mutants -j 3 --out build/r17_catchup2_base
+
+The base bench passed 16 of 16 items. In stepping B and the flag revision the 16 bench items passed,
+and the run failed only on the listed misses, which no longer fail::
+
+   fail pending/*: nothing fails under the pending row lvcd_b:bench: remove the row
+
+In the default draw the bench passed 16 of 16 items, coverage gave 1,053 of 1,053 lines and 314 of 317
+branches (the same three), and the mutants 30 of 30 (20 of 20 in control logic). In the second draw the
+mutants gave 29 of 30 (20 of 20 in control logic), survivor 1 as before, and mutant 7 is still caught
+by ``test=stall`` with the same wrong word of batch 53 as above. Neither ECO revision was run through
+coverage or mutants.
+
+The release point is as narrow as before. In a scratch scan of the release delay, 20 or 40 cycles
+instead of 30 left at most 2 read-backs in any lane, in the base as well, because the decoder then
+reaches the write word during the slow rows or after row 200. The case is therefore reached in every
+revision only while the lane's timing stays as it is on the RTL of run 17.
+
 Open
 ----
 
@@ -290,7 +366,8 @@ Open
   other keeps the count and passes, and mutant 7 of the second draw is then the only sign.
 * The specification does not yet state when a ring half takes its word through the bypass and when
   from the macro, which is the rule that the coverage point rests on.
-* ``test=stall`` fails in stepping B and the flag revision on the catch-up coverage point, as above.
+* The catch-up passes reach the case only within a few cycles of their release point, in every
+  revision, so a change of the lane's timing can lose it (section Catch-up case in the revisions).
 * The two bank 0 round-robin checks of ``test=stall`` rest on the RTL's timing in the same way: they catch
   mutant 5 only while their releases fall on different parities of the bank's idle cycles.
 * The accepted count of case C1 is checked through its effect on the clock gates, which shows a split

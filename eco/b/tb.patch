@@ -1,3 +1,4 @@
+diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
 --- a/tb/lvcd_tb.sv
 +++ b/tb/lvcd_tb.sv
 @@ -1,5 +1,9 @@
@@ -18,7 +19,7 @@
    localparam logic [7:0] OP_APB_WRITE = 8'h10;
    localparam logic [7:0] OP_APB_READ = 8'h11;
    localparam logic [7:0] OP_WAIT_ROWS = 8'h12;
-@@ -60,6 +65,7 @@
+@@ -62,6 +67,7 @@
    localparam logic [11:0] ADDRESS_ROWS = 12'h008;
    localparam logic [11:0] ADDRESS_BATCHES = 12'h00C;
    localparam logic [11:0] ADDRESS_DROPPED = 12'h010;
@@ -26,7 +27,7 @@
  
    localparam int CORE_RESET_LENGTH = 8;
    localparam int APB_RESET_LENGTH = 4;
-@@ -168,6 +174,7 @@
+@@ -170,6 +176,7 @@
    int source_segment_queue [$];
    bit source_busy;
    bit source_mark;
@@ -34,7 +35,7 @@
    int source_percent;
    int beats_in;
    int bytes_in;
-@@ -212,6 +219,10 @@
+@@ -221,6 +228,10 @@
    int rate_bytes_base;
    int rate_bytes_end;
    int rate_beats;
@@ -45,7 +46,7 @@
  
    // apb master
    int apb_state;
-@@ -522,6 +533,7 @@
+@@ -558,6 +569,7 @@
          s_axis_tkeep = entry[143:128];
          s_axis_tlast = entry[144];
          source_mark = entry[145];
@@ -53,7 +54,7 @@
          source_busy = 1;
        end
        break;
-@@ -607,6 +619,15 @@
+@@ -644,6 +656,15 @@
          bytes_in += fired_bytes;
          progress_cycle = cycle;
          source_busy = 0;
@@ -69,7 +70,7 @@
          if (source_mark) begin
            source_mark = 0;
            latency_mark_cycle = cycle;
-@@ -841,6 +862,7 @@
+@@ -878,6 +899,7 @@
      logic [31:0] batches;
      logic [31:0] dropped;
      logic [31:0] status;
@@ -77,7 +78,7 @@
      logic [3:0] status_expected;
  
      // samples are at most 16 pclk cycles old
-@@ -849,6 +871,7 @@
+@@ -886,6 +908,7 @@
      apb_read(ADDRESS_BATCHES, batches);
      apb_read(ADDRESS_DROPPED, dropped);
      apb_read(ADDRESS_STATUS, status);
@@ -85,7 +86,7 @@
      status_expected = {entry[97], entry[96], 1'b0, entry[98]};
      if (rows != entry[31:0]) begin
        fail($sformatf("ROWS %0d, expected %0d", rows, entry[31:0]));
-@@ -862,6 +885,9 @@
+@@ -899,6 +922,9 @@
      if (status[3:0] != status_expected) begin
        fail($sformatf("STATUS %b, expected %b", status[3:0], status_expected));
      end
@@ -95,7 +96,7 @@
    endtask
  
    task automatic execute(input logic [159:0] entry);
-@@ -961,6 +987,21 @@
+@@ -998,6 +1024,21 @@
          end
          latency_bound = int'(entry[31:0]);
        end
@@ -117,7 +118,7 @@
        OP_APB_WRITE: begin
          apb_write(entry[43:32], entry[31:0], entry[64]);
        end
-@@ -1092,13 +1133,13 @@
+@@ -1145,13 +1186,13 @@
      int handle;
      string name;
      stem = test_name;
@@ -133,7 +134,7 @@
      handle = $fopen(name, "r");
      if (handle == 0) begin
        fail($sformatf("no vectors for test %s", test_name));
-@@ -1106,7 +1147,7 @@
+@@ -1159,7 +1200,7 @@
      end
      $fclose(handle);
      $readmemh(name, program_memory);
@@ -142,7 +143,7 @@
      if (program_memory[0][159:152] != OP_HEADER) begin
        fail("program vectors have no header");
        finish_run();
-@@ -1162,6 +1203,7 @@
+@@ -1215,6 +1256,7 @@
      source_segment_queue.delete();
      source_busy = 0;
      source_mark = 0;
@@ -150,7 +151,7 @@
      source_percent = 100;
      beats_in = 0;
      bytes_in = 0;
-@@ -1197,6 +1239,10 @@
+@@ -1250,6 +1292,10 @@
      rate_bytes_base = 0;
      rate_bytes_end = 0;
      rate_beats = 0;
@@ -161,6 +162,7 @@
      apb_state = APB_IDLE;
      apb_request = 0;
      apb_request_write = 0;
+diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
 @@ -36,6 +36,7 @@
@@ -171,7 +173,7 @@
  OP_APB_WRITE = 0x10
  OP_APB_READ = 0x11
  OP_WAIT_ROWS = 0x12
-@@ -57,6 +58,7 @@
+@@ -59,6 +60,7 @@
  
  BEAT_LAST = 0x01
  BEAT_MARK = 0x02
@@ -179,7 +181,7 @@
  
  HEADER_RATE = 0x01
  HEADER_LATENCY = 0x02
-@@ -79,8 +81,8 @@
+@@ -81,8 +83,8 @@
  ADDRESS_OVERLONG = 0x080
  MAP_MASK = 0x8000077F
  
@@ -190,7 +192,7 @@
  
  
  def record(op, flags=0, arg=0, data=0):
-@@ -190,11 +192,11 @@
+@@ -192,11 +194,11 @@
              self.output_beats += len(beats)
  
      # row stream
@@ -204,7 +206,7 @@
          self.emit(record(OP_BEAT, flags, keep, value))
          self.model.beat(data, keep, last)
          self.input_beats += 1
-@@ -250,6 +252,9 @@
+@@ -252,6 +254,9 @@
      def latency_bound(self, cycles):
          self.emit(record(OP_LATENCY_BOUND, data=cycles))
  
@@ -214,7 +216,7 @@
      # register file
      def apb_write(self, address, value, error=False, nosync=False):
          data = (int(error) << 64) | (address << 32) | value
-@@ -673,6 +678,8 @@
+@@ -682,6 +687,8 @@
      run.check()
  
      split_group(run, [tag for tag in range(1, 128) if tag not in tags][1], SPLIT_GATE_EDGES)
@@ -223,7 +225,7 @@
      return run
  
  
-@@ -703,6 +710,68 @@
+@@ -712,6 +719,68 @@
      run.check()
  
  
@@ -292,7 +294,7 @@
  def register_checks(run):
      run.apb_read(ADDRESS_CTRL, 0, 0x3)
      run.apb_read(ADDRESS_STATUS, 0, 0xF)
-@@ -895,9 +964,33 @@
+@@ -904,9 +973,33 @@
          run.send(stream, last=False, sizes=lambda: rng.choice([16, 16, 3, 7, 11]))
      run.beat([], 0, last=True)
      run.check()

@@ -1,3 +1,4 @@
+diff -ruN a/model/lvcd_model.py b/model/lvcd_model.py
 --- a/model/lvcd_model.py
 +++ b/model/lvcd_model.py
 @@ -96,6 +96,7 @@
@@ -20,6 +21,7 @@
  
      def _open_row(self):
          row = self.rows_opened
+diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
 --- a/tb/lvcd_tb.sv
 +++ b/tb/lvcd_tb.sv
 @@ -39,6 +39,8 @@
@@ -31,7 +33,7 @@
    localparam logic [7:0] OP_SAMPLE_READS = 8'h18;
    localparam logic [7:0] OP_COUNT_GATES = 8'h19;
    localparam logic [7:0] OP_CORE_RESET = 8'h20;
-@@ -179,6 +181,7 @@
+@@ -181,6 +183,7 @@
    int beats_in;
    int bytes_in;
    int stall_cycles;
@@ -39,7 +41,7 @@
  
    // column stream sink and checker
    int sink_percent;
-@@ -615,6 +618,7 @@
+@@ -652,6 +655,7 @@
        if (in_fire) begin
          fired_bytes = keep_bytes(s_axis_tkeep);
          count_openings(s_axis_tdata, fired_bytes, s_axis_tlast, $realtime + 0.5 * period_ns);
@@ -47,7 +49,7 @@
          beats_in++;
          bytes_in += fired_bytes;
          progress_cycle = cycle;
-@@ -1016,6 +1020,62 @@
+@@ -1053,6 +1057,62 @@
                           entry[95:64]));
          end
        end
@@ -110,7 +112,7 @@
        OP_WAIT_ROWS: begin
          poll_rows(entry[31:0]);
        end
-@@ -1208,6 +1268,7 @@
+@@ -1261,6 +1321,7 @@
      beats_in = 0;
      bytes_in = 0;
      stall_cycles = 0;
@@ -118,6 +120,7 @@
      sink_percent = 100;
      sink_hold = 0;
      checker_enabled = 0;
+diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
 @@ -43,6 +43,8 @@
@@ -129,7 +132,7 @@
  OP_SAMPLE_READS = 0x18
  OP_COUNT_GATES = 0x19
  OP_CORE_RESET = 0x20
-@@ -81,6 +83,17 @@
+@@ -83,6 +85,17 @@
  ADDRESS_OVERLONG = 0x080
  MAP_MASK = 0x8000077F
  
@@ -147,7 +150,7 @@
  # clock edges at each idle lane's queue macro in case C1, in the two cycles in which the group is split
  SPLIT_GATE_EDGES = 2
  
-@@ -268,6 +281,30 @@
+@@ -270,6 +283,30 @@
          mask = sum(1 << lane for lane in lanes)
          self.emit(record(OP_COUNT_GATES, FLAG_NOSYNC, data=(edges << 64) | (mask << 32) | cycles))
  
@@ -178,7 +181,7 @@
      def sample_reads(self, count):
          self.emit(record(OP_SAMPLE_READS, FLAG_NOSYNC, data=count))
  
-@@ -310,6 +347,7 @@
+@@ -319,6 +356,7 @@
          data |= int(counters["keep_error"]) << 96
          data |= int(counters["truncated"]) << 97
          data |= int(pending) << 98
@@ -186,7 +189,7 @@
          self.emit(record(OP_CHECK, data=data))
  
      # resets
-@@ -969,25 +1007,152 @@
+@@ -978,25 +1016,152 @@
      return run
  
  
@@ -351,7 +354,7 @@
      run.check()
  
  
-@@ -1139,9 +1304,71 @@
+@@ -1170,9 +1335,71 @@
          run.check(pending=False)
  
      run.repeat(40, 0, block)
@@ -423,7 +426,7 @@
  def apb_reset_run(lanes):
      run = Run("reset_apb", lanes, 91)
      rng = run.rng
-@@ -1201,9 +1428,48 @@
+@@ -1232,9 +1459,48 @@
      run.commit()
      run.send(rows(260), last=True)
      run.check()

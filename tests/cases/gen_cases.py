@@ -216,8 +216,8 @@ class Run:
     def source(self, percent):
         self.emit(record(OP_SOURCE, data=percent))
 
-    def sink(self, percent, hold=0):
-        self.emit(record(OP_SINK, FLAG_NOSYNC, data=(hold << 32) | percent))
+    def sink(self, percent, hold=0, nosync=True):
+        self.emit(record(OP_SINK, FLAG_NOSYNC if nosync else 0, data=(hold << 32) | percent))
 
     # waits
     def wait_clk(self, cycles, nosync=False):
@@ -974,7 +974,7 @@ def stall_run(lanes):
 # Each lane must read back at least this many queue words at the edge after their write in its three
 # catch-up passes. The count also holds the words of a ring half freed at the write edge, about half of
 # it. On the RTL of run 17 the floor equals the most of those that one lane gave and lies three below
-# the fewest read-backs of a lane.
+# the fewest read-backs of a lane, in every revision.
 CATCH_UP_READ_BACKS = 12
 
 
@@ -984,17 +984,30 @@ CATCH_UP_READ_BACKS = 12
 # leaves words while the write word is two ahead, and now and then the next append spills into a new word.
 # The row counts are tuned to the RTL's timing, and each lane meets that case at least five times in its
 # three passes. The decoder has caught up by row 200, and short rows complete the batch.
+#
+# The two short batches give the lane groups of four items, which stepping B accepts sooner than the
+# base, so the release is timed from the last beat of the first eight slow rows and not from the commit.
+# After that beat no group gives the lane more than two items before row 200, every slot has room under
+# either acceptance rule, and the pass runs alike in every revision.
+SETTLE_ROWS = 8
+RELEASE_CYCLES = 30
+
+
 def catch_up(run, rng, tag, lane, spare, slow_rows):
     remaining = -run.model.rows_completed % ROWS_PER_BATCH
     if remaining:
         run.send(sum((row_bytes([(tag, random_varint(rng, 1))]) for _ in range(remaining)), []), last=True)
     run.write_map(make_map([(tag, lane)], rng=rng))
     run.commit()
-    run.sink(100, hold=360)
+    run.sink(100, hold=1000)
     stream = []
     for _ in range(2 * ROWS_PER_BATCH):
         stream.extend(row_bytes([(tag, random_varint(rng, 1))]))
     for row in range(ROWS_PER_BATCH):
+        if row == SETTLE_ROWS:
+            run.send(stream, last=False)
+            run.sink(100, hold=RELEASE_CYCLES, nosync=False)
+            stream = []
         fields = [(tag, varint(rng.getrandbits(35), 5))]
         if row < slow_rows:
             fields += [(spare, varint(rng.getrandbits(35), 5)) for _ in range(3)]

@@ -60,8 +60,8 @@ commit "Bench: every latency case held to 20 cycles with no listed miss".
 | SLVT share | at most 25% of cells | run 15: 0% (LVT and RVT only) | run 15, `scripts/check_floorplan.py --final` | met on run 15 |
 | Static IR drop | within 3% per rail | run 15: 1.19% on VDD (8.4 mV), 1.09% on VSS, estimate | run 15, sign-off | met on run 15 |
 | Routing | signals M1 to M7, no violation | run 15: M2 to M7, 10 violations | runs 14 and 15 | open |
-| Stepping B | signs off, at most 200 cells added and 400 moved | bench passes but for the catch-up case (single-tag rate 2.000 fields a cycle, split group of case C1); patch adds 132 cells and moves none on run 17's global route | bench, `flow/eco/patch.py` | not routed |
-| B with overlong flag | signs off, at most 200 cells added and 400 moved | bench passes but for the catch-up case; patch adds 174 cells (31 flops, 134 gates, 9 inverters) and moves none on B's global route | bench, `flow/eco/patch.py` | not routed |
+| Stepping B | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included (single-tag rate 2.000 fields a cycle, split group of case C1); patch adds 132 cells and moves none on run 17's global route | bench, `flow/eco/patch.py` | not routed |
+| B with overlong flag | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included; patch adds 174 cells (31 flops, 134 gates, 9 inverters) and moves none on B's global route | bench, `flow/eco/patch.py` | not routed |
 
 Every open item of the sign-off command stands in `signoff/pending` with its reason. Run records and the
 table of runs are in `runs/`. The macro timing views are typical only and are derated by 10%, so every
