@@ -158,15 +158,20 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 	$(call timed,route) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) $(ROUTE_STEP) do-5_3_fillcell
 
 # post-route ECO: threshold-voltage swaps on the routed database (flow/lvcd/route_eco.tcl).
-# The stage fails where the swaps leave a miss.
-ROUTE_ECO_INPUTS = $(STAMPS)/route.sha flow/lvcd/route_eco.tcl
+# A slew that no swap mends takes a larger driver, which is placed and routed alone
+# (flow/lvcd/route_repair.py). The stage fails where a miss is left.
+ROUTE_ECO_INPUTS = $(STAMPS)/route.sha flow/lvcd/route_eco.tcl flow/lvcd/route_repair.py flow/eco/messages.py
 
 $(STAMPS)/route_eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
 	$(call digest,$(ROUTE_ECO_INPUTS),$(DONT_USE))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route_eco.sha
+	rm -f $@ $(RESULTS)/5_4_changes.txt
 	$(call timed,route_eco) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) \
 	  RUN_SCRIPT=$(abspath flow/lvcd/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco run
+	test ! -f $(RESULTS)/5_4_changes.txt || env LD_PRELOAD=$(JEMALLOC) /usr/bin/time -v -o $(LOGS)/route_repair.time \
+	  $(ORFS_LATE) RUN_SCRIPT=$(abspath flow/lvcd/route_repair.py) RUN_LOG_NAME_STEM=5_4_route_repair run
+	test -f $@
 	$(ORFS_LATE) do-5_route.sdc
 
 # final database, extraction, report and GDS

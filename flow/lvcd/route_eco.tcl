@@ -34,37 +34,38 @@ proc cell_drive {name} {
   return [list $family [expr {$whole + double("0.$fraction")}] $vt]
 }
 
-# the driver of each pin over its slew limit takes the faster threshold voltage of its own
-# cell. repair_design can't serve on the routed database: it estimates every net from the
+# drivers of the pins over their slew limit
+proc slew_drivers {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      eco_info "slew violation on port $name is left"
+      dict set drivers "port $name" {}
+      continue
+    }
+    foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $candidate direction] eq "output"} {
+        set inst [get_cells -of_objects $candidate]
+        dict set drivers [get_full_name $inst] $inst
+      }
+    }
+  }
+  return $drivers
+}
+
+# The driver of each pin over its slew limit takes the faster threshold voltage of its own
+# cell. Where it has none, its loads are split among new buffers in a session of its own
+# (flow/lvcd/route_repair.py), because the wire itself can be too slow for any driver.
+# repair_design can't serve on the routed database: it estimates every net from the
 # global route and stops (RSZ-0074) where a net's guides miss some of its pins.
 proc repair_slew_drivers {} {
   for {set round 0} {$round < 3} {incr round} {
-    with_output_to_variable text {report_check_types -max_slew -violators}
-    set pins {}
-    foreach line [split $text "\n"] {
-      if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-        lappend pins $pin
-      }
-    }
-    if {[llength $pins] == 0} {
-      return
-    }
-    set drivers {}
-    foreach name $pins {
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        eco_info "slew violation on port $name is left"
-        continue
-      }
-      foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
-        if {[get_property $candidate direction] eq "output"} {
-          set inst [get_cells -of_objects $candidate]
-          dict set drivers [get_full_name $inst] $inst
-        }
-      }
-    }
     set changed 0
-    dict for {inst_name inst} $drivers {
+    dict for {inst_name inst} [slew_drivers] {
+      if {$inst eq "" || [lsearch -exact $::split $inst_name] >= 0} continue
       set cell [get_lib_cells -of_objects $inst]
       if {[llength [cell_drive [get_name $cell]]] == 0} {
         eco_info "no drive strength in the name of $inst_name ([get_name $cell])"
@@ -84,7 +85,8 @@ proc repair_slew_drivers {} {
         }
       }
       if {$best eq ""} {
-        eco_info "no faster threshold voltage for $inst_name ([get_name $cell])"
+        eco_info "slew: the loads of $inst_name ([get_name $cell]) are to be split"
+        lappend ::split $inst_name
         continue
       }
       eco_info "slew: $inst_name [get_name $cell] -> $best"
@@ -150,10 +152,16 @@ foreach inst [$block getInsts] {
 # must be in incremental mode during any cell swap, whose callback otherwise crashes
 # (SIGSEGV in GlobalRouter::addDirtyNet).
 global_route -start_incremental
+set ::split {}
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
 repair_slew_drivers
 lassign [timing_summary "after threshold voltage swaps"] setup hold electrical
-if {$setup >= 0 && $electrical == 0 && $hold >= min(0.0, $hold_before)} {
+set capacitance [sta::max_capacitance_violation_count]
+set left 0
+dict for {inst_name inst} [slew_drivers] {
+  incr left [expr {[lsearch -exact $::split $inst_name] < 0}]
+}
+if {$setup >= 0 && $left == 0 && $capacitance == 0 && $hold >= min(0.0, $hold_before)} {
   set swaps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -162,7 +170,22 @@ if {$setup >= 0 && $electrical == 0 && $hold >= min(0.0, $hold_before)} {
       lappend swaps [list $name $master]
     }
   }
-  eco_info "[llength $swaps] cells take another threshold voltage, and no change needs a new route"
+  eco_info "[llength $swaps] cells take another threshold voltage"
+
+  # split loads are placed and routed in a session of their own, which checks the result
+  if {[llength $::split] > 0} {
+    set out [open $::env(RESULTS_DIR)/5_4_changes.txt w]
+    foreach swap $swaps {
+      puts $out "swap $swap"
+    }
+    foreach inst_name $::split {
+      puts $out "split $inst_name"
+    }
+    puts $out [format "hold_floor %.2f" [expr {min(0.0, $hold_before)}]]
+    close $out
+    eco_info "the loads of [llength $::split] drivers are to be split, with a new route"
+    exit
+  }
 
   # the swaps go onto a fresh copy of the routed database. This session's database holds
   # its wires in the order that the extraction gave them, and ending the global router's
@@ -178,9 +201,6 @@ if {$setup >= 0 && $electrical == 0 && $hold >= min(0.0, $hold_before)} {
   exit
 }
 
-# what the swaps leave would need new drives or cells, and with them a detailed route of the
-# changed nets. On this block that route ran out of memory in both tries on run 14's route,
-# at 44 GB with 6 threads and at 49 GB with 4 threads alone (runs/r17_base.rst), so the stage
-# stops here, and the fix goes into the flow ahead of the route.
+# what is left would need new cells on the paths, which the stage does not add
 error [format "the threshold voltage swaps leave setup %.1f ps, hold %.1f ps (%.1f ps before) and %d slew or capacitance violations" \
   $setup $hold $hold_before $electrical]

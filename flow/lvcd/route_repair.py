@@ -1,0 +1,165 @@
+import os
+import resource
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
+from messages import fail, info
+
+started = time.time()
+results = os.environ["RESULTS_DIR"]
+reports = os.environ["REPORTS_DIR"]
+
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    status = design.evalTclString(f"catch {{{command}}} repair_message")
+    if status != "0":
+        fail(f"{command.split()[0]}: {design.evalTclString('set repair_message')}")
+    return design.evalTclString("set repair_message")
+
+
+tcl("set_thread_count $::env(NUM_CORES)")
+tcl("source $::env(SCRIPTS_DIR)/util.tcl")
+tcl("source $::env(SCRIPTS_DIR)/read_liberty.tcl")
+tcl(f"read_db {results}/5_3_fillcell.odb")
+tcl(f"read_sdc {results}/5_1_grt.sdc")
+tcl("source $::env(PLATFORM_DIR)/setRC.tcl")
+tcl("set_propagated_clock [all_clocks]")
+db = design.getDb()
+block = design.getBlock()
+
+# changes chosen by the threshold-voltage stage on the extracted route
+swaps = []
+split = []
+hold_floor = None
+with open(f"{results}/5_4_changes.txt") as changes:
+    for line in changes:
+        words = line.split()
+        if len(words) == 2 and words[0] == "hold_floor":
+            hold_floor = float(words[1])
+        elif len(words) == 2 and words[0] == "split" and block.findInst(words[1]) is not None:
+            split.append(block.findInst(words[1]))
+        elif len(words) == 3 and words[0] == "swap" and block.findInst(words[1]) and db.findMaster(words[2]):
+            swaps.append((block.findInst(words[1]), db.findMaster(words[2])))
+        else:
+            fail(f"unparsed line in 5_4_changes.txt: {line.strip()}")
+if not split or hold_floor is None:
+    fail("no driver to split or no hold floor in 5_4_changes.txt")
+
+
+def center(iterm):
+    box = iterm.getInst().getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+# loads in groups by place, a few rounds of k-means from seeds spread along x
+def groups_of(loads, count):
+    points = sorted(loads, key=lambda iterm: center(iterm))
+    seeds = [center(points[(2 * i + 1) * len(points) // (2 * count)]) for i in range(count)]
+    for _ in range(20):
+        groups = [[] for _ in seeds]
+        for iterm in points:
+            x, y = center(iterm)
+            nearest = min(range(count), key=lambda i: abs(x - seeds[i][0]) + abs(y - seeds[i][1]))
+            groups[nearest].append(iterm)
+        groups = [group for group in groups if group]
+        seeds = [(sum(center(i)[0] for i in group) // len(group), sum(center(i)[1] for i in group) // len(group))
+                 for group in groups]
+        count = len(seeds)
+    return list(zip(groups, seeds))
+
+
+# Each driver keeps its net and drives one new buffer for each group of its loads. The new
+# buffers are legalized with every other cell held, and the global router gives guides to
+# the nets that it opens.
+LOADS_PER_BUFFER = 16
+buffer_master = db.findMaster("BUFx4_ASAP7_75t_L")
+tcl("global_route -start_incremental")
+tcl("remove_fillers")
+for inst, master in swaps:
+    inst.swapMaster(master)
+created = []
+for driver in split:
+    output = [iterm for iterm in driver.getITerms() if iterm.isOutputSignal()][0]
+    net = output.getNet()
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    count = -(-len(loads) // LOADS_PER_BUFFER)
+    for index, (group, (x, y)) in enumerate(groups_of(loads, count)):
+        name = f"eco_slew_{driver.getName()}_{index}"
+        buffer = odb.dbInst_create(block, buffer_master, name)
+        branch = odb.dbNet_create(block, f"{name}_net")
+        width = buffer_master.getWidth()
+        buffer.setLocation(x - width // 2, y)
+        buffer.setPlacementStatus("PLACED")
+        for iterm in group:
+            iterm.disconnect()
+            iterm.connect(branch)
+        [iterm for iterm in buffer.getITerms() if iterm.isInputSignal()][0].connect(net)
+        [iterm for iterm in buffer.getITerms() if iterm.isOutputSignal()][0].connect(branch)
+        created.append(buffer)
+        info(f"{name} drives {len(group)} of the {len(loads)} loads of {net.getName()}")
+tcl("global_connect")
+created_names = {inst.getName() for inst in created}
+held = [inst for inst in block.getInsts() if inst.getPlacementStatus() == "PLACED"
+        and inst.getName() not in created_names]
+for inst in held:
+    inst.setPlacementStatus("FIRM")
+tcl("detailed_placement")
+for inst in held:
+    inst.setPlacementStatus("PLACED")
+tcl("global_route -end_incremental")
+
+# Only the opened nets keep their guides for the router, so every other wire stays as it
+# is (as in the revisions' route). Their guides are put back afterwards.
+guides = {}
+opened = []
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    if net.getWire() is None:
+        if len(net.getGuides()) > 0:
+            opened.append(net.getName())
+        continue
+    guides[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+                              guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
+    net.clearGuides()
+info(f"{len(swaps)} threshold voltage swaps, {len(created)} new buffers, {len(opened)} nets to route")
+tcl(f"detailed_route -output_drc {reports}/5_4_route_repair_drc.rpt -droute_end_iter 64 -verbose 1")
+for name, saved in guides.items():
+    net = block.findNet(name)
+    for layer, via_layer, box, congested, to_term, jumper in saved:
+        guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
+        guide.setIsConnectedToTerm(to_term)
+        guide.setIsJumper(jumper)
+unrouted = [net.getName() for net in block.getNets()
+            if not net.isSpecial() and net.getITermCount() + net.getBTermCount() > 1 and net.getWire() is None]
+if unrouted:
+    fail(f"{len(unrouted)} nets without wires after the route, {unrouted[:5]}")
+
+tcl("filler_placement $::env(FILL_CELLS)")
+tcl("check_placement")
+tcl(f"check_antennas -report_file {reports}/5_4_route_repair_antennas.log")
+tcl(f"write_db {results}/5_4_route_repair.odb")
+
+# timing on the extracted route, as in the final report
+tcl("define_process_corner -ext_model_index 0 X")
+tcl("extract_parasitics -ext_model_file $::env(RCX_RULES)")
+tcl("write_spef $::env(OBJECTS_DIR)/5_4_route_repair.spef")
+tcl("read_spef $::env(OBJECTS_DIR)/5_4_route_repair.spef")
+setup = float(tcl("sta::time_sta_ui [sta::worst_slack_cmd max]"))
+hold = float(tcl("sta::time_sta_ui [sta::worst_slack_cmd min]"))
+slew = int(tcl("sta::max_slew_violation_count"))
+capacitance = int(tcl("sta::max_capacitance_violation_count"))
+info(f"after the repair: setup {setup:.1f} ps, hold {hold:.1f} ps, {slew} slew and {capacitance} capacitance "
+     f"violations, {time.time() - started:.0f} s, {resource.getrusage(resource.RUSAGE_SELF).ru_maxrss // 1024} MB")
+if setup < 0 or hold < hold_floor or slew or capacitance:
+    fail("the repaired route still misses")
+os.replace(f"{results}/5_4_route_repair.odb", f"{results}/5_route.odb")
