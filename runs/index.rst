@@ -182,12 +182,12 @@ are not measured before routing.
    * - 17
      - r17_base.rst
      - staging depth of nine, fixed outline, SRAM clock windows, chains restitched along the tree, hold margin 11 ps
-     - global route
-     - -3.0
-     - -0.02
-     - +11.0 ps at FF
+     - detailed route and threshold-voltage swaps; post-route split of one scan-enable net in progress
+     - +12.6
+     - 0.0
+     - -4.8 ps at FF by the flow's SDC (about +22 ps by sign-off's input delay)
      - 0
-     - not run
+     - 0 in the router
      - 31,429 at synthesis
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst. The bench,

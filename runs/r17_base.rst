@@ -198,6 +198,117 @@ was run again on run 14's routed database and gave run 15's result (72 cells swa
 
    Error: route_eco_forced.tcl, 186 the threshold voltage swaps leave setup 12.0 ps, hold -2.1 ps (-2.1 ps before) and 0 slew or capacitance violations
 
+Detailed route
+--------------
+
+The detailed route ran alone at 8 threads (``make route``, commit "Run 17 record: the early sign-off
+checks pass on its global route", whose stage inputs up to the global route are those of run 17). It
+took 2 hours 58 minutes and ended with no violation. The router held up to 45.7 GB of the machine's
+47 GB in each of its first three passes, which cover the whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations after the pass
+     - 48,039
+     - 7,010
+     - 5,694
+     - 217
+     - 7
+     - 0
+   * - Minutes
+     - 48.5
+     - 58.5
+     - 41.0
+     - 17.3
+     - 1.9
+     - 0.1
+
+.. image:: r17_congestion.png
+
+The map is the global route's use of routing capacity (``gui::dump_heatmap Routing`` on ``5_1_grt.odb``,
+drawn by ``scripts/congestion_picture.py``; white under 50%, then light and dark blue, orange from 90%
+and red over 100%). The lane logic north of the column macros and the channel between the column pairs
+run at 90% and more, and the macro areas show their blockage. The router's markers of pass 0 were not
+mapped.
+
+The pin access took 6.5 minutes. Pass 3 still had 123 eolKeepOut markers on M2, and the last seven
+were cleared in pass 4. Neither of run 14's causes came back: no Rect Only marker on the clock trunk,
+and no M4 spacing marker at the queue macros' read-data pins.
+
+Post-route ECO
+--------------
+
+The stage's extraction read setup -29.4 ps (TNS -112.2 ps, 15 endpoints), hold -4.8 ps under the flow's
+SDC and 63 slew violations:
+
+.. code-block:: text
+
+   [INFO LVCD-ECO] before the ECO: setup -29.4 ps (TNS -112.2 ps, 15 endpoints), hold -4.8 ps, 63 slew and 0 capacitance violations
+   [INFO LVCD-ECO] router markers before the ECO: 0
+   [INFO LVCD-ECO] after threshold voltage swaps: setup 12.6 ps (TNS 0.0 ps, 0 endpoints), hold -4.8 ps, 63 slew and 0 capacitance violations
+
+Twenty-five swaps to LVT restored setup to +12.6 ps. The hold figure is that of ``m_axis_tready`` into
+``u_packer.slot_valid[0]`` at FF, under the flow's SDC, whose minimum input delay on the stream inputs
+lies 27 ps below the sign-off SDC's, so the path keeps about 22 ps by the sign-off SDC.
+
+Every slew violation lies on one scan-enable net, ``net27504``, whose driver ``place27505``
+(BUFx5_ASAP7_75t_L) reaches 70 SE pins of lane 0's decoder, the ingest's row counters, the packer's
+counts and the register file's snapshot, with 73 to 91 fF of load. The worst pin sees 487 ps at SS
+against the library's 320 ps. The net had 37 loads after the clock tree and 71 pins after the global
+route, whose setup repair removed two buffers (``RSZ-0059 Removed 2 buffers``) and so merged a second
+branch of the scan-enable tree into this one. Scan enable is held by case analysis in both sign-off
+modes, so no timing check reads this slew, but the library's limit holds for every pin.
+
+No threshold voltage helps, since the driver is LVT already. A larger driver did not help either. A copy
+of the stage that gave the driver BUFx10 and then BUFx24 still left 36 pins over the limit, which points at the
+resistance of the wire across the cluster (17.4 fF of wire), and the length of the wire was not read. The stage now splits such a net.
+``flow/lvcd/route_eco.tcl`` writes the swaps and the driver to split, and ``flow/lvcd/route_repair.py``
+groups the loads by place (k-means, at most about 16 a group), gives each group a BUFx4_ASAP7_75t_L at
+its centre, legalizes the new buffers with every other cell held, and routes only the nets that the
+change opens, with the guides of every other net taken away for the route so that their wires stay as
+they are. It then refills, extracts and fails if setup, slew or capacitance misses, or if hold is worse
+than before the stage.
+
+.. code-block:: text
+
+   [INFO ECO] eco_slew_place27505_0 drives 16 of the 70 loads of net27504
+   [INFO ECO] eco_slew_place27505_1 drives 9 of the 70 loads of net27504
+   [INFO ECO] eco_slew_place27505_2 drives 12 of the 70 loads of net27504
+   [INFO ECO] eco_slew_place27505_3 drives 23 of the 70 loads of net27504
+   [INFO ECO] eco_slew_place27505_4 drives 10 of the 70 loads of net27504
+   [INFO ECO] 25 threshold voltage swaps, 5 new buffers, 66 nets to route
+
+The 66 nets are the scan-enable net and its five branches and the nets of the 25 swapped cells, which
+the global router opens as well. The router still visits the whole block in its first passes. Its pass
+0 took 32.5 minutes and up to 45.6 GB, and ended with 709 violations between the new wires and the held
+ones, on M1 to M7.
+
+A bad line in the list of changes stops the script (seen on a copy):
+
+.. code-block:: text
+
+   [ERROR ECO] unparsed line in 5_4_changes.txt: split place27505 extra
+
+The same route with held guides serves the late changes (``flow/eco/route.py``). On a 70 by 50 um crop of
+run 15's route with 60 nets opened, its 6,009 held nets came back with the same wires, and the 60 nets
+routed with no violation in two passes (473 s, 4.9 GB).
+
+Cause for the next run
+----------------------
+
+The global route's setup repair may remove a buffer of the scan-enable tree. The fix ahead of the route
+is to repair slew again after that repair, or to keep the scan-enable buffers out of buffer removal. It
+changes the global-route stage, so it waits for the next run from that stage, and the post-route split
+stands in for it on run 17.
+
 Not done
 --------
 

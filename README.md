@@ -31,11 +31,14 @@ derived from its setup and hold, restitches the scan chains along the tree's lea
 to a margin of 11 ps, which took the clock-tree stage from 12,881 hold buffers (run 16) to 2,521. The
 comparison with the RTL passes on run 17's placed netlist. Run 17 has reached its global route with no
 overflow, setup -3.0 ps on 14 endpoints and hold +11.0 ps at FF by the flow's report, and 134,181 cells.
-Its detailed route, which holds up to 43 GB and takes three hours or more on this machine, the post-route
-ECO, the views and the sign-off run are the next work.
+Its detailed route ended with no violation after 2 hours 58 minutes at 8 threads, holding up to 45.7 GB.
+The post-route ECO restored setup from -29.4 ps to +12.6 ps by 25 threshold-voltage swaps, and found one
+scan-enable net of 70 loads at 487 ps of slew against the library's 320 ps, which a larger driver does
+not mend. The stage now splits such a net among new buffers and routes only the nets that it opens. That
+route, the final report, the views and the sign-off run of run 17 are the next work (runs/r17_base.rst).
 
 Figures name their run. Run 15's come from commit "Post-route ECO stage: threshold-voltage swaps against
-the extracted route first" on run 14's route, run 17's from commit "Clock tree: each SRAM clock hung in a lead window", and the bench figures from
+the extracted route first" on run 14's route, run 17's up to the global route from commit "Clock tree: each SRAM clock hung in a lead window" and its detailed route and post-route ECO from commit "Post-route ECO: a slew that no threshold-voltage swap mends has its loads split among new buffers", and the bench figures from
 commit "Bench: every latency case held to 20 cycles with no listed miss".
 
 | Target | Specification | Measured | Source | State |
@@ -59,7 +62,7 @@ commit "Bench: every latency case held to 20 cycles with no listed miss".
 | SRAM clock lead | inside each macro's window | run 15: every macro inside | run 15, `scripts/clock_report.tcl` | met on run 15 |
 | SLVT share | at most 25% of cells | run 15: 0% (LVT and RVT only) | run 15, `scripts/check_floorplan.py --final` | met on run 15 |
 | Static IR drop | within 3% per rail | run 15: 1.19% on VDD (8.4 mV), 1.09% on VSS, estimate | run 15, sign-off | met on run 15 |
-| Routing | signals M1 to M7, no violation | run 15: M2 to M7, 10 violations | runs 14 and 15 | open |
+| Routing | signals M1 to M7, no violation | run 15: M2 to M7, 10 violations; run 17: no violation in the router | runs 14 and 15, sign-off; run 17, router | open until sign-off judges run 17 |
 | Stepping B | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included (single-tag rate 2.000 fields a cycle, split group of case C1); patch adds 132 cells and moves none on run 17's global route | bench, `flow/eco/patch.py` | not routed |
 | B with overlong flag | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included; patch adds 174 cells (31 flops, 134 gates, 9 inverters) and moves none on B's global route | bench, `flow/eco/patch.py` | not routed |
 
