@@ -234,9 +234,10 @@ took 2 hours 58 minutes and ended with no violation. The router held up to 45.7 
 .. image:: r17_congestion.png
 
 The map is the global route's use of routing capacity (``gui::dump_heatmap Routing`` on ``5_1_grt.odb``,
-drawn by ``scripts/congestion_picture.py``; white under 50%, then light and dark blue, orange from 90%
-and red over 100%). The lane logic north of the column macros and the channel between the column pairs
-run at 90% and more, and the macro areas show their blockage. The router's markers of pass 0 were not
+drawn by ``scripts/congestion_picture.py``; white under 50%, blue from 50%, light orange from 80%,
+orange from 90% and red over 100%). Most of the lane logic north of the column macros runs at 80 to 90%
+with patches over 90%, the channel between the column pairs is over 90%, and the macro areas show their
+blockage. The router's markers of pass 0 were not
 mapped.
 
 The pin access took 6.5 minutes. Pass 3 still had 123 eolKeepOut markers on M2, and the last seven
