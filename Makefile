@@ -160,7 +160,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 # post-route ECO: threshold-voltage swaps on the routed database (flow/lvcd/route_eco.tcl).
 # A slew that no swap mends takes a larger driver, which is placed and routed alone
 # (flow/lvcd/route_repair.py). The stage fails where a miss is left.
-ROUTE_ECO_INPUTS = $(STAMPS)/route.sha flow/lvcd/route_eco.tcl flow/lvcd/route_repair.py flow/eco/messages.py
+ROUTE_ECO_INPUTS = $(STAMPS)/route.sha flow/lvcd/route_eco.tcl flow/lvcd/route_repair.py flow/eco/messages.py flow/eco/wires.py
 
 $(STAMPS)/route_eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
 	$(call digest,$(ROUTE_ECO_INPUTS),$(DONT_USE))

@@ -26,7 +26,7 @@ $(ECO)/$(1)/synth/results/1_2_yosys.v: eco-source-$(1) FORCE
 # netlist patch on the database below, up to the incremental global route
 PATCH_INPUTS_$(1) = $(ECO)/$(1)/synth/results/1_2_yosys.v $(3) \
 	$$(ECO_START_$(1)) $$(basename $$(ECO_START_$(1))).sdc \
-	flow/eco/patch.py flow/eco/netlist.py flow/eco/messages.py flow/eco/netlist_json.tcl $(CONFIG)
+	flow/eco/patch.py flow/eco/netlist.py flow/eco/messages.py flow/eco/wires.py flow/eco/netlist_json.tcl $(CONFIG)
 
 $(ECO)/$(1)/stamps/grt.sha: $(ECO)/$(1)/synth/results/1_2_yosys.v $(3) $$(ECO_START_$(1)) FORCE
 	@mkdir -p $$(@D)

@@ -12,6 +12,7 @@ from openroad import Design, Tech, Timing
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as eco
 from messages import fail, info
+from wires import nets_over
 
 REVISION = os.environ["ECO_REVISION"]
 MAX_ADDED = int(os.environ["ECO_MAX_ADDED"])
@@ -528,6 +529,14 @@ def legalize(radius_um):
     return placed
 
 
+# Held wires over a new or moved cell would break the spacing to its pins, and the router
+# cannot move them, so they are opened with the touched nets.
+def open_crossing(names):
+    crossing = nets_over(block, [block.findInst(name) for name in names if block.findInst(name) is not None])
+    touched.update(crossing)
+    info(f"{len(crossing)} held nets pass over new or moved cells and are opened")
+
+
 def moved_cells():
     found = []
     for name, (location, orient, _) in before.items():
@@ -617,6 +626,7 @@ if len(moved) > MAX_MOVED:
     fail(f"{len(moved)} cells moved, more than {MAX_MOVED}")
 
 # routes of the touched nets
+open_crossing(added + moved)
 destroyed = 0
 for name in touched:
     net = block.findNet(name)
@@ -674,6 +684,7 @@ def reroute(work):
                 touched.add(iterm.getNet().getName())
     if not legalize(0):
         fail("no legal place for the repair buffers")
+    open_crossing(fresh)
     for name in touched:
         net = block.findNet(name)
         if net is not None and net.getWire() is not None:

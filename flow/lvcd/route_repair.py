@@ -8,6 +8,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
 from messages import fail, info
+from wires import nets_over
 
 started = time.time()
 results = os.environ["RESULTS_DIR"]
@@ -115,6 +116,13 @@ for inst in held:
 tcl("detailed_placement")
 for inst in held:
     inst.setPlacementStatus("PLACED")
+
+# Held wires that pass over a new buffer would break the spacing to its pins, and the
+# router cannot move them (run 17 stopped at 104 such markers), so they are opened too.
+crossing = nets_over(block, created)
+for name in sorted(crossing):
+    odb.dbWire_destroy(block.findNet(name).getWire())
+info(f"{len(crossing)} held nets pass over the new buffers and are opened")
 tcl("global_route -end_incremental")
 
 # Only the opened nets keep their guides for the router, so every other wire stays as it
