@@ -289,8 +289,18 @@ than before the stage.
 
 The 66 nets are the scan-enable net and its five branches and the nets of the 25 swapped cells, which
 the global router opens as well. The router still visits the whole block in its first passes. Its pass
-0 took 32.5 minutes and up to 45.6 GB, and ended with 709 violations between the new wires and the held
-ones, on M1 to M7.
+0 took 32.5 minutes and up to 45.6 GB and ended with 709 violations on M1 to M7, and pass 1 (36.4
+minutes) with 122. From pass 3 on the count stood at 104, all metal spacing, 41 on M1 and 63 on M2,
+through pass 7, so the route was stopped there after 1 hour 30 minutes. The markers' report is written
+only at the end, so their places were not read. A scan of the held wires after the legalization found
+16 held nets whose M2 wires lie within 0.1 um of the five new buffers, two of them clock leaf nets
+(``clknet_leaf_16_pclk``, ``clknet_leaf_28_clk_regs``). The router keeps a held wire where it is, so
+such a wire and a new cell's pins cannot be moved apart, which is the likely cause. M1 carries no
+routing on this block, so the M1 markers must involve pins or via enclosures.
+
+The repair now opens every held net whose M1 or M2 wires pass within 0.1 um of a new cell, before the
+global router's incremental pass (``flow/eco/wires.py``), and the late changes' patch does the same for
+its new and moved cells. The scan takes 22 s on this block. The repair has not been run again.
 
 A bad line in the list of changes stops the script (seen on a copy):
 
@@ -313,8 +323,7 @@ stands in for it on run 17.
 Not done
 --------
 
-The detailed route of run 17 has not started: on this block it holds up to 43 GB at 8 threads (run 16)
-and takes three hours or more, so it must run alone. The post-route ECO stage, the final report, the
-views and the sign-off run follow it. The clock report, the skew at the port registers and the SRAM
-clock windows are therefore measured only on run 15 so far. Placement and global route figures are the
-flow's own report; the macros' typical-only views make every timing figure an estimate.
+The repair's route with the crossing nets opened, the final report, the views, the clock report and the
+sign-off run of run 17 have not been run. Each route of the whole block, the repair's included, needs up
+to 46 GB and must run alone. Every timing figure above is the flow's own report, and the macros'
+typical-only views make each of them an estimate.
