@@ -312,6 +312,39 @@ The same route with held guides serves the late changes (``flow/eco/route.py``).
 run 15's route with 60 nets opened, its 6,009 held nets came back with the same wires, and the 60 nets
 routed with no violation in two passes (473 s, 4.9 GB).
 
+Clock figures on the route
+--------------------------
+
+The project's clock report was run on the routed database before the post-route ECO
+(``5_3_fillcell.odb`` with the stage's extraction, ``make clock-report`` by hand with those two
+files). The final database does not exist yet, so these are not the sign-off figures.
+
+.. code-block:: text
+
+   mode func, 943 port registers, skew limits slow 30.0 fast 30.0 ps, insertion limit 450.0 ps at slow
+   clk    slow        731      402.0      393.1      411.2      18.1  u_ingest.u_search.entry_data[1][116]$_DFFE_PP_
+   clk    fast        731      238.2      231.5      248.0      16.5  u_ingest.u_search.entry_data[0][125]$_DFFE_PP_
+   mode shift, 2879 port registers, skew limits slow 90.0 fast 60.0 ps, insertion limit 450.0 ps at slow
+   clk    slow       2565      403.6      380.4      438.4      58.0  gen_lane[0].u_lane.u_decode.fifo_read$_SDFFE_PP0P_
+   clk    fast       2565      238.1      220.7      266.1      45.4  gen_lane[0].u_lane.u_decode.fifo_read$_SDFFE_PP0P_
+
+Skew and insertion pass in both modes: 18.1 ps at SS against 30 in ``func``, 58.0 ps at SS and 45.4 ps
+at FF against 90 and 60 in ``shift``, and 402.0 ps of insertion at SS against 450 (the global route's
+estimate was 483 ps). The SRAM clock leads fail for five of the twelve macros, so ``func`` fails:
+
+.. code-block:: text
+
+   FAIL: the clock of gen_lane[4].u_lane.u_queue.u_sram.u_macro leads its registers by 29.7 ps at SS, outside -4.5 to 23.3 ps
+   FAIL: the clock of u_column_buffer.gen_bank[0].u_sram.u_macro leads its registers by -2.5 ps at SS, outside -37.6 to -7.6 ps
+   FAIL: the clock of u_column_buffer.gen_bank[1].u_sram.u_macro leads its registers by -35.3 ps at SS, outside -39.6 to -74.6 ps
+   FAIL: the clock of u_column_buffer.gen_bank[2].u_sram.u_macro leads its registers by 28.5 ps at SS, outside 14.7 to -3.6 ps
+   FAIL: the clock of u_column_buffer.gen_bank[3].u_sram.u_macro leads its registers by -11.7 ps at SS, outside -14.1 to -27.9 ps
+
+The windows of banks 1, 2 and 3 are empty: their input setup at SS (-29.4, -22.1 and -6.2 ps before the
+threshold-voltage swaps) leaves no lead that keeps 10 ps on every check. The swaps raise those setup
+slacks, so the windows must be read again on the final database. Lane 4's queue macro lies 6.4 ps past
+its window and bank 0's 5.1 ps, with positive slack on every check (3.6 and 4.9 ps of input setup).
+
 Cause for the next run
 ----------------------
 
