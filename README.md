@@ -59,9 +59,9 @@ commit "Bench: every latency case held to 20 cycles with no listed miss".
 | Outline | 1.5:1, long edge south, at most 70,125 um2 | 324.324 x 216.216 um, 70,124.0 um2, fixed | run 17 | met |
 | Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 17, `scripts/check_floorplan.py` | met |
 | Scan | 8 chains, balanced within 5% | 8 chains of 1,975 or 1,976 flops after the restitch | run 17, clock-tree stage | met |
-| Clock skew at port registers | func 30 ps; shift 90 ps at SS, 60 at FF (specification, section Clock tree) | run 15: func 18.9 ps, shift 81.9 ps at SS and 53.6 ps at FF | run 15, `scripts/clock_report.tcl` | met on run 15 |
-| Clock insertion at port registers | at most 450 ps at SS | run 15: 424.0 ps | run 15, `scripts/clock_report.tcl` | met on run 15 |
-| SRAM clock lead | inside each macro's window | run 15: every macro inside | run 15, `scripts/clock_report.tcl` | met on run 15 |
+| Clock skew at port registers | func 30 ps; shift 90 ps at SS, 60 at FF (specification, section Clock tree) | run 15: func 18.9 ps, shift 81.9 ps at SS and 53.6 ps at FF; run 17 routed, before the post-route ECO: func 18.1 ps, shift 58.0 ps at SS and 45.4 ps at FF | runs 15 and 17, `scripts/clock_report.tcl` | met on runs 15 and 17 |
+| Clock insertion at port registers | at most 450 ps at SS | run 15: 424.0 ps; run 17 routed, before the post-route ECO: 402.0 ps | runs 15 and 17, `scripts/clock_report.tcl` | met on runs 15 and 17 |
+| SRAM clock lead | inside each macro's window | run 15: every macro inside; run 17 routed, before the post-route ECO: 5 of 12 outside, 3 of them with empty windows | runs 15 and 17, `scripts/clock_report.tcl` | open on run 17 |
 | SLVT share | at most 25% of cells | run 15: 0% (LVT and RVT only) | run 15, `scripts/check_floorplan.py --final` | met on run 15 |
 | Static IR drop | within 3% per rail | run 15: 1.19% on VDD (8.4 mV), 1.09% on VSS, estimate | run 15, sign-off | met on run 15 |
 | Routing | signals M1 to M7, no violation | run 15: M2 to M7, 10 violations; run 17: no violation in the router | runs 14 and 15, sign-off; run 17, router | open until sign-off judges run 17 |
