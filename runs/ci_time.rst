@@ -158,3 +158,7 @@ A clean clone of commit "Specification: macro positions of run 17 in the fixed o
 with nothing else running but a small fault run. Synthesis took 397 s, global placement 741 s and the
 early run 178 s, and the function checks 264 s beside the flow (bench 46 s, coverage 56 s, mutants
 262 s, as the command reports them).
+
+A clean clone of commit "Bench: the catch-up passes release the column stream from the first eight slow
+rows" passed in 2,300 s beside run 17's detailed route, which held 8 threads and up to 45 GB, so its time
+says nothing about an idle machine.
