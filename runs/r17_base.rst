@@ -300,7 +300,13 @@ routing on this block, so the M1 markers must involve pins or via enclosures.
 
 The repair now opens every held net whose M1 or M2 wires pass within 0.1 um of a new cell, before the
 global router's incremental pass (``flow/eco/wires.py``), and the late changes' patch does the same for
-its new and moved cells. The scan takes 22 s on this block. The repair has not been run again.
+its new and moved cells. The scan takes 22 s on this block. Started again at the end of the session, the repair opened
+the 16 nets and went into its route with 82 nets; that route ended unfinished with the session:
+
+.. code-block:: text
+
+   [INFO ECO] 16 held nets pass over the new buffers and are opened
+   [INFO ECO] 25 threshold voltage swaps, 5 new buffers, 82 nets to route
 
 A bad line in the list of changes stops the script (seen on a copy):
 
