@@ -162,3 +162,6 @@ early run 178 s, and the function checks 264 s beside the flow (bench 46 s, cove
 A clean clone of commit "Bench: the catch-up passes release the column stream from the first eight slow
 rows" passed in 2,300 s beside run 17's detailed route, which held 8 threads and up to 45 GB, so its time
 says nothing about an idle machine.
+
+A clean clone of commit "Run 17 record: the congestion map's colour steps as the script draws them"
+passed in 2,066 s beside the post-route repair of run 17.
