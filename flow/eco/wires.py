@@ -1,13 +1,18 @@
 import odb
 
 
-# nets whose wires on the given layers pass within margin of any of the cells, which a cell
-# placed under them would break
+# nets whose wires or via pads on the given layers pass within margin of any of the cells,
+# which a cell placed under them would break
 def nets_over(block, cells, layers=("M1", "M2"), margin=100):
-    boxes = []
+    # boxes sorted into square bins, so that each shape meets only the boxes near it
+    bin_size = 5000
+    bins = {}
     for inst in cells:
         box = inst.getBBox()
-        boxes.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+        grown = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+        for column in range(grown[0] // bin_size, grown[2] // bin_size + 1):
+            for row in range(grown[1] // bin_size, grown[3] // bin_size + 1):
+                bins.setdefault((column, row), []).append(grown)
     found = set()
     for net in block.getNets():
         wire = net.getWire()
@@ -20,10 +25,29 @@ def nets_over(block, cells, layers=("M1", "M2"), margin=100):
             piece = odb.dbWirePathShape()
             while paths.getNextShape(piece):
                 shape = piece.shape
-                if shape.isVia() or piece.layer.getName() not in layers:
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    if via.getBottomLayer().getName() not in layers and via.getTopLayer().getName() not in layers:
+                        continue
+                elif piece.layer.getName() not in layers:
                     continue
+                near = [box for column in range(shape.xMin() // bin_size, shape.xMax() // bin_size + 1)
+                        for row in range(shape.yMin() // bin_size, shape.yMax() // bin_size + 1)
+                        for box in bins.get((column, row), ())]
                 if any(shape.xMin() < x1 and shape.xMax() > x0 and shape.yMin() < y1 and shape.yMax() > y0
-                       for x0, y0, x1, y1 in boxes):
+                       for x0, y0, x1, y1 in near):
                     found.add(net.getName())
                     break
     return found
+
+
+# every cell with a pin on the named nets
+def cells_on(block, names):
+    cells = {}
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            continue
+        for iterm in net.getITerms():
+            cells[iterm.getInst().getName()] = iterm.getInst()
+    return list(cells.values())

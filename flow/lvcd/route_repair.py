@@ -8,7 +8,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
 from messages import fail, info
-from wires import nets_over
+from wires import cells_on, nets_over
 
 started = time.time()
 results = os.environ["RESULTS_DIR"]
@@ -117,12 +117,16 @@ tcl("detailed_placement")
 for inst in held:
     inst.setPlacementStatus("PLACED")
 
-# Held wires that pass over a new buffer would break the spacing to its pins, and the
-# router cannot move them (run 17 stopped at 104 such markers), so they are opened too.
-crossing = nets_over(block, created)
+# Held wires at any cell of a net to be routed are opened too, because the router cannot
+# move them away from a new buffer or a new pin access. Run 17's repair stood at 104
+# spacing markers on M1 and M2 with only the nets to be routed opened, and at 41 on M1
+# with the nets over the new buffers opened as well.
+rerouted = {iterm.getNet().getName() for inst in created + [inst for inst, _ in swaps]
+            for iterm in inst.getITerms() if iterm.getNet() is not None and not iterm.getNet().isSpecial()}
+crossing = nets_over(block, cells_on(block, rerouted)) - rerouted
 for name in sorted(crossing):
     odb.dbWire_destroy(block.findNet(name).getWire())
-info(f"{len(crossing)} held nets pass over the new buffers and are opened")
+info(f"{len(crossing)} held nets pass over the cells of the {len(rerouted)} nets to be routed and are opened")
 tcl("global_route -end_incremental")
 
 # Only the opened nets keep their guides for the router, so every other wire stays as it
@@ -140,7 +144,7 @@ for net in block.getNets():
                               guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
     net.clearGuides()
 info(f"{len(swaps)} threshold voltage swaps, {len(created)} new buffers, {len(opened)} nets to route")
-tcl(f"detailed_route -output_drc {reports}/5_4_route_repair_drc.rpt -droute_end_iter 64 -verbose 1")
+tcl(f"detailed_route -output_drc {reports}/5_4_route_repair_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1")
 for name, saved in guides.items():
     net = block.findNet(name)
     for layer, via_layer, box, congested, to_term, jumper in saved:
