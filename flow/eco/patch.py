@@ -12,7 +12,7 @@ from openroad import Design, Tech, Timing
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as eco
 from messages import fail, info
-from wires import nets_over
+from wires import cells_on, nets_over
 
 REVISION = os.environ["ECO_REVISION"]
 MAX_ADDED = int(os.environ["ECO_MAX_ADDED"])
@@ -529,12 +529,12 @@ def legalize(radius_um):
     return placed
 
 
-# Held wires over a new or moved cell would break the spacing to its pins, and the router
-# cannot move them, so they are opened with the touched nets.
-def open_crossing(names):
-    crossing = nets_over(block, [block.findInst(name) for name in names if block.findInst(name) is not None])
+# Held wires at a cell of a touched net are opened with the touched nets, because the router
+# cannot move them away from a new cell or a new pin access.
+def open_crossing():
+    crossing = nets_over(block, cells_on(block, touched)) - touched
+    info(f"{len(crossing)} held nets pass over the cells of the {len(touched)} touched nets and are opened")
     touched.update(crossing)
-    info(f"{len(crossing)} held nets pass over new or moved cells and are opened")
 
 
 def moved_cells():
@@ -626,7 +626,7 @@ if len(moved) > MAX_MOVED:
     fail(f"{len(moved)} cells moved, more than {MAX_MOVED}")
 
 # routes of the touched nets
-open_crossing(added + moved)
+open_crossing()
 destroyed = 0
 for name in touched:
     net = block.findNet(name)
@@ -684,7 +684,7 @@ def reroute(work):
                 touched.add(iterm.getNet().getName())
     if not legalize(0):
         fail("no legal place for the repair buffers")
-    open_crossing(fresh)
+    open_crossing()
     for name in touched:
         net = block.findNet(name)
         if net is not None and net.getWire() is not None:

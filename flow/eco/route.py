@@ -44,7 +44,7 @@ if open_nets == 0:
 design.evalTclString(f"set_thread_count {os.environ['NUM_CORES']}")
 status = design.evalTclString(
     f"catch {{detailed_route -output_drc {reports}/5_route_drc.rpt -output_maze {results}/maze.log "
-    f"-droute_end_iter 64 -verbose 1}} route_message")
+    f"-drc_report_iter_step 1 -droute_end_iter 64 -verbose 1}} route_message")
 if status != "0":
     fail(f"detailed_route: {design.evalTclString('set route_message')}")
 
