@@ -12,7 +12,7 @@ from openroad import Design, Tech, Timing
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as eco
 from messages import fail, info
-from wires import cells_on, nets_over
+from wires import cells_on, nets_over, rule_nets
 
 REVISION = os.environ["ECO_REVISION"]
 MAX_ADDED = int(os.environ["ECO_MAX_ADDED"])
@@ -532,6 +532,7 @@ def legalize(radius_um):
 # Held wires at a cell of a touched net are opened with the touched nets, because the router
 # cannot move them away from a new cell or a new pin access.
 def open_crossing():
+    touched.update(rule_nets(block))
     crossing = nets_over(block, cells_on(block, touched)) - touched
     info(f"{len(crossing)} held nets pass over the cells of the {len(touched)} touched nets and are opened")
     touched.update(crossing)

@@ -51,3 +51,10 @@ def cells_on(block, names):
         for iterm in net.getITerms():
             cells[iterm.getInst().getName()] = iterm.getInst()
     return list(cells.values())
+
+
+# Nets with a non-default rule are never held. Held, their wires at the cell pins break the
+# rule's spacing to the rails (run 17's repair route stood at 104 such markers on M1 and M2,
+# all on the clock trunk), which their own route keeps.
+def rule_nets(block):
+    return {net.getName() for net in block.getNets() if net.getNonDefaultRule() is not None}

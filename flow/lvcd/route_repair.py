@@ -8,7 +8,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
 from messages import fail, info
-from wires import cells_on, nets_over
+from wires import cells_on, nets_over, rule_nets
 
 started = time.time()
 results = os.environ["RESULTS_DIR"]
@@ -118,14 +118,15 @@ for inst in held:
     inst.setPlacementStatus("PLACED")
 
 # Held wires at any cell of a net to be routed are opened too, because the router cannot
-# move them away from a new buffer or a new pin access. Run 17's repair stood at 104
-# spacing markers on M1 and M2 with only the nets to be routed opened, and at 41 on M1
-# with the nets over the new buffers opened as well.
+# move them away from a new buffer or a new pin access.
 rerouted = {iterm.getNet().getName() for inst in created + [inst for inst, _ in swaps]
             for iterm in inst.getITerms() if iterm.getNet() is not None and not iterm.getNet().isSpecial()}
+rerouted |= rule_nets(block)
 crossing = nets_over(block, cells_on(block, rerouted)) - rerouted
-for name in sorted(crossing):
-    odb.dbWire_destroy(block.findNet(name).getWire())
+for name in sorted(crossing | rerouted):
+    wire = block.findNet(name).getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
 info(f"{len(crossing)} held nets pass over the cells of the {len(rerouted)} nets to be routed and are opened")
 tcl("global_route -end_incremental")
 
