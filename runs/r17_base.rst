@@ -300,13 +300,61 @@ routing on this block, so the M1 markers must involve pins or via enclosures.
 
 The repair now opens every held net whose M1 or M2 wires pass within 0.1 um of a new cell, before the
 global router's incremental pass (``flow/eco/wires.py``), and the late changes' patch does the same for
-its new and moved cells. The scan takes 22 s on this block. Started again at the end of the session, the repair opened
-the 16 nets and went into its route with 82 nets; that route ended unfinished with the session:
+its new and moved cells. The scan takes 22 s on this block.
+
+Run again with the 16 nets opened (82 nets to route), the route's pass 0 took 36.2 minutes and up to
+45.6 GB and ended with 739 violations, 41 of them metal spacing on M1, the count at which the first
+route had stood. The route was stopped in its pass 1. The same changes were then routed in five crops
+of the block, each holding every cell inside a window and the nets that stay inside it, with the macros
+kept: around the new buffers (17 nets), the buffers at bank 2's write data (25 nets) and three smaller
+groups of swapped cells. Each crop ended clean in at most four passes, and none had an M1 marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crop (um)
+     - Nets routed
+     - Violations by pass
+     - Time
+   * - 8 to 38 by 36 to 74, new buffers
+     - 17
+     - 54, 2, 1, 0
+     - 5.2 min
+   * - 195 to 234 by 66 to 114, bank 2 write data
+     - 25
+     - 143, 5, 4, 0
+     - 12.1 min
+   * - 226 to 264 by 136 to 158
+     - 11
+     - 19, 0
+     - under 7 min
+   * - 146 to 192 by 0 to 14
+     - 3
+     - 1, 0
+     - under 7 min
+   * - 146 to 160 by 140 to 152, and 282 to 300 by 62 to 78
+     - 1 and 1
+     - 1, 0 and 0
+     - under 7 min
+
+The repair then opened every held net with wires or via pads within 0.1 um of any cell of a net to be
+routed (2,193 nets, 2,259 to route), and the router wrote its markers after each pass. Pass 0 took 37.1
+minutes and ended with 9,574 violations, pass 1 took 40.0 minutes and ended with 688, and M1 still held
+41 metal-spacing markers. The report of pass 1 names their sources. All 41 on M1 and 63 on M2, the 104
+at which the first route had stood, lie between a clock-trunk net and a rail:
 
 .. code-block:: text
 
-   [INFO ECO] 16 held nets pass over the new buffers and are opened
-   [INFO ECO] 25 threshold voltage swaps, 5 new buffers, 82 nets to route
+   srcs: net:clknet_0_pclk net:VSS   bbox = (31.5540, 48.6090) - (31.5900, 48.6270) on Layer M1
+   srcs: net:clknet_1_0_0_gen_lane\[1\].u_lane.gated_clk net:VSS   bbox = (111.6000, 137.1690) - (111.6180, 137.1940) on Layer M1
+   srcs: net:clknet_0_clk_regs net:VDD   bbox = (106.7220, 97.9830) - (106.7580, 98.0010) on Layer M1
+
+These are the block's 41 nets with a non-default rule (``clock_trunk`` and the tree's ``CTS_NDR_*``).
+Held, with no guides, their wires at the cell pins are checked against the rails with the rule's
+spacing, and the router cannot move them. In the full route of the block the same wires gave no
+marker. The repair and the late changes' patch now open every net with a non-default rule together
+with the nets to be routed (``rule_nets`` in ``flow/eco/wires.py``), so the tree's trunk is routed again
+on its own guides.
 
 A bad line in the list of changes stops the script (seen on a copy):
 

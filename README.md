@@ -35,9 +35,11 @@ Its detailed route ended with no violation after 2 hours 58 minutes at 8 threads
 The post-route ECO restored setup from -29.4 ps to +12.6 ps by 25 threshold-voltage swaps, and found one
 scan-enable net of 70 loads at 487 ps of slew against the library's 320 ps, which a larger driver does
 not mend. The stage now splits such a net among new buffers and routes only the nets that it opens. Its
-first route stopped at 104 spacing markers that the router could not clear, where held wires lay over
-the new buffers, and such wires are now opened too. That route, the final report, the views and the
-sign-off run of run 17 are the next work (runs/r17_base.rst).
+first routes stood at 104 spacing markers that the router could not clear. The report of each pass put
+all of them between held clock-trunk wires, which carry a non-default rule, and the rails, so the
+repair now routes every such net again with the nets that it opens, and with the held wires at their
+cells. That route, the final report, the views and the sign-off run of run 17 are the next work
+(runs/r17_base.rst).
 
 Figures name their run. Run 15's come from commit "Post-route ECO stage: threshold-voltage swaps against
 the extracted route first" on run 14's route, run 17's up to the global route from commit "Clock tree: each SRAM clock hung in a lead window" and its detailed route and post-route ECO from commit "Post-route ECO: a slew that no threshold-voltage swap mends has its loads split among new buffers", and the bench figures from
