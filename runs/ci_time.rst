@@ -165,3 +165,7 @@ says nothing about an idle machine.
 
 A clean clone of commit "Run 17 record: the congestion map's colour steps as the script draws them"
 passed in 2,066 s beside the post-route repair of run 17.
+
+A clean clone of commit "Post-route repair and ECO patch: nets with a non-default rule are always routed
+again" passed in 1,828 s, its first 15 minutes beside the post-route stage's extraction and the repair's
+preparation, and the rest beside the repair route.
