@@ -102,6 +102,12 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha
 # input of any stage.
 ORFS_LATE = $(ORFS) SKIP_REPORT_METRICS=1
 timed = @mkdir -p $(LOGS); /usr/bin/time -v -o $(LOGS)/$(1).time
+
+# A long stage first checks the room on the build's disk, since a full disk loses its
+# result in the last write (run 17's repair route, 1 hour 20 minutes).
+ROUTE_ROOM_GB = 20
+room = @mkdir -p $(RESULTS); free=$$(df -Pk $(RESULTS) | awk 'NR == 2 {print int($$4 / 1048576)}'); \
+	test "$$free" -ge $(1) || { echo "only $$free GB free under $(RESULTS), $(1) GB needed"; exit 1; }
 report = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(BUILD)/reports STAGE=$(1) PARASITICS=$(2) CLOCKS=$(3) \
 	$(OPENROAD) flow/report_timing.tcl
 
@@ -155,6 +161,7 @@ JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 	@test -f $(JEMALLOC) || { echo "missing $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
+	$(call room,$(ROUTE_ROOM_GB))
 	$(call timed,route) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) $(ROUTE_STEP) do-5_3_fillcell
 
 # post-route ECO: threshold-voltage swaps on the routed database (flow/lvcd/route_eco.tcl).
@@ -166,6 +173,7 @@ $(STAMPS)/route_eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
 	$(call digest,$(ROUTE_ECO_INPUTS),$(DONT_USE))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route_eco.sha
+	$(call room,$(ROUTE_ROOM_GB))
 	rm -f $@ $(RESULTS)/5_4_changes.txt
 	$(call timed,route_eco) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) \
 	  RUN_SCRIPT=$(abspath flow/lvcd/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco run
