@@ -104,7 +104,7 @@ ORFS_LATE = $(ORFS) SKIP_REPORT_METRICS=1
 timed = @mkdir -p $(LOGS); /usr/bin/time -v -o $(LOGS)/$(1).time
 
 # A long stage first checks the room on the build's disk, since a full disk loses its
-# result in the last write (run 17's repair route, 1 hour 20 minutes).
+# result in the last write (run 17's repair route, 1 hour 30 minutes).
 ROUTE_ROOM_GB = 20
 room = @mkdir -p $(RESULTS); free=$$(df -Pk $(RESULTS) | awk 'NR == 2 {print int($$4 / 1048576)}'); \
 	test "$$free" -ge $(1) || { echo "only $$free GB free under $(RESULTS), $(1) GB needed"; exit 1; }

@@ -182,7 +182,7 @@ are not measured before routing.
    * - 17
      - r17_base.rst
      - staging depth of nine, fixed outline, SRAM clock windows, chains restitched along the tree, hold margin 11 ps
-     - detailed route and threshold-voltage swaps; the route of the post-route split of one scan-enable net stopped at 104 markers
+     - detailed route and threshold-voltage swaps; the post-route split of one scan-enable net, whose third route ended its passes but lost its database to a full disk
      - +12.6
      - 0.0
      - -4.8 ps at FF by the flow's SDC (about +22 ps by sign-off's input delay)

@@ -356,6 +356,40 @@ marker. The repair and the late changes' patch now open every net with a non-def
 with the nets to be routed (``rule_nets`` in ``flow/eco/wires.py``), so the tree's trunk is routed again
 on its own guides.
 
+The third repair route opened the 41 nets and 2,756 held nets at the cells of the 107 nets to be routed:
+
+.. code-block:: text
+
+   [INFO ECO] 2756 held nets pass over the cells of the 107 nets to be routed and are opened
+   [INFO ECO] 25 threshold voltage swaps, 5 new buffers, 2863 nets to route
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time (min)
+     - Violations
+     - Metal spacing on M1
+   * - 0
+     - 33.4
+     - 11,766
+     - 4
+   * - 1
+     - 35.7
+     - 747
+     - 0
+   * - 2
+     - 5.6
+     - 345
+     - 0
+
+The router ended after pass 8, 90 minutes after the repair started, which it does once no violation is
+left, and the repair went on to its fill and antenna check. The disk of the build had filled by then,
+so the reports of passes 3 to 8 and the final one are empty files, and the repaired database was lost
+in its write (``5_4_route_repair.odb`` of 0 bytes). The final count of the route was therefore not read,
+and the route must run again. The route and the post-route stage now check for 20 GB of free room on
+the build's disk before they start.
+
 A bad line in the list of changes stops the script (seen on a copy):
 
 .. code-block:: text
@@ -410,7 +444,7 @@ stands in for it on run 17.
 Not done
 --------
 
-The repair's route with the crossing nets opened, the final report, the views, the clock report and the
-sign-off run of run 17 have not been run. Each route of the whole block, the repair's included, needs up
-to 46 GB and must run alone. Every timing figure above is the flow's own report, and the macros'
-typical-only views make each of them an estimate.
+The repair's route has not yet written a database, so the final report, the views, the clock report
+and the sign-off run of run 17 have not been run. Each route of the whole block, the repair's included,
+needs up to 46 GB and must run alone. Every timing figure above is the flow's own report, and the
+macros' typical-only views make each of them an estimate.
