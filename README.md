@@ -38,7 +38,7 @@ not mend. The stage now splits such a net among new buffers and routes only the 
 first routes stood at 104 spacing markers that the router could not clear. The report of each pass put
 all of them between held clock-trunk wires, which carry a non-default rule, and the rails, so the
 repair now routes every such net again with the nets that it opens, and with the held wires at their
-cells. With that change the repair route cleared every M1 marker by its second pass and ended after
+cells. With that change the repair route cleared every metal-spacing marker on M1 by its second pass and ended after
 pass 8, but the build's disk had filled and the repaired database was lost in its last write. That
 route, the final report, the views and the sign-off run of run 17 are the next work
 (runs/r17_base.rst).
