@@ -3,11 +3,11 @@ import resource
 import sys
 import time
 
-import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from messages import fail, info
+from wires import restore_guides, saved_guides
 
 started = time.time()
 
@@ -34,8 +34,7 @@ for net in block.getNets():
         continue
     wire = net.getWire()
     lengths[net.getName()] = (wire.getLength(), wire.length())
-    held[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
-                            guide.isConnectedToTerm(), guide.isJumper()) for guide in guides]
+    held[net.getName()] = saved_guides(net)
     net.clearGuides()
 info(f"{open_nets} nets to route, {len(held)} routed nets held")
 if open_nets == 0:
@@ -58,10 +57,7 @@ for name, guides in held.items():
     net = block.findNet(name)
     wire = net.getWire()
     changed += (wire.getLength(), wire.length()) != lengths[name]
-    for layer, via_layer, box, congested, to_term, jumper in guides:
-        guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
-        guide.setIsConnectedToTerm(to_term)
-        guide.setIsJumper(jumper)
+    restore_guides(net, guides)
 
 info(f"{changed} of {len(held)} held nets rerouted by the router")
 

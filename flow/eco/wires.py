@@ -58,3 +58,21 @@ def cells_on(block, names):
 # all on the clock trunk), which their own route keeps.
 def rule_nets(block):
     return {net.getName() for net in block.getNets() if net.getNonDefaultRule() is not None}
+
+
+# A net's guides, kept as plain numbers. Rect objects still alive when the interpreter ends
+# each print a leak warning, 1.5 million lines for this block's guides.
+def saved_guides(net):
+    saved = []
+    for guide in net.getGuides():
+        box = guide.getBox()
+        saved.append((guide.getLayer(), guide.getViaLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()),
+                      guide.isCongested(), guide.isConnectedToTerm(), guide.isJumper()))
+    return saved
+
+
+def restore_guides(net, saved):
+    for layer, via_layer, corners, congested, to_term, jumper in saved:
+        guide = odb.dbGuide.create(net, layer, via_layer, odb.Rect(*corners), congested)
+        guide.setIsConnectedToTerm(to_term)
+        guide.setIsJumper(jumper)

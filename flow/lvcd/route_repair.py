@@ -8,7 +8,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
 from messages import fail, info
-from wires import cells_on, nets_over, rule_nets
+from wires import cells_on, nets_over, restore_guides, rule_nets, saved_guides
 
 started = time.time()
 results = os.environ["RESULTS_DIR"]
@@ -141,17 +141,12 @@ for net in block.getNets():
         if len(net.getGuides()) > 0:
             opened.append(net.getName())
         continue
-    guides[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
-                              guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
+    guides[net.getName()] = saved_guides(net)
     net.clearGuides()
 info(f"{len(swaps)} threshold voltage swaps, {len(created)} new buffers, {len(opened)} nets to route")
 tcl(f"detailed_route -output_drc {reports}/5_4_route_repair_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1")
 for name, saved in guides.items():
-    net = block.findNet(name)
-    for layer, via_layer, box, congested, to_term, jumper in saved:
-        guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
-        guide.setIsConnectedToTerm(to_term)
-        guide.setIsJumper(jumper)
+    restore_guides(block.findNet(name), saved)
 unrouted = [net.getName() for net in block.getNets()
             if not net.isSpecial() and net.getITermCount() + net.getBTermCount() > 1 and net.getWire() is None]
 if unrouted:
