@@ -388,7 +388,9 @@ left, and the repair went on to its fill and antenna check. The disk of the buil
 so the reports of passes 3 to 8 and the final one are empty files, and the repaired database was lost
 in its write (``5_4_route_repair.odb`` of 0 bytes). The final count of the route was therefore not read,
 and the route must run again. The route and the post-route stage now check for 20 GB of free room on
-the build's disk before they start.
+the build's disk before they start. Each repair and crop run had also written about 113 MB of leak
+warnings to its log, one for each saved guide's box still held when the session ended. The saved
+guides are now kept as numbers.
 
 A bad line in the list of changes stops the script (seen on a copy):
 
