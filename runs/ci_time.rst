@@ -169,3 +169,6 @@ passed in 2,066 s beside the post-route repair of run 17.
 A clean clone of commit "Post-route repair and ECO patch: nets with a non-default rule are always routed
 again" passed in 1,828 s, its first 15 minutes beside the post-route stage's extraction and the repair's
 preparation, and the rest beside the repair route.
+
+A clean clone of commit "README: the repair route's M1 figure named as metal spacing" passed in 2,004 s
+with no other run on the machine.
