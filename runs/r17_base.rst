@@ -402,6 +402,83 @@ The same route with held guides serves the late changes (``flow/eco/route.py``).
 run 15's route with 60 nets opened, its 6,009 held nets came back with the same wires, and the 60 nets
 routed with no violation in two passes (473 s, 4.9 GB).
 
+Fourth repair route: clean, with a hold miss at a port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair ran again with nothing else on the machine (``make final NUM_CORES=8``, commit "CI record: a
+clean clone passed in 2,004 s on an idle machine"). Its route took the same course as the third and
+ended with no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Minutes
+     - Violations
+   * - 0
+     - 38.8
+     - 11,766
+   * - 1
+     - 39.7
+     - 747
+   * - 2
+     - 5.6
+     - 345
+   * - 3 to 8
+     - 6.3 together
+     - 15, 4, 4, 1, 1, 0
+
+The route took 90.4 minutes and the whole repair 1 hour 47 minutes, with up to 46.8 GB resident. The
+antenna check wrote no violation. On the extracted route the repair read:
+
+.. code-block:: text
+
+   [INFO ECO] after the repair: setup 7.5 ps, hold -6.2 ps, 0 slew and 0 capacitance violations, 6397 s, 45669 MB
+   [ERROR ECO] the repaired route still misses
+
+The stage's bound on hold was the worst hold before the ECO, -4.8 ps: it accepted a hold miss that the
+detailed route had made, as long as the ECO did not deepen it. A session on the repaired database
+(scratch script, both corners loaded, the stage's SPEF read once and then once for each corner, with the
+same figures) put the worst hold ends at the fast corner in the packer's slot valid bits, behind the
+output stream's ready input:
+
+.. code-block:: text
+
+   u_packer.slot_valid[0]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  256.19  249.98   -6.21 (VIOLATED)
+   u_packer.slot_valid[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  256.19  250.90   -5.29 (VIOLATED)
+   u_packer.slot_valid[2]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  256.32  252.43   -3.89 (VIOLATED)
+   u_ingest.u_search.head_valid$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  265.40  263.56   -1.84 (VIOLATED)
+   u_column_buffer.gen_bank[3].u_sram.u_macro/wd_in[35] (fakeram_256x128)  312.30  314.03    1.73 (MET)
+
+The worst path runs from ``m_axis_tready`` (minimum input delay 0 at the mean arrival at the port
+registers, 211.7 ps) through four cells, 65 ps, to a flop clocked at 243.6 ps. The functional SDC of
+sign-off gives the port the same budget, so sign-off would read the same miss.
+
+Fix: the post-route stage now adds delay buffers on hold. After the swaps it lists every endpoint under
+a hold slack of 4 ps at the fast corner, and each takes one BUFx2 RVT (about 12 ps there) for each
+12 ps it is short of that target, where its setup slack gives each buffer 50 ps. The repair places
+them at the endpoint's cell, or at the driver where the endpoint is a macro pin, and routes them with
+the other changes. Its bound on hold is now 0: no hold miss may be left. A hold miss whose setup slack
+has no room, or at a port, stops the stage. The new buffers are numbered (``eco_hold_N_I``), since the
+endpoints' names carry brackets and dollar signs. On the routed database before the repair, after the
+swaps, the list reads eight pins:
+
+.. code-block:: text
+
+   [INFO LVCD-ECO] hold: u_packer.slot_valid\[0\]$_SDFF_PP0_/D at -4.8 ps, setup 318.6 ps, takes 1 buffers
+   [INFO LVCD-ECO] hold: u_packer.slot_valid\[1\]$_SDFF_PP0_/D at -3.9 ps, setup 285.7 ps, takes 1 buffers
+   [INFO LVCD-ECO] hold: u_packer.slot_valid\[2\]$_SDFF_PP0_/D at -2.5 ps, setup 265.1 ps, takes 1 buffers
+   [INFO LVCD-ECO] hold: u_ingest.u_search.head_valid$_SDFF_PP0_/D at -0.5 ps, setup 95.6 ps, takes 1 buffers
+   [INFO LVCD-ECO] hold: u_column_buffer.gen_bank\[3\].u_sram.u_macro/wd_in[35] at 3.1 ps, setup 63.5 ps, takes 1 buffers
+   [INFO LVCD-ECO] hold: u_ingest.u_search.write_pointer$_SDFF_PP0_/D at 3.6 ps, setup 270.2 ps, takes 1 buffers
+   [INFO LVCD-ECO] hold: u_ingest.u_search.entry_data\[1\]\[63\]$_DFFE_PP_/D at 3.9 ps, setup 304.9 ps, takes 1 buffers
+   [INFO LVCD-ECO] hold: u_ingest.u_search.entry_data\[0\]\[63\]$_DFFE_PP_/D at 3.9 ps, setup 304.6 ps, takes 1 buffers
+   [INFO LVCD-ECO] the loads of 1 drivers are to be split and 8 pins take delay buffers, with a new route
+
+On the scratch session of the repaired database the same query read eleven pins under 4 ps, and left
+out two write-data pins of column bank 3 for want of setup slack (40.0 and 49.2 ps, at a hold of 3.2 and
+3.4 ps).
+
 Clock figures on the route
 --------------------------
 

@@ -6,6 +6,13 @@ set reports $::env(REPORTS_DIR)
 
 # margins in ps
 set setup_margin 12
+# Hold: an endpoint under this slack at the fast corner takes delay buffers (BUFx2 RVT,
+# about 12 ps each there) in the repair, where its setup slack gives each of them 50 ps.
+# The repair's new route moved the worst hold of run 17 by 1.4 ps, so the target leaves
+# room for that over the repair's own bound of no hold miss.
+set hold_target 4
+set hold_room_per_buffer 50
+set hold_gain_per_buffer 12
 
 proc eco_info {message} {
   puts "\[INFO LVCD-ECO\] $message"
@@ -148,6 +155,47 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# endpoints under the hold target at the fast corner, as {instance pin buffers}, and
+# those whose setup slack leaves no room for the buffers
+proc hold_pins {target room_per_buffer gain_per_buffer} {
+  set pins {}
+  set short {}
+  # the path ends are read first: a query of setup slack frees them
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $target \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  foreach end $ends {
+    lassign $end pin slack
+    set room [get_property $pin slack_max]
+    set count [expr {int(ceil(($target - $slack) / $gain_per_buffer))}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      set line [format "port %s (hold %.1f ps)" [get_full_name $pin] $slack]
+      if {$slack < 0} {
+        lappend short $line
+      } else {
+        eco_info "hold: $line is left as it is, since the stage buffers no port"
+      }
+      continue
+    }
+    set name [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    if {$room < $count * $room_per_buffer} {
+      set line [format "%s/%s (hold %.1f ps, setup %.1f ps)" {*}$name $slack $room]
+      if {$slack < 0} {
+        lappend short $line
+      } else {
+        eco_info "hold: $line is left as it is, since its setup slack leaves no room"
+      }
+      continue
+    }
+    eco_info [format "hold: %s/%s at %.1f ps, setup %.1f ps, takes %d buffers" {*}$name $slack $room $count]
+    lappend pins [list {*}$name $count]
+  }
+  return [list $pins $short]
+}
+
 # threshold voltage swaps, which keep every footprint, pin and wire. The global router
 # must be in incremental mode during any cell swap, whose callback otherwise crashes
 # (SIGSEGV in GlobalRouter::addDirtyNet).
@@ -161,7 +209,11 @@ set left 0
 dict for {inst_name inst} [slew_drivers] {
   incr left [expr {[lsearch -exact $::split $inst_name] < 0}]
 }
-if {$setup >= 0 && $left == 0 && $capacitance == 0 && $hold >= min(0.0, $hold_before)} {
+lassign [hold_pins $hold_target $hold_room_per_buffer $hold_gain_per_buffer] holds hold_short
+foreach pin $hold_short {
+  eco_info "hold: $pin leaves no room for delay buffers"
+}
+if {$setup >= 0 && $left == 0 && $capacitance == 0 && [llength $hold_short] == 0} {
   set swaps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -172,18 +224,22 @@ if {$setup >= 0 && $left == 0 && $capacitance == 0 && $hold >= min(0.0, $hold_be
   }
   eco_info "[llength $swaps] cells take another threshold voltage"
 
-  # split loads are placed and routed in a session of their own, which checks the result
-  if {[llength $::split] > 0} {
+  # split loads and hold buffers are placed and routed in a session of their own, which
+  # checks the result and leaves no hold miss
+  if {[llength $::split] > 0 || [llength $holds] > 0} {
     set out [open $::env(RESULTS_DIR)/5_4_changes.txt w]
     foreach swap $swaps {
-      puts $out "swap $swap"
+      puts $out "swap [join $swap]"
     }
     foreach inst_name $::split {
       puts $out "split $inst_name"
     }
-    puts $out [format "hold_floor %.2f" [expr {min(0.0, $hold_before)}]]
+    foreach hold $holds {
+      puts $out "hold [join $hold]"
+    }
+    puts $out "hold_floor 0.00"
     close $out
-    eco_info "the loads of [llength $::split] drivers are to be split, with a new route"
+    eco_info "the loads of [llength $::split] drivers are to be split and [llength $holds] pins take delay buffers, with a new route"
     exit
   }
 
@@ -202,5 +258,5 @@ if {$setup >= 0 && $left == 0 && $capacitance == 0 && $hold >= min(0.0, $hold_be
 }
 
 # what is left would need new cells on the paths, which the stage does not add
-error [format "the threshold voltage swaps leave setup %.1f ps, hold %.1f ps (%.1f ps before) and %d slew or capacitance violations" \
-  $setup $hold $hold_before $electrical]
+error [format "the threshold voltage swaps leave setup %.1f ps, hold %.1f ps (%.1f ps before), %d hold pins without room and %d slew or capacitance violations" \
+  $setup $hold $hold_before [llength $hold_short] $electrical]

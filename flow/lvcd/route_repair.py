@@ -38,20 +38,24 @@ block = design.getBlock()
 # changes chosen by the threshold-voltage stage on the extracted route
 swaps = []
 split = []
+holds = []
 hold_floor = None
 with open(f"{results}/5_4_changes.txt") as changes:
     for line in changes:
         words = line.split()
         if len(words) == 2 and words[0] == "hold_floor":
             hold_floor = float(words[1])
+        elif (len(words) == 4 and words[0] == "hold" and block.findInst(words[1]) is not None
+              and block.findInst(words[1]).findITerm(words[2]) is not None and words[3].isdigit()):
+            holds.append((block.findInst(words[1]).findITerm(words[2]), int(words[3])))
         elif len(words) == 2 and words[0] == "split" and block.findInst(words[1]) is not None:
             split.append(block.findInst(words[1]))
         elif len(words) == 3 and words[0] == "swap" and block.findInst(words[1]) and db.findMaster(words[2]):
             swaps.append((block.findInst(words[1]), db.findMaster(words[2])))
         else:
             fail(f"unparsed line in 5_4_changes.txt: {line.strip()}")
-if not split or hold_floor is None:
-    fail("no driver to split or no hold floor in 5_4_changes.txt")
+if not (split or holds) or hold_floor is None:
+    fail("no driver to split, no hold pin or no hold floor in 5_4_changes.txt")
 
 
 def center(iterm):
@@ -107,6 +111,31 @@ for driver in split:
         [iterm for iterm in buffer.getITerms() if iterm.isOutputSignal()][0].connect(branch)
         created.append(buffer)
         info(f"{name} drives {len(group)} of the {len(loads)} loads of {net.getName()}")
+
+# Each hold pin takes a chain of delay buffers ahead of it, at its own cell, or at its
+# driver where the pin is a macro's, so that the buffers stay outside the macro.
+hold_master = db.findMaster("BUFx2_ASAP7_75t_R")
+for number, (load, count) in enumerate(holds):
+    net = load.getNet()
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    driver = net.getFirstOutput()
+    at = load.getInst() if not load.getInst().getMaster().isBlock() or driver is None else driver.getInst()
+    x, y = center(load) if at is load.getInst() else center(driver)
+    # endpoint names carry brackets and dollar signs, so the buffers are numbered
+    name = f"eco_hold_{number}"
+    load.disconnect()
+    for index in range(count):
+        buffer = odb.dbInst_create(block, hold_master, f"{name}_{index}")
+        branch = odb.dbNet_create(block, f"{name}_{index}_net")
+        buffer.setLocation(x - hold_master.getWidth() // 2, y)
+        buffer.setPlacementStatus("PLACED")
+        [iterm for iterm in buffer.getITerms() if iterm.isInputSignal()][0].connect(net)
+        [iterm for iterm in buffer.getITerms() if iterm.isOutputSignal()][0].connect(branch)
+        net = branch
+        created.append(buffer)
+    load.connect(net)
+    info(f"{name}: {count} delay buffers ahead of {load.getInst().getName()}/{load.getMTerm().getName()}")
 tcl("global_connect")
 created_names = {inst.getName() for inst in created}
 held = [inst for inst in block.getInsts() if inst.getPlacementStatus() == "PLACED"
@@ -143,7 +172,8 @@ for net in block.getNets():
         continue
     guides[net.getName()] = saved_guides(net)
     net.clearGuides()
-info(f"{len(swaps)} threshold voltage swaps, {len(created)} new buffers, {len(opened)} nets to route")
+info(f"{len(swaps)} threshold voltage swaps, {len(created)} new buffers ({sum(c for _, c in holds)} for hold), "
+     f"{len(opened)} nets to route")
 tcl(f"detailed_route -output_drc {reports}/5_4_route_repair_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1")
 for name, saved in guides.items():
     restore_guides(block.findNet(name), saved)
