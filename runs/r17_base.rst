@@ -479,6 +479,40 @@ On the scratch session of the repaired database the same query read eleven pins 
 out two write-data pins of column bank 3 for want of setup slack (40.0 and 49.2 ps, at a hold of 3.2 and
 3.4 ps).
 
+Fifth repair route: no violation and no hold miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final NUM_CORES=8`` at commit "Post-route ECO: endpoints under 4 ps of hold at the fast corner
+take delay buffers in the repair, which now leaves no hold miss", with the buffers numbered as above,
+alone on the machine. The stage took the same 25 swaps and the split of ``place27505``, and the eight
+delay buffers: 13 new buffers, 123 nets to route and 2,833 held nets opened over their cells, 2,956 in
+all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Minutes
+     - Violations
+   * - 0
+     - 41.2
+     - 12,059
+   * - 1
+     - 37.0
+     - 740
+   * - 2
+     - 5.0
+     - 362
+   * - 3 to 8
+     - 4.6 together
+     - 19, 4, 4, 1, 1, 0
+
+The route took 88.2 minutes and the repair 1 hour 42 minutes, with up to 46.7 GB resident:
+
+.. code-block:: text
+
+   [INFO ECO] after the repair: setup 7.5 ps, hold 2.7 ps, 0 slew and 0 capacitance violations, 6136 s, 45649 MB
+
 Clock figures on the route
 --------------------------
 

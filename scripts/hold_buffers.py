@@ -7,7 +7,8 @@ from collections import Counter
 import odb
 
 CLASSES = ["scan link", "functional", "macro input", "crossing"]
-HOLD_NAME = re.compile(r"hold\d+")
+# the repairs' hold buffers and the post-route stage's delay buffers (eco_hold_N_I)
+HOLD_NAME = re.compile(r"hold\d+|eco_hold_\d+_\d+")
 SYNCHRONIZER = re.compile(r"_sync\.stage\d")
 ASYNC_PORTS = {"rst_n", "presetn"}
 FORWARD_DEPTH = 40
