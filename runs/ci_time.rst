@@ -172,3 +172,8 @@ preparation, and the rest beside the repair route.
 
 A clean clone of commit "README: the repair route's M1 figure named as metal spacing" passed in 2,004 s
 with no other run on the machine.
+
+A clean clone of commit "Views of run 17's final database: LEF and both Liberty views kept; the rtl,
+routing and rebuilt rows leave the pending list for the sign-off run" passed in 1,659 s beside the
+sign-off run of run 17 (8 threads). The function checks took 296 s, the four-state simulation 81 s, the
+floorplan check 9 s and ``signoff run --early`` 200 s.
