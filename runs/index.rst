@@ -182,13 +182,13 @@ are not measured before routing.
    * - 17
      - r17_base.rst
      - staging depth of nine, fixed outline, SRAM clock windows, chains restitched along the tree, hold margin 11 ps
-     - detailed route and threshold-voltage swaps; the post-route split of one scan-enable net, whose third route ended its passes but lost its database to a full disk
-     - +12.6
-     - 0.0
-     - -4.8 ps at FF by the flow's SDC (about +22 ps by sign-off's input delay)
+     - GDS, views and sign-off (SIGNOFF FAIL: routing and drc, one corner-spacing marker on M3); post-route ECO of 25 swaps, one split scan-enable net and 8 delay buffers for hold
+     - +7.5
      - 0
-     - 0 in the router
-     - 31,429 at synthesis
+     - +6.0 ps at FF, both modes
+     - 0
+     - 1 in sign-off (0 in the router)
+     - 33,002 (18,047 cells, 14,955 macros)
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst. The bench,
 clock-tree, hold and unit records of run 17's changes are r17_bench.rst, r17_clock.rst, r17_hold.rst and

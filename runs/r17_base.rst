@@ -513,6 +513,112 @@ The route took 88.2 minutes and the repair 1 hour 42 minutes, with up to 46.7 GB
 
    [INFO ECO] after the repair: setup 7.5 ps, hold 2.7 ps, 0 slew and 0 capacitance violations, 6136 s, 45649 MB
 
+Final database and sign-off
+---------------------------
+
+The final report, the GDS and the views followed in the same ``make final`` and ``make views
+NUM_CORES=8`` (final report 14 minutes, GDS 13, views 12). The final report (``6_final.timing.txt``, one
+SPEF read for each corner):
+
+.. code-block:: text
+
+   mode func, spef parasitics, propagated clocks
+   setup slow: worst 7.5 ps, total 0.0 ps, 0 failing endpoints
+   hold fast: worst 6.0 ps, total 0.0 ps, 0 failing endpoints
+   standard cells 134194, of which buffers 15019
+
+The repair's own reading of hold, 2.7 ps, came from one SPEF read for both corners; the final report and
+sign-off read 6.0 ps. ``scripts/hold_buffers.py`` on ``6_final.odb`` counts 2,916 hold buffers, all
+BUFx2 RVT: 32 on scan links, 806 functional, 2,043 at macro inputs (161 of them also reaching another
+class) and 35 on the reset crossings.
+
+``signoff run signoff/lvcd.toml --record -j 8 --out build/signoff/lvcd.r17`` on commit "Views of run 17's
+final database: LEF and both Liberty views kept; the rtl, routing and rebuilt rows leave the pending list
+for the sign-off run" took 78 minutes, partly beside a clean-clone CI run and the project's own checks:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2713 s
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (182.76, 145.32) in lvcd; stock blocks have none
+           note: the deck ran on 146 of the die's 726 windows; --seed draws others
+   FAIL  routing      4 of 5 items passed, 4672 s
+           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net23583 and net27840 at 182.763 145.323 um
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL lvcd (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed, rtl (6 of 6), slack (36 of 36), electrical (13 of 13), clocks, lvs and
+rebuilt (3 of 3) among them, and the latency goal with 19 cycles. Both failures are one place: the M3
+via pads of ``net23583`` and ``net27840``, whose corners stand 18 nm apart across x and 8 nm across y
+(19.7 nm against 20). The routing check covers the whole die and found nothing else; the deck's sample
+found the same place. The router's own count on the repaired route was 0: it did not report this corner
+between two nets. The fix is a route of the nets at such a marker, on the routed database, found by the
+router's checker over the whole die (next section of work, not yet run).
+
+Worst slack by mode and corner, from sign-off's timing reports (ns; the ``path delay`` group of the
+reset input is left out, 0.18 ns and more):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - func, SS
+     - +0.0075
+     - ``u_crossbar.spine_slot_length[1]`` to ``gen_lane[1].u_lane.u_input.stage_data[121]``
+     - +0.0325
+     - ``gen_lane[5].u_lane.u_input.stage_data[126]`` to ``stage_data[243]`` (scan link)
+   * - func, FF
+     - +0.2822
+     - ``m_axis_tready`` to ``u_packer.slot[178]``
+     - +0.0060
+     - ``gen_lane[3].u_lane.u_decode.fifo_data[28]`` to column bank 3's macro
+   * - shift, SS
+     - +4.3533
+     - ``rst_n`` to lane 5's clock gate
+     - +0.0325
+     - as in func
+   * - shift, FF
+     - +4.9115
+     - ``u_apb.staged_map[91]`` to ``scan_lockup_0``
+     - +0.0060
+     - as in func
+
+Sign-off's figures: 134,195 placed cells, 49.0% utilization of the core, 1,147,801 um of wire, clock
+latency 405.6 ps at SS, clock skew 70.0 ps, port skew 28.7 ps, clock slew 43.4 ps, 120.1 mW at TT and
+1.20% static drop on VDD (8.39 mV); the timing, power and drop rest on the macros' typical-only views
+and are estimates.
+
+The project's own checks (``make own-checks NUM_CORES=6``) on the same database: the floorplan and SLVT
+checks (every item), the four-state simulation, the shift simulation (8 chains, 4,004 cycles) and the
+read-back of the views passed. The clock report fails on one macro:
+
+.. code-block:: text
+
+   mode func, 943 port registers, skew limits slow 30.0 fast 30.0 ps, insertion limit 450.0 ps at slow
+   clk    slow        731      402.5      393.8      411.2      17.3  u_ingest.u_search.entry_data[1][116]$_DFFE_PP_
+   clk    fast        731      238.7      232.3      248.0      15.7  u_ingest.u_search.entry_data[0][125]$_DFFE_PP_
+   u_column_buffer.gen_bank[2].u_sram.u_macro            27.0       9.4      14.2      27.0  9.9 11.1 342.9 209.5
+   FAIL: the clock of u_column_buffer.gen_bank[2].u_sram.u_macro leads its registers by 27.0 ps at SS, outside 14.2 to 27.0 ps
+   mode shift, 2879 port registers, skew limits slow 90.0 fast 60.0 ps, insertion limit 450.0 ps at slow
+   clk    slow       2565      403.5      379.6      434.3      54.7  gen_lane[0].u_lane.u_decode.fifo_read$_SDFFE_PP0P_
+   clk    fast       2565      238.0      220.2      263.1      43.0  gen_lane[0].u_lane.u_decode.fifo_read$_SDFFE_PP0P_
+
+Skew and insertion pass in both modes (17.3 ps at SS against 30 in ``func``; 54.7 and 43.0 ps against 90
+and 60 in ``shift``; 402.5 ps of insertion against 450). Eleven of the twelve macros lie inside their
+windows, against five outside before the post-route ECO. Column bank 2's input setup slack is 9.9 ps,
+0.1 ps under the report's 10 ps margin, which closes its window at the lead that it has.
+
+.. figure:: r17_routing.png
+
+   Run 17's final route (the final report's routing picture, shrunk by ``scripts/shrink_picture.py``).
+
+.. figure:: r17_final_congestion.png
+
+   Run 17's final routing density (the final report's congestion picture).
+
 Clock figures on the route
 --------------------------
 
@@ -557,7 +663,7 @@ stands in for it on run 17.
 Not done
 --------
 
-The repair's route has not yet written a database, so the final report, the views, the clock report
-and the sign-off run of run 17 have not been run. Each route of the whole block, the repair's included,
-needs up to 46 GB and must run alone. Every timing figure above is the flow's own report, and the
-macros' typical-only views make each of them an estimate.
+The corner-spacing marker between ``net23583`` and ``net27840`` is not mended, so sign-off fails routing
+and drc, and column bank 2's clock lies 0.1 ps outside its window by the project's clock report. No
+sign-off run of the mended route exists. Each route of the whole block, the repair's included, needs up
+to 46 GB and must run alone.

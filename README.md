@@ -7,11 +7,11 @@ Batches of 256 rows are held in four 256x128 SRAMs, two batches ping-ponged, and
 another on a second 128-bit AXI4-Stream. The block is one flat ASAP7 design at 1.0 GHz with six lanes,
 each with its own 64x256 queue SRAM.
 
-![routed block, runs 14 and 15](runs/r13_routing.png)
+![routed block, run 17](runs/r17_routing.png)
 
-The routed base of runs 14 and 15: queue macros in stacks of three at the west and east edges, the four column macros
-as two facing pairs in the south centre, the ingest and register file in the south-west, and the clock trunk
-from the west edge.
+The final route of run 17: queue macros in stacks of three at the west and east edges, the four column
+macros as two facing pairs in the south centre, the ingest and register file in the south-west, and the
+clock trunk from the west edge.
 
 ## Status
 
@@ -21,30 +21,24 @@ f9bd8fa ("Staging depth of nine items"), because the bench's nine-item latency c
 completing beat measured 21 cycles against the bound of 20. With nine staging items per lane it measures
 19. The two late changes are patches in `eco/` applied to copies.
 
-Run 15 is still the latest routed layout, of the RTL before that change. The sign-off command judged it in
-full: setup, hold, slew and capacitance pass in both modes and corners (setup +12.0 ps at SS, hold
-+1.1 ps at FF), and routing (10 markers) and the comparison with the RTL (64 merged register bits) fail.
-Run 17 is the first run of the changed RTL and of the head flow, which removes the causes of both: the
-outline fixed at 324.324 x 216.216 um, both registers of each merged pair kept, double spacing only on
-the clock trunk and 0.288 um between stacked queue macros. It also hangs each SRAM clock in a lead window
-derived from its setup and hold, restitches the scan chains along the tree's leaf nets and repairs hold
-to a margin of 11 ps, which took the clock-tree stage from 12,881 hold buffers (run 16) to 2,521. The
-comparison with the RTL passes on run 17's placed netlist. Run 17 has reached its global route with no
-overflow, setup -3.0 ps on 14 endpoints and hold +11.0 ps at FF by the flow's report, and 134,181 cells.
-Its detailed route ended with no violation after 2 hours 58 minutes at 8 threads, holding up to 45.7 GB.
-The post-route ECO restored setup from -29.4 ps to +12.6 ps by 25 threshold-voltage swaps, and found one
-scan-enable net of 70 loads at 487 ps of slew against the library's 320 ps, which a larger driver does
-not mend. The stage now splits such a net among new buffers and routes only the nets that it opens. Its
-first routes stood at 104 spacing markers that the router could not clear. The report of each pass put
-all of them between held clock-trunk wires, which carry a non-default rule, and the rails, so the
-repair now routes every such net again with the nets that it opens, and with the held wires at their
-cells. With that change the repair route cleared every metal-spacing marker on M1 by its second pass and ended after
-pass 8, but the build's disk had filled and the repaired database was lost in its last write. That
-route, the final report, the views and the sign-off run of run 17 are the next work
-(runs/r17_base.rst).
+Run 17 is the latest routed layout, the first of the changed RTL and of the head flow: the outline fixed at
+324.324 x 216.216 um, both registers of each merged pair kept, double spacing only on the clock trunk,
+0.288 um between stacked queue macros, each SRAM clock hung in a lead window derived from its setup and
+hold, the scan chains restitched along the tree's leaf nets and hold repaired to a margin of 11 ps. Its
+post-route ECO took 25 threshold-voltage swaps, split one scan-enable net of 70 loads among five
+buffers and put delay buffers ahead of 8 endpoints under 4 ps of hold, and routed them again with every
+net of the clock trunk's rule (2,956 nets, 88 minutes, no violation). The sign-off command judged it in
+full (`signoff run signoff/lvcd.toml --record`): SIGNOFF FAIL with 27 checks passed and two failed, routing
+and drc, on one place: the M3 via pads of two nets whose corners stand 19.7 nm apart against the deck's
+20 nm, which the router did not report. The rtl check, slack and electrical at SS and FF in both modes,
+clocks, lvs, rebuilt and the latency goal (19 cycles) pass. Setup is +7.5 ps at SS and hold +6.0 ps at FF.
+The project's own checks pass on it but for the clock report, where column bank 2's clock lies 0.1 ps
+outside its window (input setup slack 9.9 ps against the report's 10 ps margin). The two failures stand
+in `signoff/pending`. Routing the two nets again on the routed database, a new sign-off run, and the
+routes of both late changes are the next work (runs/r17_base.rst).
 
 Figures name their run. Run 15's come from commit "Post-route ECO stage: threshold-voltage swaps against
-the extracted route first" on run 14's route, run 17's up to the global route from commit "Clock tree: each SRAM clock hung in a lead window" and its detailed route and post-route ECO from commit "Post-route ECO: a slew that no threshold-voltage swap mends has its loads split among new buffers", and the bench figures from
+the extracted route first" on run 14's route, run 17's up to the global route from commit "Clock tree: each SRAM clock hung in a lead window", its detailed route from commit "Post-route ECO: a slew that no threshold-voltage swap mends has its loads split among new buffers", its post-route ECO from commit "Post-route ECO: endpoints under 4 ps of hold at the fast corner take delay buffers in the repair, which now leaves no hold miss" and its sign-off run from commit "Views of run 17's final database: LEF and both Liberty views kept; the rtl, routing and rebuilt rows leave the pending list for the sign-off run", and the bench figures from
 commit "Bench: every latency case held to 20 cycles with no listed miss".
 
 | Target | Specification | Measured | Source | State |
@@ -54,21 +48,21 @@ commit "Bench: every latency case held to 20 cycles with no listed miss".
 | Batch-to-output latency | at most 20 cycles | 19 in the nine-item case with 15 bytes kept, 18 with 16, every lane | bench run `test=latency`, RTL | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (second draw 29 of 30) | `make function` | met |
 | Coverage | 90% of lines and branches | 100% of lines, 314 of 317 branches | `make function` | met |
-| Core clock, setup at SS with OCV | 1.0 GHz | run 15: WNS +12.0 ps in func, +4.29 ns in shift; run 17 at global route: -3.0 ps in func | run 15 sign-off; run 17 flow report | met on run 15 |
-| Hold at SS and FF | no violation | run 15: +1.1 ps at FF and +28.9 ps at SS, both modes | run 15, sign-off | met on run 15 |
-| Slew | Liberty's limits | run 15: no pin over | run 15, sign-off | met on run 15 |
-| Cells | about 50,000 planned at eight lanes, corrected to about 135,000 at six (specification, section Size) | 135,186 at synthesis, 134,181 at global route | run 17, `scripts/unit_cells.py` | at the corrected plan |
+| Core clock, setup at SS with OCV | 1.0 GHz | run 17: WNS +7.5 ps in func, +4.35 ns in shift | run 17 sign-off | met on run 17 (estimate) |
+| Hold at SS and FF | no violation | run 17: +6.0 ps at FF and +32.5 ps at SS, both modes | run 17, sign-off | met on run 17 |
+| Slew | Liberty's limits | run 17: no pin over | run 17, sign-off | met on run 17 |
+| Cells | about 50,000 planned at eight lanes, corrected to about 135,000 at six (specification, section Size) | 135,176 at synthesis, 134,195 placed, 2,916 of them hold buffers | run 17, sign-off and `scripts/hold_buffers.py` | at the corrected plan |
 | Lanes | 6 to 8 | 6 | runs 2 and 3 | set from the cell count |
 | Utilization at floorplan | 46% at RTL freeze | 46.40% of the fixed core | run 17, `scripts/check_floorplan.py` | within one point |
 | Outline | 1.5:1, long edge south, at most 70,125 um2 | 324.324 x 216.216 um, 70,124.0 um2, fixed | run 17 | met |
 | Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 17, `scripts/check_floorplan.py` | met |
 | Scan | 8 chains, balanced within 5% | 8 chains of 1,975 or 1,976 flops after the restitch | run 17, clock-tree stage | met |
-| Clock skew at port registers | func 30 ps; shift 90 ps at SS, 60 at FF (specification, section Clock tree) | run 15: func 18.9 ps, shift 81.9 ps at SS and 53.6 ps at FF; run 17 routed, before the post-route ECO: func 18.1 ps, shift 58.0 ps at SS and 45.4 ps at FF | runs 15 and 17, `scripts/clock_report.tcl` | met on runs 15 and 17 |
-| Clock insertion at port registers | at most 450 ps at SS | run 15: 424.0 ps; run 17 routed, before the post-route ECO: 402.0 ps | runs 15 and 17, `scripts/clock_report.tcl` | met on runs 15 and 17 |
-| SRAM clock lead | inside each macro's window | run 15: every macro inside; run 17 routed, before the post-route ECO: 5 of 12 outside, 3 of them with empty windows | runs 15 and 17, `scripts/clock_report.tcl` | open on run 17 |
-| SLVT share | at most 25% of cells | run 15: 0% (LVT and RVT only) | run 15, `scripts/check_floorplan.py --final` | met on run 15 |
-| Static IR drop | within 3% per rail | run 15: 1.19% on VDD (8.4 mV), 1.09% on VSS, estimate | run 15, sign-off | met on run 15 |
-| Routing | signals M1 to M7, no violation | run 15: M2 to M7, 10 violations; run 17: no violation in the router | runs 14 and 15, sign-off; run 17, router | open until sign-off judges run 17 |
+| Clock skew at port registers | func 30 ps; shift 90 ps at SS, 60 at FF (specification, section Clock tree) | run 17: func 17.3 ps, shift 54.7 ps at SS and 43.0 ps at FF | run 17, `scripts/clock_report.tcl` | met on run 17 |
+| Clock insertion at port registers | at most 450 ps at SS | run 17: 402.5 ps | run 17, `scripts/clock_report.tcl` | met on run 17 |
+| SRAM clock lead | inside each macro's window | run 17: 11 of 12 inside; column bank 2 at 27.0 ps against 14.2 to 27.0 ps (input setup slack 9.9 ps against a margin of 10) | run 17, `scripts/clock_report.tcl` | open on run 17 |
+| SLVT share | at most 25% of cells | run 17: 0% (LVT and RVT only) | run 17, `scripts/check_floorplan.py --final` | met on run 17 |
+| Static IR drop | within 3% per rail | run 17: 1.20% on VDD (8.39 mV), estimate | run 17, sign-off | met on run 17 |
+| Routing | signals M1 to M7, no violation | run 17: M2 to M7, one corner-spacing marker on M3 (sign-off routing and drc) | run 17, sign-off | open |
 | Stepping B | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included (single-tag rate 2.000 fields a cycle, split group of case C1); patch adds 132 cells and moves none on run 17's global route | bench, `flow/eco/patch.py` | not routed |
 | B with overlong flag | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included; patch adds 174 cells (31 flops, 134 gates, 9 inverters) and moves none on B's global route | bench, `flow/eco/patch.py` | not routed |
 
