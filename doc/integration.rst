@@ -8,8 +8,9 @@ The APB port, the clocks, the resets and the scan ports are on the west edge.
 The block is delivered in three revisions: the base, stepping B and B with the overlong flag.
 They share the outline, the pins, the macro placement and the clock tree, so any revision can replace another in the chip without a floorplan change.
 
-The figures in these notes come from run 15, the routed base of the previous RTL (a staging depth of eight items).
-No revision of the current RTL has been routed yet.
+The figures of the base in these notes come from run 17, the routed base of the current RTL, which the sign-off command judged with one corner-spacing marker on M3 left (SIGNOFF FAIL on routing and drc).
+The section on the Liberty views still gives run 15's figures, the routed base of the previous RTL (a staging depth of eight items).
+Neither late revision has been routed yet.
 Each measured figure is listed once, in section Measured figures, with the command that gives it, so that the final runs of the three revisions can fill the same table.
 
 
@@ -18,7 +19,7 @@ Outline and pins
 
 The block is a rectangle of 1.5 to 1 with the long edge south.
 The outline of each revision is given in section Measured figures.
-The outline of the current RTL is fixed by the specification at 324.324 by 216.216 um, and the pin positions below are those of run 15, whose die is 323.352 by 215.568 um.
+The outline of the current RTL is fixed by the specification at 324.324 by 216.216 um, and the pin positions below are those of run 17's LEF view, the same as in run 15.
 The LEF view of each revision gives the exact position of every pin.
 
 Pins
@@ -33,20 +34,20 @@ The south edge carries both streams in the DMA hub's order, from west to east:
 #. ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tready`` at the east end.
 
 These 294 pins are on M5.
-In run 15 they run from ``s_axis_tdata[0]`` at x = 4.188 um to ``m_axis_tready`` at x = 313.596 um, at a pitch of 1.056 um, with a wider step where an M5 power strap would cover a pin.
+In run 17 they run from ``s_axis_tdata[0]`` at x = 4.188 um to ``m_axis_tready`` at x = 313.596 um, at a pitch of 1.056 um, with a wider step where an M5 power strap would cover a pin.
 
 The west edge carries 103 pins.
 All but ``clk`` are on M4 at a pitch of 0.624 um in the part of the edge below the west queue macros.
 From south to north they are ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``presetn``, ``pclk``, ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and ``rst_n``, each bus from bit 0 upwards.
-In run 15 they run from ``scan_in[0]`` at y = 4.188 um to ``rst_n`` at y = 67.212 um.
-``clk`` enters on M6 near the middle of the west edge (y = 107.92 um in run 15), between two M6 straps, so that its trunk runs straight over the west queue macros to the centre of the core.
+In run 17 they run from ``scan_in[0]`` at y = 4.188 um to ``rst_n`` at y = 67.212 um.
+``clk`` enters on M6 near the middle of the west edge (y = 107.92 um in run 17), between two M6 straps, so that its trunk runs straight over the west queue macros to the centre of the core.
 
 Supply pins and layers
 ----------------------
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid.
 Each net has 15 straps of 1.6 um, running north to south over the core at a pitch of 21.6 um, with the ``VSS`` strap 3.2 um west of each ``VDD`` strap.
-In run 15 the straps span y = 2.151 um to 213.849 um, and the first ``VSS`` strap starts at x = 5.36 um.
+In run 17 the straps span y = 2.151 um to 213.849 um, and the first ``VSS`` strap starts at x = 5.36 um.
 The drop figures in section Measured figures assume that the chip's grid feeds every strap.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
@@ -150,60 +151,60 @@ The others are figures of the sign-off command's run of the revision (``report.j
      - B with flag
      - Source
    * - Die
-     - 323.352 x 215.568 um, run 15
+     - 324.324 x 216.216 um, run 17
      - not routed
      - not routed
      - ``die_width_um``, ``die_height_um``
    * - ``clk`` insertion at the port registers, ``func``, SS and FF
-     - 424.0 and 257.0 ps, run 15
+     - 402.5 and 238.7 ps, run 17
      - not routed
      - not routed
      - clock report, mean
    * - ``clk`` skew at the port registers, ``func``, SS and FF
-     - 18.9 and 17.8 ps, run 15
+     - 17.3 and 15.7 ps, run 17
      - not routed
      - not routed
      - clock report, skew
    * - ``pclk`` insertion at the port registers, ``func``, SS and FF
-     - 123.8 and 70.1 ps, run 15
+     - 125.3 and 70.6 ps, run 17
      - not routed
      - not routed
      - clock report, mean
    * - ``pclk`` skew at the port registers, ``func``, SS and FF
-     - 7.9 and 5.8 ps, run 15
+     - 7.1 and 5.6 ps, run 17
      - not routed
      - not routed
      - clock report, skew
    * - ``clk`` skew at the port registers, ``shift``, SS and FF
-     - 81.9 and 53.6 ps, run 15
+     - 54.7 and 43.0 ps, run 17
      - not routed
      - not routed
      - clock report, skew
    * - Setup slack, ``func``, SS
-     - 12.0 ps, run 15 (estimate)
+     - 7.5 ps, run 17 (estimate)
      - not routed
      - not routed
      - ``setup_slack_func_SS_ns``
    * - Hold slack, ``func``, FF
-     - 1.1 ps, run 15
+     - 6.0 ps, run 17
      - not routed
      - not routed
      - ``hold_slack_func_FF_ns``
    * - Power, sustained workload, TT
-     - 119.8 mW, run 15 (estimate)
+     - 120.1 mW, run 17 (estimate)
      - not routed
      - not routed
      - ``power_mw``
    * - Static IR drop, ``VDD`` and ``VSS``
-     - 1.19% (8.36 mV) and 1.09% (7.64 mV), run 15 (estimate)
+     - 1.20% (8.39 mV) and 1.13% (7.93 mV), run 17 (estimate)
      - not routed
      - not routed
      - ``ir`` items ``drop/VDD``, ``drop/VSS``
 
-The clock skew in ``shift`` is over the specification's 30 ps and stands as an open item.
-Sign-off of run 15 found the same 1.1 ps of hold slack at FF in ``shift`` as in ``func``.
-The worst setup path of run 15 ends at a queue macro's write data, so that slack rests on the macros' typical-only timing and is an estimate.
-The port paths themselves touch no macro.
+The clock skew in ``shift`` is held to the specification's figures for that mode, 90 ps at SS and 60 ps at FF.
+Sign-off of run 17 found the same 6.0 ps of hold slack at FF in ``shift`` as in ``func``, at column bank 3's write data.
+The worst setup path of run 17 runs from the crossbar's spine to lane 1's staging registers; the figure is marked as an estimate because sign-off marks every path that touches a macro so, and the macros' views are typical only.
+The figures come from ``signoff run signoff/lvcd.toml --record`` with ``--out build/signoff/lvcd.r17``, and the clock figures from ``make own-checks`` on the same database.
 
 
 Hand-off views
@@ -257,7 +258,7 @@ OpenROAD loads it with the LEF and each Liberty view and checks that both name t
 In each session the budgets of ``lvcd_func.sdc`` are set on the top's ports against a clock whose registers see the edge at the block's mean insertion, and the worst setup and hold path of each port group is timed.
 OpenSTA then reads the netlist with each mode's SDC and the SPEF of the slow corner.
 
-In run 15 every group met its budget through the Liberty views.
+In run 15 (not yet read again for run 17) every group met its budget through the Liberty views.
 The netlist with ``lvcd_func.sdc`` and the SPEF gave 12.0 ps of setup and 28.9 ps of hold slack at SS, the sign-off figures.
 With ``lvcd_shift.sdc`` it gave 39.2 ps of hold slack against the 28.9 ps of sign-off, because OpenSTA passes no clock edge through the lane clock gates while ``scan_en`` is held at 1, and so leaves the lane registers untimed in ``shift``.
 A chip that times ``shift`` flat in OpenSTA must time the lanes' scan paths some other way.
