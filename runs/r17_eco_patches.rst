@@ -62,3 +62,29 @@ The flag revision's rewritten set term (commit "Specification and design review 
 nine") leaves 26 cells of the limit of 200 for the hold and repair buffers of its routed run, and stepping
 B leaves 68. Neither revision has been routed, so those buffers are not counted yet. On run 10's global route the
 patches added 173 and 200 cells (r11_eco_patches.rst).
+
+Stepping B on run 17's final route
+----------------------------------
+
+``make build/eco/b/results/5_1_grt.odb NUM_CORES=4`` applied stepping B's patch to run 17's
+``6_final.odb`` (commit "Run 17 record: the fifth repair route ended with no violation, setup +7.5 ps and
+hold +2.7 ps; the hold-buffer count takes the stage's delay buffers", beside the base's sign-off run). It
+took 6 minutes 35 seconds and 3.9 GB:
+
+.. code-block:: text
+
+   [INFO ECO] functional patch: 126 gates, 1 registers added, 0 removed, 66 sinks changed, 5 inverted cuts
+   [INFO ECO] cells added 132, removed 86, moved 0
+   [INFO ECO] 3073 held nets pass over the cells of the 388 touched nets and are opened
+   [INFO ECO] 3461 nets touched, 3329 detailed routes removed
+   [INFO ECO] new paths at 69 endpoints: setup -121.7 ps, hold 18.5 ps
+   [INFO ECO] setup -121.7 ps at u_crossbar.spine_group_valid[2]$_DFF_P_/D
+   [INFO ECO] 27024 held nets pass over the cells of the 3461 touched nets and are opened
+   [INFO ECO] the patched database matches the revision at every sink
+
+The resizer's sizing of the patch's own cells cleared the setup miss of the new paths (no miss was
+reported after it), but the global route that followed it opened held nets over the cells of every
+touched net, the 3,073 nets opened for crossing the first time among them, so that 30,485 nets would go
+to the detailed router. The patch now opens crossing nets only over the cells of nets that the patch or
+its repair touched. The patched route was not routed in detail, and the patch must run again on the
+base once its corner-spacing marker is mended.

@@ -530,12 +530,19 @@ def legalize(radius_um):
 
 
 # Held wires at a cell of a touched net are opened with the touched nets, because the router
-# cannot move them away from a new cell or a new pin access.
+# cannot move them away from a new cell or a new pin access. Only the cells of nets that the
+# patch or its repair touched count, not those of nets opened here: a second round over all of
+# them opened 27,024 nets for stepping B on run 17's final route.
+crossed = set()
+
+
 def open_crossing():
     touched.update(rule_nets(block))
-    crossing = nets_over(block, cells_on(block, touched)) - touched
-    info(f"{len(crossing)} held nets pass over the cells of the {len(touched)} touched nets and are opened")
+    seeds = touched - crossed
+    crossing = nets_over(block, cells_on(block, seeds)) - touched
+    info(f"{len(crossing)} held nets pass over the cells of the {len(seeds)} touched nets and are opened")
     touched.update(crossing)
+    crossed.update(crossing)
 
 
 def moved_cells():

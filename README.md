@@ -63,7 +63,7 @@ commit "Bench: every latency case held to 20 cycles with no listed miss".
 | SLVT share | at most 25% of cells | run 17: 0% (LVT and RVT only) | run 17, `scripts/check_floorplan.py --final` | met on run 17 |
 | Static IR drop | within 3% per rail | run 17: 1.20% on VDD (8.39 mV), estimate | run 17, sign-off | met on run 17 |
 | Routing | signals M1 to M7, no violation | run 17: M2 to M7, one corner-spacing marker on M3 (sign-off routing and drc) | run 17, sign-off | open |
-| Stepping B | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included (single-tag rate 2.000 fields a cycle, split group of case C1); patch adds 132 cells and moves none on run 17's global route | bench, `flow/eco/patch.py` | not routed |
+| Stepping B | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included (single-tag rate 2.000 fields a cycle, split group of case C1); patch adds 132 cells and moves none on run 17's final route (applied up to the global route, not routed in detail) | bench, `flow/eco/patch.py` | not routed |
 | B with overlong flag | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included; patch adds 174 cells (31 flops, 134 gates, 9 inverters) and moves none on B's global route | bench, `flow/eco/patch.py` | not routed |
 
 Every open item of the sign-off command stands in `signoff/pending` with its reason. Run records and the
