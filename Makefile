@@ -174,7 +174,7 @@ $(STAMPS)/route_eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route_eco.sha
 	$(call room,$(ROUTE_ROOM_GB))
-	rm -f $@ $(RESULTS)/5_4_changes.txt
+	rm -f $@ $(RESULTS)/5_4_changes.txt $(RESULTS)/5_5_route_fix.done
 	$(call timed,route_eco) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) \
 	  RUN_SCRIPT=$(abspath flow/lvcd/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco run
 	test ! -f $(RESULTS)/5_4_changes.txt || env LD_PRELOAD=$(JEMALLOC) /usr/bin/time -v -o $(LOGS)/route_repair.time \
@@ -182,10 +182,33 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route_eco.sha
 	test -f $@
 	$(ORFS_LATE) do-5_route.sdc
 
-# final database, extraction, report and GDS
-FINAL_INPUTS = $(STAMPS)/route_eco.sha flow/lvcd/layer_rc.tcl
+# The last markers that sign-off found and the router did not report: the nets listed in
+# flow/lvcd/route_fix.txt are routed again on the routed database, in place
+# (flow/lvcd/route_fix.py). The list names nets of one run, so the stage stops where a
+# listed net is missing. A revision's route is judged on its own and skips this stage.
+ifeq ($(ECO_REVISION),)
+ROUTE_FIX_INPUTS = $(STAMPS)/route_eco.sha flow/lvcd/route_fix.py flow/lvcd/route_fix.txt \
+	flow/eco/messages.py flow/eco/wires.py
 
-$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+$(STAMPS)/route_fix.sha: $(RESULTS)/5_route.odb FORCE
+	$(call digest,$(ROUTE_FIX_INPUTS),)
+
+$(RESULTS)/5_5_route_fix.done: $(STAMPS)/route_fix.sha
+	$(call timed,route_fix) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) \
+	  RUN_SCRIPT=$(abspath flow/lvcd/route_fix.py) RUN_LOG_NAME_STEM=5_5_route_fix run
+	cp $(STAMPS)/route_fix.sha $@
+
+ROUTED = $(RESULTS)/5_5_route_fix.done
+ROUTED_STAMP = $(STAMPS)/route_fix.sha
+else
+ROUTED = $(RESULTS)/5_route.odb
+ROUTED_STAMP =
+endif
+
+# final database, extraction, report and GDS
+FINAL_INPUTS = $(STAMPS)/route_eco.sha $(ROUTED_STAMP) flow/lvcd/layer_rc.tcl
+
+$(STAMPS)/final.sha: $(ROUTED) FORCE
 	$(call digest,$(FINAL_INPUTS),$(DONT_USE) $(call section,final report))
 
 # the stock final report opens the GUI to save images, which aborts without a display

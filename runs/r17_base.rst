@@ -619,6 +619,33 @@ windows, against five outside before the post-route ECO. Column bank 2's input s
 
    Run 17's final routing density (the final report's congestion picture).
 
+Route of the nets at the marker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scripted stage now follows the post-route ECO (``flow/lvcd/route_fix.py``, make target
+``5_5_route_fix.done``): the nets listed in ``flow/lvcd/route_fix.txt``, here ``net23583`` and
+``net27840``, are routed again on ``5_route.odb`` in place, with every other wire held and without
+guides. The clock trunk's rule is taken off every net for the route and put back before the database is
+written, since a held trunk wire is otherwise read against the rails at the rule's spacing (the 104
+stuck markers of the first repairs). The router's checker runs over the listed nets' wires and 2 um
+around them before and after the route; the stage stops if a marker after the route names a listed net,
+if a listed net is missing or left without wires, or on an unparsed line of the list or of the
+checker's report. On run 17's route the check before the route named the sign-off marker:
+
+.. code-block:: text
+
+   [INFO ECO] before: 1 markers name a listed net
+     Corner Spacing: net23583 net27840
+   [INFO ECO] 2 nets to route: net23583 net27840
+
+The checker also lists markers on held nets nearby (Min Width on M3 and M4 among them) that sign-off's
+routing check did not count; the stage judges only those that name a listed net. Pin access took 8.4
+minutes, and the router's first pass sweeps the whole die even for two nets: at 17:45 it stood at 50%
+after 16 minutes, with 96 violations among the held wires, at up to 42 GB. The run had not ended when
+this record was written, so neither the result of the stage nor a sign-off run of the mended route
+exists. The list names nets of run 17, and a run whose route names other nets stops at the stage until
+the list is brought to it.
+
 Clock figures on the route
 --------------------------
 

@@ -34,8 +34,10 @@ and drc, on one place: the M3 via pads of two nets whose corners stand 19.7 nm a
 clocks, lvs, rebuilt and the latency goal (19 cycles) pass. Setup is +7.5 ps at SS and hold +6.0 ps at FF.
 The project's own checks pass on it but for the clock report, where column bank 2's clock lies 0.1 ps
 outside its window (input setup slack 9.9 ps against the report's 10 ps margin). The two failures stand
-in `signoff/pending`. Routing the two nets again on the routed database, a new sign-off run, and the
-routes of both late changes are the next work (runs/r17_base.rst).
+in `signoff/pending`. A scripted stage after the post-route ECO (`flow/lvcd/route_fix.py`) routes the
+two nets again on the routed database; its first run had not ended when these figures were written, so
+its result, a sign-off run of the mended route and the routes of both late changes are the next work
+(runs/r17_base.rst).
 
 Figures name their run. Run 15's come from commit "Post-route ECO stage: threshold-voltage swaps against
 the extracted route first" on run 14's route, run 17's up to the global route from commit "Clock tree: each SRAM clock hung in a lead window", its detailed route from commit "Post-route ECO: a slew that no threshold-voltage swap mends has its loads split among new buffers", its post-route ECO from commit "Post-route ECO: endpoints under 4 ps of hold at the fast corner take delay buffers in the repair, which now leaves no hold miss" and its sign-off run from commit "Views of run 17's final database: LEF and both Liberty views kept; the rtl, routing and rebuilt rows leave the pending list for the sign-off run", and the bench figures from
