@@ -641,9 +641,10 @@ checker's report. On run 17's route the check before the route named the sign-of
 The checker also lists markers on held nets nearby (Min Width on M3 and M4 among them) that sign-off's
 routing check did not count; the stage judges only those that name a listed net. Pin access took 8.4
 minutes, and the router's first pass sweeps the whole die even for two nets: at 17:45 it stood at 50%
-after 16 minutes, with 96 violations among the held wires, at up to 42 GB. The run had not ended when
-this record was written, so neither the result of the stage nor a sign-off run of the mended route
-exists. The list names nets of run 17, and a run whose route names other nets stops at the stage until
+after 16 minutes, with 96 violations among the held wires, at up to 42 GB. The run was stopped there,
+since its passes and the final report, GDS and views after it would not have ended in the time left to
+the session, and the machine went to a clean-clone CI run. Neither the result of the stage nor a
+sign-off run of the mended route exists; the stage has not yet run to its end. The list names nets of run 17, and a run whose route names other nets stops at the stage until
 the list is brought to it.
 
 Clock figures on the route

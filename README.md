@@ -35,8 +35,8 @@ clocks, lvs, rebuilt and the latency goal (19 cycles) pass. Setup is +7.5 ps at 
 The project's own checks pass on it but for the clock report, where column bank 2's clock lies 0.1 ps
 outside its window (input setup slack 9.9 ps against the report's 10 ps margin). The two failures stand
 in `signoff/pending`. A scripted stage after the post-route ECO (`flow/lvcd/route_fix.py`) routes the
-two nets again on the routed database; its first run had not ended when these figures were written, so
-its result, a sign-off run of the mended route and the routes of both late changes are the next work
+two nets again on the routed database; its first run was stopped in the router's first pass, so its
+result, a sign-off run of the mended route and the routes of both late changes are the next work
 (runs/r17_base.rst).
 
 Figures name their run. Run 15's come from commit "Post-route ECO stage: threshold-voltage swaps against
