@@ -644,7 +644,17 @@ minutes, and the router's first pass sweeps the whole die even for two nets: at 
 after 16 minutes, with 96 violations among the held wires, at up to 42 GB. The run was stopped there,
 since its passes and the final report, GDS and views after it would not have ended in the time left to
 the session, and the machine went to a clean-clone CI run. Neither the result of the stage nor a
-sign-off run of the mended route exists; the stage has not yet run to its end. The list names nets of run 17, and a run whose route names other nets stops at the stage until
+sign-off run of the mended route exists; the stage has not yet run to its end.
+
+On a copy of the script with a bad list beside it, run on the same database, the stage stopped as it
+should:
+
+.. code-block:: text
+
+   [ERROR ECO] no_such_net of .../flow/lvcd/route_fix.txt is not in 5_route.odb
+   [ERROR ECO] unparsed line in .../flow/lvcd/route_fix.txt: route net27840
+
+Its check after the route, a marker that still names a listed net, has not yet been seen failing. The list names nets of run 17, and a run whose route names other nets stops at the stage until
 the list is brought to it.
 
 Clock figures on the route
