@@ -459,7 +459,7 @@ a hold slack of 4 ps at the fast corner, and each takes one BUFx2 RVT (about 12 
 12 ps it is short of that target, where its setup slack gives each buffer 50 ps. The repair places
 them at the endpoint's cell, or at the driver where the endpoint is a macro pin, and routes them with
 the other changes. Its bound on hold is now 0: no hold miss may be left. A hold miss whose setup slack
-has no room, or at a port, stops the stage. The new buffers are numbered (``eco_hold_N_I``), since the
+has no room, or at a port, stops the stage; that stop has not yet been seen on a bad input. The new buffers are numbered (``eco_hold_N_I``), since the
 endpoints' names carry brackets and dollar signs. On the routed database before the repair, after the
 swaps, the list reads eight pins:
 
