@@ -459,7 +459,16 @@ a hold slack of 4 ps at the fast corner, and each takes one BUFx2 RVT (about 12 
 12 ps it is short of that target, where its setup slack gives each buffer 50 ps. The repair places
 them at the endpoint's cell, or at the driver where the endpoint is a macro pin, and routes them with
 the other changes. Its bound on hold is now 0: no hold miss may be left. A hold miss whose setup slack
-has no room, or at a port, stops the stage; that stop has not yet been seen on a bad input. The new buffers are numbered (``eco_hold_N_I``), since the
+has no room, or at a port, stops the stage. With a copy of the script that asks 100,000 ps of setup slack
+for each buffer, run on ``5_3_fillcell.odb`` in a scratch folder, it stopped so:
+
+.. code-block:: text
+
+   [INFO LVCD-ECO] hold: u_packer.slot_valid\[0\]$_SDFF_PP0_/D (hold -4.8 ps, setup 318.6 ps) leaves no room for delay buffers
+   Error: route_eco.tcl, 262 the threshold voltage swaps leave setup 12.6 ps, hold -4.8 ps (-4.8 ps before), 4 hold pins without room and 63 slew or capacitance violations
+
+The last figure of that message counts the slew violations before the split of their driver, which the
+stage would have mended. The new buffers are numbered (``eco_hold_N_I``), since the
 endpoints' names carry brackets and dollar signs. On the routed database before the repair, after the
 swaps, the list reads eight pins:
 
