@@ -177,3 +177,8 @@ A clean clone of commit "Views of run 17's final database: LEF and both Liberty 
 routing and rebuilt rows leave the pending list for the sign-off run" passed in 1,659 s beside the
 sign-off run of run 17 (8 threads). The function checks took 296 s, the four-state simulation 81 s, the
 floorplan check 9 s and ``signoff run --early`` 200 s.
+
+A clean clone of commit "Scripted stage after the post-route ECO: the nets at sign-off's corner-spacing
+marker routed again on the routed database, the trunk's rule off for the route, checked before and after
+by the router's checker" passed in 1,935 s, its first ten minutes beside a 4-thread run of the post-route
+stage on a scratch folder; global placement took 802 s there.
