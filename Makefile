@@ -174,7 +174,7 @@ $(STAMPS)/route_eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route_eco.sha
 	$(call room,$(ROUTE_ROOM_GB))
-	rm -f $@ $(RESULTS)/5_4_changes.txt $(RESULTS)/5_5_route_fix.done
+	rm -f $@ $(RESULTS)/5_4_changes.txt $(RESULTS)/5_5_route_fix.done $(RESULTS)/5_5_route_fix_in.odb
 	$(call timed,route_eco) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) \
 	  RUN_SCRIPT=$(abspath flow/lvcd/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco run
 	test ! -f $(RESULTS)/5_4_changes.txt || env LD_PRELOAD=$(JEMALLOC) /usr/bin/time -v -o $(LOGS)/route_repair.time \
@@ -182,13 +182,15 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route_eco.sha
 	test -f $@
 	$(ORFS_LATE) do-5_route.sdc
 
-# The last markers that sign-off found and the router did not report: the nets listed in
-# flow/lvcd/route_fix.txt are routed again on the routed database, in place
-# (flow/lvcd/route_fix.py). The list names nets of one run, so the stage stops where a
-# listed net is missing. A revision's route is judged on its own and skips this stage.
+# The last fixes on the routed database, from the list in flow/lvcd/route_fix.txt
+# (flow/lvcd/route_fix.py): wire points of a net moved off a marker that sign-off found and
+# the router did not report, and cells swapped for their threshold-voltage variants. The
+# stage writes 5_route.odb in place from the post-route ECO's result, kept as
+# 5_5_route_fix_in.odb. The list names nets and points of one run, so the stage stops where
+# they do not fit. A revision's route is judged on its own and skips this stage.
 ifeq ($(ECO_REVISION),)
 ROUTE_FIX_INPUTS = $(STAMPS)/route_eco.sha flow/lvcd/route_fix.py flow/lvcd/route_fix.txt \
-	flow/eco/messages.py flow/eco/wires.py
+	flow/eco/messages.py
 
 $(STAMPS)/route_fix.sha: $(RESULTS)/5_route.odb FORCE
 	$(call digest,$(ROUTE_FIX_INPUTS),)

@@ -628,43 +628,74 @@ windows, against five outside before the post-route ECO. Column bank 2's input s
 
    Run 17's final routing density (the final report's congestion picture).
 
-Route of the nets at the marker
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Last fixes on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A scripted stage now follows the post-route ECO (``flow/lvcd/route_fix.py``, make target
-``5_5_route_fix.done``): the nets listed in ``flow/lvcd/route_fix.txt``, here ``net23583`` and
-``net27840``, are routed again on ``5_route.odb`` in place, with every other wire held and without
-guides. The clock trunk's rule is taken off every net for the route and put back before the database is
-written, since a held trunk wire is otherwise read against the rails at the rule's spacing (the 104
-stuck markers of the first repairs). The router's checker runs over the listed nets' wires and 2 um
-around them before and after the route; the stage stops if a marker after the route names a listed net,
-if a listed net is missing or left without wires, or on an unparsed line of the list or of the
-checker's report. On run 17's route the check before the route named the sign-off marker:
+A scripted stage follows the post-route ECO (``flow/lvcd/route_fix.py``, make target
+``5_5_route_fix.done``) and works on ``5_route.odb`` in place from the list in
+``flow/lvcd/route_fix.txt``.
+
+First form: route again. The stage first routed the two nets at the marker again with every other
+wire held and without guides. The router's checker (``drt::check_drc``) was run over the nets' wires
+and 2 um around them before the route and named the sign-off marker. Pin access took 8.4 minutes. The
+router's first pass swept the whole die even for two nets, and after 16 minutes it stood at 50% with
+96 violations among the held wires, at up to 42 GB. That run was stopped there, since the final
+report, GDS and views after it would not have ended in the session's time. The checker also lists
+markers near the edges of its box (Min Width, end-of-line and spacing on held nets) that sign-off's
+routing check did not count, because it clips the shapes at the box edge.
+
+Second form, the one in the flow now: move the wire. The list names a net, a wire point and an
+offset, ``shift NET X Y DX DY``. The stage writes the routing as DEF, moves every point of the net's
+wire at (X, Y) (the vias and the segment ends there move together), destroys the net's wire and reads
+the edited routing back (``read_def -floorplan_initialize`` with a DEF of the NETS section alone).
+It then checks that the block's cells, nets and die are unchanged and that the net's wire shapes
+differ only within 1 um of the moved points. The router's checker runs in a box 2 um around the points
+before and after; markers within 50 nm of the box edge are left out, since the checker cuts the shapes
+there. Before the move a marker must name each shifted net. After the move no marker may name one and
+none may be new. The router's checker keeps the design that it read first, so the after check reads
+the written database in a process of its own (on a first try in one process the check after the move
+still reported the old wire).
+
+The list also takes ``swap INST MASTER``: a cell takes a variant of the same size, site and pin
+shapes, here the LVT variants of the two cells ahead of column bank 2's worst input pin, against the
+clock window that failed by 0.1 ps on run 17.
+
+First move tried, on a copy of run 17's ``5_route.odb`` (by hand with the stage's environment): the
+via stack of ``net27840`` one M3 track to the right. The after check caught a short with the net on
+that track, and the stage stopped:
 
 .. code-block:: text
 
-   [INFO ECO] before: 1 markers name a listed net
-     Corner Spacing: net23583 net27840
-   [INFO ECO] 2 nets to route: net23583 net27840
+   [INFO ECO] after: 1 markers inside the box, 1 name a shifted net, 1 new
+     Short/M3: net26209 net27840 at (182.808, 145.327) - (182.826, 145.378) um
+   [ERROR ECO] a marker names a shifted net or is new after the shift
 
-The checker also lists markers on held nets nearby (Min Width on M3 and M4 among them) that sign-off's
-routing check did not count; the stage judges only those that name a listed net. Pin access took 8.4
-minutes, and the router's first pass sweeps the whole die even for two nets: at 17:45 it stood at 50%
-after 16 minutes, with 96 violations among the held wires, at up to 42 GB. The run was stopped there,
-since its passes and the final report, GDS and views after it would not have ended in the time left to
-the session, and the machine went to a clean-clone CI run. Neither the result of the stage nor a
-sign-off run of the mended route exists; the stage has not yet run to its end.
-
-On a copy of the script with a bad list beside it, run on the same database, the stage stopped as it
-should:
+The shapes within 0.5 um showed a free M3 track at x = 182.709 um, left of ``net23583``'s M3 wire at
+x = 182.745 um. That wire joins two M2 tracks (y = 145.143 and 145.305 um), so the list now moves its
+two via points 36 nm to the left. In the make run (``make final views NUM_CORES=8``, log
+``5_5_route_fix.log``, 49 s and 2.1 GB):
 
 .. code-block:: text
 
-   [ERROR ECO] no_such_net of .../flow/lvcd/route_fix.txt is not in 5_route.odb
-   [ERROR ECO] unparsed line in .../flow/lvcd/route_fix.txt: route net27840
+   [INFO ECO] swap: _238856_ AO222x2_ASAP7_75t_R -> AO222x2_ASAP7_75t_L
+   [INFO ECO] swap: _238859_ OR3x1_ASAP7_75t_R -> OR3x1_ASAP7_75t_L
+   [INFO ECO] before: 1 markers inside the box, 1 name a shifted net
+     Corner Spacing/M3: net23583 net27840 at (182.754, 145.319) - (182.772, 145.327) um
+   [INFO ECO] shift: net23583, 6 wire points moved at 2 places
+   [INFO ECO] net23583: 5 wire shapes changed, 214 in all
+   [INFO ECO] after: 0 markers inside the box, 0 name a shifted net, 0 new
+   [INFO ECO] mended: Corner Spacing/M3: net23583 net27840 at (182.754, 145.319) - (182.772, 145.327) um
 
-Its check after the route, a marker that still names a listed net, has not yet been seen failing. The list names nets of run 17, and a run whose route names other nets stops at the stage until
-the list is brought to it.
+On a copy of the script with a bad list beside it, run on the same database, the stage also stopped
+on a swap to a cell of another size and on a shift where no marker names the net:
+
+.. code-block:: text
+
+   [ERROR ECO] AO22x1_ASAP7_75t_L differs from AO222x2_ASAP7_75t_R in size or site
+   [ERROR ECO] no marker names _003987_ before the shift, so the list does not fit this route
+
+The list names nets, points and cells of run 17, so a run with another route stops at the stage
+until the list is brought to it.
 
 Clock figures on the route
 --------------------------
