@@ -80,6 +80,30 @@ def groups_of(loads, count):
     return list(zip(groups, seeds))
 
 
+# A revision's database holds the base's new buffers, so a name is numbered on from the
+# highest number that the block has, prefix N suffix, or from 0 in a block without one.
+def next_number(prefix, suffix):
+    numbers = [-1]
+    for inst in block.getInsts():
+        name = inst.getName()
+        if name.startswith(prefix) and name.endswith(suffix):
+            middle = name[len(prefix):len(name) - len(suffix)]
+            if middle.isdigit():
+                numbers.append(int(middle))
+    return max(numbers) + 1
+
+
+# a new buffer and the net that it drives, named NAME and NAME_net
+def new_buffer(master, name):
+    if block.findInst(name) is not None or block.findNet(f"{name}_net") is not None:
+        fail(f"the block already has a cell {name} or a net {name}_net")
+    buffer = odb.dbInst_create(block, master, name)
+    branch = odb.dbNet_create(block, f"{name}_net")
+    if buffer is None or branch is None:
+        fail(f"the database did not create {name} or {name}_net")
+    return buffer, branch
+
+
 # Each driver keeps its net and drives one new buffer for each group of its loads. The new
 # buffers are legalized with every other cell held, and the global router gives guides to
 # the nets that it opens.
@@ -97,10 +121,10 @@ for driver in split:
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
     count = -(-len(loads) // LOADS_PER_BUFFER)
-    for index, (group, (x, y)) in enumerate(groups_of(loads, count)):
+    first = next_number(f"eco_slew_{driver.getName()}_", "")
+    for index, (group, (x, y)) in enumerate(groups_of(loads, count), first):
         name = f"eco_slew_{driver.getName()}_{index}"
-        buffer = odb.dbInst_create(block, buffer_master, name)
-        branch = odb.dbNet_create(block, f"{name}_net")
+        buffer, branch = new_buffer(buffer_master, name)
         width = buffer_master.getWidth()
         buffer.setLocation(x - width // 2, y)
         buffer.setPlacementStatus("PLACED")
@@ -115,7 +139,7 @@ for driver in split:
 # Each hold pin takes a chain of delay buffers ahead of it, at its own cell, or at its
 # driver where the pin is a macro's, so that the buffers stay outside the macro.
 hold_master = db.findMaster("BUFx2_ASAP7_75t_R")
-for number, (load, count) in enumerate(holds):
+for number, (load, count) in enumerate(holds, next_number("eco_hold_", "_0")):
     net = load.getNet()
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
@@ -126,8 +150,7 @@ for number, (load, count) in enumerate(holds):
     name = f"eco_hold_{number}"
     load.disconnect()
     for index in range(count):
-        buffer = odb.dbInst_create(block, hold_master, f"{name}_{index}")
-        branch = odb.dbNet_create(block, f"{name}_{index}_net")
+        buffer, branch = new_buffer(hold_master, f"{name}_{index}")
         buffer.setLocation(x - hold_master.getWidth() // 2, y)
         buffer.setPlacementStatus("PLACED")
         [iterm for iterm in buffer.getITerms() if iterm.isInputSignal()][0].connect(net)
