@@ -9,7 +9,6 @@ The block is delivered in three revisions: the base, stepping B and B with the o
 They share the outline, the pins, the macro placement and the clock tree, so any revision can replace another in the chip without a floorplan change.
 
 The figures of the base in these notes come from run 17, the routed base of the current RTL, which the sign-off command judged with one corner-spacing marker on M3 left (SIGNOFF FAIL on routing and drc).
-The section on the Liberty views still gives run 15's figures, the routed base of the previous RTL (a staging depth of eight items).
 Neither late revision has been routed yet.
 Each measured figure is listed once, in section Measured figures, with the command that gives it, so that the final runs of the three revisions can fill the same table.
 
@@ -258,12 +257,12 @@ OpenROAD loads it with the LEF and each Liberty view and checks that both name t
 In each session the budgets of ``lvcd_func.sdc`` are set on the top's ports against a clock whose registers see the edge at the block's mean insertion, and the worst setup and hold path of each port group is timed.
 OpenSTA then reads the netlist with each mode's SDC and the SPEF of the slow corner.
 
-In run 15 (not yet read again for run 17) every group met its budget through the Liberty views.
-The netlist with ``lvcd_func.sdc`` and the SPEF gave 12.0 ps of setup and 28.9 ps of hold slack at SS, the sign-off figures.
-With ``lvcd_shift.sdc`` it gave 39.2 ps of hold slack against the 28.9 ps of sign-off, because OpenSTA passes no clock edge through the lane clock gates while ``scan_en`` is held at 1, and so leaves the lane registers untimed in ``shift``.
+In run 17 (``make own-checks NUM_CORES=6`` on the final database after the last routed-database fixes) every group met its budget through the Liberty views.
+The netlist with ``lvcd_func.sdc`` and the SPEF gave 7.5 ps of setup and 32.5 ps of hold slack at SS, the sign-off figures.
+With ``lvcd_shift.sdc`` it gave 4,359.0 ps of setup and 33.7 ps of hold slack against sign-off's 32.5 ps at SS, because OpenSTA passes no clock edge through the lane clock gates while ``scan_en`` is held at 1, and so leaves the lane registers untimed in ``shift``.
 A chip that times ``shift`` flat in OpenSTA must time the lanes' scan paths some other way.
 
-.. list-table:: Worst slack through the Liberty views of run 15, in ps
+.. list-table:: Worst slack through the Liberty views of run 17, in ps (estimates where a macro is on the path)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -273,39 +272,39 @@ A chip that times ``shift`` flat in OpenSTA must time the lanes' scan paths some
      - Setup, FF
      - Hold, FF
    * - Row stream in
-     - 288.1
-     - 102.7
-     - 435.2
-     - 52.3
+     - 279.1
+     - 155.8
+     - 430.3
+     - 69.4
    * - Row stream out (``s_axis_tready``)
-     - 249.1
-     - 251.5
-     - 384.6
-     - 126.6
+     - 232.9
+     - 250.5
+     - 367.8
+     - 139.8
    * - Column stream out
-     - 270.4
-     - 154.7
-     - 392.5
-     - 75.6
+     - 259.8
+     - 153.8
+     - 394.2
+     - 74.6
    * - Column stream in (``m_axis_tready``)
-     - 111.2
-     - 125.4
-     - 328.7
-     - 56.3
+     - 118.5
+     - 156.0
+     - 319.5
+     - 75.0
    * - APB in
-     - 4818.7
-     - 96.8
-     - 5149.8
-     - 37.8
+     - 4734.6
+     - 82.5
+     - 5093.5
+     - 30.2
    * - APB out
-     - 5262.6
-     - 149.9
-     - 5369.3
-     - 73.5
+     - 5245.7
+     - 154.1
+     - 5365.1
+     - 75.2
 
-Note that the Liberty views are optimistic for hold at the row stream inputs.
-At FF the worst row stream input (``s_axis_tdata[95]``) keeps 52.3 ps through ``lvcd_fast.lib`` and 1.1 ps in the block's flat sign-off of run 15.
-The chip must therefore time hold at the row stream inputs flat, with the netlist and SPEF, or allow there for the 51 ps by which the Liberty view is optimistic.
+Run 15's views left 52.3 ps of hold at FF at the worst row stream input (``s_axis_tdata[95]``) against 1.1 ps in that run's flat sign-off, so the Liberty views are optimistic for hold at the row stream inputs.
+Run 17's views give 69.4 ps (``s_axis_tlast``); the flat figure at that input on run 17 has not been read.
+The chip must therefore time hold at the row stream inputs flat, with the netlist and SPEF, or allow there for the 51 ps by which run 15's Liberty view was optimistic.
 
 
 Revisions

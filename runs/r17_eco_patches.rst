@@ -88,3 +88,49 @@ touched net, the 3,073 nets opened for crossing the first time among them, so th
 to the detailed router. The patch now opens crossing nets only over the cells of nets that the patch or
 its repair touched. The patched route was not routed in detail, and the patch must run again on the
 base once its corner-spacing marker is mended.
+
+Stepping B on the mended final route
+------------------------------------
+
+After the last fixes on the routed database (the marker's wire moved, two LVT swaps on column bank 2's
+input path; runs/r17_base.rst), ``make build/eco/b/results/5_1_grt.odb NUM_CORES=4`` applied stepping
+B's patch to the new ``6_final.odb`` (commit "Routed-database fixes: the marker is mended by moving
+net23583's M3 wire one track, ..."), in 5 min 56 s at 4.0 GB:
+
+.. code-block:: text
+
+   [INFO ECO] functional patch: 126 gates, 1 registers added, 0 removed, 66 sinks changed, 5 inverted cuts
+   [INFO ECO] cells added 132, removed 86, moved 0
+   [INFO ECO] 3073 held nets pass over the cells of the 388 touched nets and are opened
+   [INFO ECO] 3461 nets touched, 3329 detailed routes removed
+   [INFO ECO] new paths at 69 endpoints: setup -121.7 ps, hold 18.5 ps
+   [INFO ECO] 0 held nets pass over the cells of the 388 touched nets and are opened
+   [INFO ECO] the patched database matches the revision at every sink
+   [INFO ECO] cells added 132, removed 86, moved 0, 348 s, 3882 MB
+
+With the second round of crossing nets now limited to the cells of the nets that the patch or its repair
+touched, it opened none, and 3,461 nets went to the detailed route. The resizer (size-up and pin swaps)
+resized 2 cells and left the new paths at +12.5 ps of setup.
+
+``make eco-b NUM_CORES=8`` then routed them with every other wire held (``flow/eco/route.py``), alone
+on the machine: violations 7,352, 284, 131, 2 and 0 after the first five passes; 0 of 131,677 held nets
+rerouted; 88.3 min and 45.3 GB. No antenna violation.
+
+The post-route ECO stage on the revision's extracted route read setup -24.0 ps (6 endpoints, TNS
+-119.1 ps) and hold +3.3 ps, with 12 slew violations. Four threshold-voltage swaps by the resizer and one
+for slew left setup at +12.5 ps with no slew or capacitance violation. Two macro input pins under 4 ps of
+hold at FF (column bank 3, ``wd_in[28]`` at 3.3 ps and ``wd_in[0]`` at 3.7 ps) were listed for delay
+buffers, and two more (``wd_in[29]`` and ``wd_in[57]``, 3.7 and 3.8 ps) were left without a buffer for
+want of 50 ps of setup room. The repair that follows stopped at once:
+
+.. code-block:: text
+
+   File "/work/main/flow/lvcd/route_repair.py", line 131, in <module>
+     buffer.setLocation(x - hold_master.getWidth() // 2, y)
+   AttributeError: 'NoneType' object has no attribute 'setLocation'
+
+The revision's database holds the base's eight delay buffers (``eco_hold_0_0`` to ``eco_hold_7_0``),
+so the database refused a cell of a name taken. The repair now numbers new buffers on from the highest
+number that the block has, which leaves the base's names as they were, and stops with a message where a
+name is still taken (commit "Post-route ECO repair: new buffers are numbered on from those that the
+block already has, ...").
