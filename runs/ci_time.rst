@@ -182,3 +182,9 @@ A clean clone of commit "Scripted stage after the post-route ECO: the nets at si
 marker routed again on the routed database, the trunk's rule off for the route, checked before and after
 by the router's checker" passed in 1,935 s, its first ten minutes beside a 4-thread run of the post-route
 stage on a scratch folder; global placement took 802 s there.
+
+A clean clone of commit "Post-route ECO repair: new buffers are numbered on from those that the block
+already has, ..." passed in 2,047 s beside the own checks and the first sign-off run of the mended
+route (8 threads). A clean clone of commit "Records: stepping B routed on the mended base (3,461 nets,
+88 min, no violation) and its repair's stop on a taken name; integration notes read the Liberty views
+of run 17" passed in 2,093 s beside the second sign-off run (8 threads).

@@ -182,12 +182,12 @@ are not measured before routing.
    * - 17
      - r17_base.rst
      - staging depth of nine, fixed outline, SRAM clock windows, chains restitched along the tree, hold margin 11 ps
-     - GDS, views and sign-off (SIGNOFF FAIL: routing and drc, one corner-spacing marker on M3); post-route ECO of 25 swaps, one split scan-enable net and 8 delay buffers for hold
+     - GDS, views and sign-off; post-route ECO of 25 swaps, one split scan-enable net and 8 delay buffers for hold; last fixes: one M3 wire moved off a corner-spacing marker, two LVT swaps; SIGNOFF PASS
      - +7.5
      - 0
      - +6.0 ps at FF, both modes
      - 0
-     - 1 in sign-off (0 in the router)
+     - 0 in sign-off after the last fixes (1 before them, 0 in the router)
      - 33,002 (18,047 cells, 14,955 macros)
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst. The bench,

@@ -560,8 +560,8 @@ rebuilt (3 of 3) among them, and the latency goal with 19 cycles. Both failures 
 via pads of ``net23583`` and ``net27840``, whose corners stand 18 nm apart across x and 8 nm across y
 (19.7 nm against 20). The routing check covers the whole die and found nothing else; the deck's sample
 found the same place. The router's own count on the repaired route was 0: it did not report this corner
-between two nets. The fix is a route of the nets at such a marker, on the routed database, found by the
-router's checker over the whole die (next section of work, not yet run).
+between two nets. The fix is a move of one of the two wires on the routed database (section Last fixes on the
+routed database).
 
 Worst slack by mode and corner, from sign-off's timing reports (ns; the ``path delay`` group of the
 reset input is left out, 0.18 ns and more):
@@ -616,7 +616,7 @@ read-back of the views passed. The clock report fails on one macro:
    clk    fast       2565      238.0      220.2      263.1      43.0  gen_lane[0].u_lane.u_decode.fifo_read$_SDFFE_PP0P_
 
 Skew and insertion pass in both modes (17.3 ps at SS against 30 in ``func``; 54.7 and 43.0 ps against 90
-and 60 in ``shift``; 402.5 ps of insertion against 450). Eleven of the twelve macros lie inside their
+and 60 in ``shift``; 402.5 ps of insertion against 450). Nine of the ten macros lie inside their
 windows, against five outside before the post-route ECO. Column bank 2's input setup slack is 9.9 ps,
 0.1 ps under the report's 10 ps margin, which closes its window at the lead that it has.
 
@@ -697,6 +697,69 @@ on a swap to a cell of another size and on a shift where no marker names the net
 The list names nets, points and cells of run 17, so a run with another route stops at the stage
 until the list is brought to it.
 
+Final database and sign-off after the last fixes
+------------------------------------------------
+
+The same ``make final views NUM_CORES=8`` ran the last-fixes stage, the final report (14 minutes), the
+GDS and the views (done at 19:41). The final report reads as before the fixes:
+
+.. code-block:: text
+
+   mode func, spef parasitics, propagated clocks
+   setup slow: worst 7.5 ps, total 0.0 ps, 0 failing endpoints
+   hold fast: worst 6.0 ps, total 0.0 ps, 0 failing endpoints
+   standard cells 134194, of which buffers 15019
+
+``make keep-views`` left the committed LEF and both Liberty views unchanged: the two swaps lie on a
+path from a register to a macro, which no port view shows.
+
+``make own-checks NUM_CORES=6`` passed every check: the floorplan and SLVT checks, the four-state
+simulation, the shift simulation (8 chains, 4,004 cycles), the views' read-back and the clock report,
+where column bank 2 now lies inside its window:
+
+.. code-block:: text
+
+   u_column_buffer.gen_bank[2].u_sram.u_macro            27.0       9.4      14.2      30.6  13.5 11.1 342.9 209.5
+
+Its input setup slack went from 9.9 to 13.5 ps, and the window's late edge from 27.0 to 30.6 ps. The
+skew and insertion figures are those of the section above (func 17.3 ps at SS and 15.7 ps at FF against
+30; shift 54.7 and 43.0 ps against 90 and 60; insertion 402.5 ps at SS against 450).
+
+``signoff run signoff/lvcd.toml --record -j 8 --out build/signoff/lvcd.r17b`` on commit "Post-route ECO
+repair: new buffers are numbered on ..." (76 minutes, beside the own checks and a clean-clone CI run)
+passed every check but two, which failed only on their pending rows:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3069 s
+           fail pending/*: nothing fails under the pending row lvcd:drc: remove the row
+   FAIL  routing      5 of 6 items passed, 4554 s
+           fail pending/*: nothing fails under the pending row lvcd:routing: remove the row
+   SIGNOFF FAIL lvcd (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, antenna, levels, faults, record
+
+So sign-off's routing check over the whole die and the deck's sample find no marker on the mended route.
+Both rows left the pending list, and the command ran again:
+
+``signoff run signoff/lvcd.toml --record -j 8 --out build/signoff/lvcd.r17c`` on commit "Pending
+list: the routing and drc rows leave it, ..." (68 minutes, its first 35 beside a clean-clone CI run):
+
+.. code-block:: text
+
+   PASS  routing      ... 4107 s   (inside, opens, rules: 0 violations, shorts: 0, top_layer)
+   PASS  drc          ... 2856 s   (GDS against the database, deck of 258 rules)
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS lvcd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every check passed: rtl (6 of 6), slack (36 of 36), electrical (13 of 13), clocks (16 of 16), lvs (7 of
+7), routing, drc, rebuilt (3 of 3) and the goals (latency 19 cycles, die 70,124 um2). The worst slacks
+by mode and corner are those of the table above, to the last digit (func SS setup +0.0075 / hold
++0.0325 ns, func FF +0.2822 / +0.0060, shift SS +4.3533 / +0.0325, shift FF +4.9115 / +0.0060), with
+the same worst paths; at TT, func +0.2003 / +0.0174 and shift +4.8587 / +0.0174. Clock slew 43.4 ps
+against 60; port skew in func 11.8 ps at SS against 50. Electrical: worst slew 0.294 ns against 0.32,
+worst load 15.7 fF against 23.04. ``runs/signoff.csv`` holds the run's figures (the file's content is
+unchanged from the earlier run: 135,176 synthesized cells, 1.1478e6 um of wire, 120.05 mW, setup
+0.007475 ns, hold 0.006004 ns).
+
 Clock figures on the route
 --------------------------
 
@@ -715,7 +778,7 @@ files). The final database does not exist yet, so these are not the sign-off fig
 
 Skew and insertion pass in both modes: 18.1 ps at SS against 30 in ``func``, 58.0 ps at SS and 45.4 ps
 at FF against 90 and 60 in ``shift``, and 402.0 ps of insertion at SS against 450 (the global route's
-estimate was 483 ps). The SRAM clock leads fail for five of the twelve macros, so ``func`` fails:
+estimate was 483 ps). The SRAM clock leads fail for five of the ten macros, so ``func`` fails:
 
 .. code-block:: text
 

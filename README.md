@@ -15,7 +15,7 @@ clock trunk from the west edge.
 
 ## Status
 
-The block is not signed off. The base RTL was frozen at commit 8371513 ("Register the ingest's room levels,
+The base is signed off (run 17, SIGNOFF PASS); the two late changes are not yet. The base RTL was frozen at commit 8371513 ("Register the ingest's room levels,
 add a skid after the rows stage, copy spine and read selects") and changed once after the freeze, at commit
 f9bd8fa ("Staging depth of nine items"), because the bench's nine-item latency case with a 15-byte
 completing beat measured 21 cycles against the bound of 20. With nine staging items per lane it measures
@@ -27,20 +27,21 @@ Run 17 is the latest routed layout, the first of the changed RTL and of the head
 hold, the scan chains restitched along the tree's leaf nets and hold repaired to a margin of 11 ps. Its
 post-route ECO took 25 threshold-voltage swaps, split one scan-enable net of 70 loads among five
 buffers and put delay buffers ahead of 8 endpoints under 4 ps of hold, and routed them again with every
-net of the clock trunk's rule (2,956 nets, 88 minutes, no violation). The sign-off command judged it in
-full (`signoff run signoff/lvcd.toml --record`): SIGNOFF FAIL with 27 checks passed and two failed, routing
-and drc, on one place: the M3 via pads of two nets whose corners stand 19.7 nm apart against the deck's
-20 nm, which the router did not report. The rtl check, slack and electrical at SS and FF in both modes,
-clocks, lvs, rebuilt and the latency goal (19 cycles) pass. Setup is +7.5 ps at SS and hold +6.0 ps at FF.
-The project's own checks pass on it but for the clock report, where column bank 2's clock lies 0.1 ps
-outside its window (input setup slack 9.9 ps against the report's 10 ps margin). The two failures stand
-in `signoff/pending`. A scripted stage after the post-route ECO (`flow/lvcd/route_fix.py`) routes the
-two nets again on the routed database; its first run was stopped in the router's first pass, so its
-result, a sign-off run of the mended route and the routes of both late changes are the next work
-(runs/r17_base.rst).
+net of the clock trunk's rule (2,956 nets, 88 minutes, no violation). A last scripted stage on the routed
+database (`flow/lvcd/route_fix.py`) then moved one M3 wire of net23583 by one track, off the corner-spacing
+marker that sign-off had found there and the router had not, and gave the two cells ahead of column bank
+2's worst input pin their LVT variants, checked before and after by the router's checker.
+The sign-off command judged the result in full (`signoff run signoff/lvcd.toml --record`): SIGNOFF PASS,
+29 checks passed, none failed or open (frozen, antenna, levels, faults and record not applicable).
+Setup is +7.5 ps at SS and hold +6.0 ps at FF; the rtl check, slack and electrical at SS and FF in both
+modes, clocks, routing, drc, lvs, rebuilt and the latency goal (19 cycles) pass. The project's own checks
+(`make own-checks`) pass on it, the clock report with all ten macros inside their clock windows (column
+bank 2 at 27.0 ps in 14.2 to 30.6 ps). Stepping B's patch is applied to this route and routed in detail
+(3,461 nets, no violation); its post-route ECO has not yet run to its end, so B has no final database,
+views or sign-off run yet, and the flag revision has not been routed (runs/r17_eco_patches.rst).
 
 Figures name their run. Run 15's come from commit "Post-route ECO stage: threshold-voltage swaps against
-the extracted route first" on run 14's route, run 17's up to the global route from commit "Clock tree: each SRAM clock hung in a lead window", its detailed route from commit "Post-route ECO: a slew that no threshold-voltage swap mends has its loads split among new buffers", its post-route ECO from commit "Post-route ECO: endpoints under 4 ps of hold at the fast corner take delay buffers in the repair, which now leaves no hold miss" and its sign-off run from commit "Views of run 17's final database: LEF and both Liberty views kept; the rtl, routing and rebuilt rows leave the pending list for the sign-off run", and the bench figures from
+the extracted route first" on run 14's route, run 17's up to the global route from commit "Clock tree: each SRAM clock hung in a lead window", its detailed route from commit "Post-route ECO: a slew that no threshold-voltage swap mends has its loads split among new buffers", its post-route ECO from commit "Post-route ECO: endpoints under 4 ps of hold at the fast corner take delay buffers in the repair, which now leaves no hold miss", its last fixes, final database, views and own checks from commit "Routed-database fixes: the marker is mended by moving net23583's M3 wire one track, checked before and after by the router's checker, and column bank 2's input path takes two LVT cells; the stage runs in under a minute instead of a whole-die detailed route", its sign-off run from commit "Pending list: the routing and drc rows leave it, since sign-off of the mended route found nothing under them (the corner-spacing marker is gone)", stepping B's route from commit "Routed-database fixes: ...", and the bench figures from
 commit "Bench: every latency case held to 20 cycles with no listed miss".
 
 | Target | Specification | Measured | Source | State |
@@ -61,11 +62,11 @@ commit "Bench: every latency case held to 20 cycles with no listed miss".
 | Scan | 8 chains, balanced within 5% | 8 chains of 1,975 or 1,976 flops after the restitch | run 17, clock-tree stage | met |
 | Clock skew at port registers | func 30 ps; shift 90 ps at SS, 60 at FF (specification, section Clock tree) | run 17: func 17.3 ps, shift 54.7 ps at SS and 43.0 ps at FF | run 17, `scripts/clock_report.tcl` | met on run 17 |
 | Clock insertion at port registers | at most 450 ps at SS | run 17: 402.5 ps | run 17, `scripts/clock_report.tcl` | met on run 17 |
-| SRAM clock lead | inside each macro's window | run 17: 11 of 12 inside; column bank 2 at 27.0 ps against 14.2 to 27.0 ps (input setup slack 9.9 ps against a margin of 10) | run 17, `scripts/clock_report.tcl` | open on run 17 |
+| SRAM clock lead | inside each macro's window | run 17: 10 of 10 inside; column bank 2 at 27.0 ps in 14.2 to 30.6 ps after the two LVT swaps (input setup slack 13.5 ps) | run 17, `scripts/clock_report.tcl` | met on run 17 |
 | SLVT share | at most 25% of cells | run 17: 0% (LVT and RVT only) | run 17, `scripts/check_floorplan.py --final` | met on run 17 |
 | Static IR drop | within 3% per rail | run 17: 1.20% on VDD (8.39 mV), estimate | run 17, sign-off | met on run 17 |
-| Routing | signals M1 to M7, no violation | run 17: M2 to M7, one corner-spacing marker on M3 (sign-off routing and drc) | run 17, sign-off | open |
-| Stepping B | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included (single-tag rate 2.000 fields a cycle, split group of case C1); patch adds 132 cells and moves none on run 17's final route (applied up to the global route, not routed in detail) | bench, `flow/eco/patch.py` | not routed |
+| Routing | signals M1 to M7, no violation | run 17: M2 to M7, no marker in sign-off's routing and drc checks after the last fixes (one corner-spacing marker on M3 before them) | run 17, sign-off | met on run 17 |
+| Stepping B | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included (single-tag rate 2.000 fields a cycle, split group of case C1); patch adds 132 cells and moves none on run 17's mended final route, routed in detail (3,461 nets, no violation); its post-route ECO stopped on a taken cell name, now mended, and has not run again | bench, `flow/eco/patch.py`, `make eco-b` | routed, not signed off |
 | B with overlong flag | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included; patch adds 174 cells (31 flops, 134 gates, 9 inverters) and moves none on B's global route | bench, `flow/eco/patch.py` | not routed |
 
 Every open item of the sign-off command stands in `signoff/pending` with its reason. Run records and the
