@@ -8,8 +8,8 @@ The APB port, the clocks, the resets and the scan ports are on the west edge.
 The block is delivered in three revisions: the base, stepping B and B with the overlong flag.
 They share the outline, the pins, the macro placement and the clock tree, so any revision can replace another in the chip without a floorplan change.
 
-The figures of the base in these notes come from run 17, the routed base of the current RTL, which the sign-off command judged with one corner-spacing marker on M3 left (SIGNOFF FAIL on routing and drc).
-Neither late revision has been routed yet.
+The figures of the base in these notes come from run 17, the routed base of the current RTL, which the sign-off command passes (SIGNOFF PASS, after one M3 wire was moved off a corner-spacing marker and two cells on column bank 2's input path took LVT variants).
+Stepping B is routed in detail but has no final database yet, and the flag revision has not been routed.
 Each measured figure is listed once, in section Measured figures, with the command that gives it, so that the final runs of the three revisions can fill the same table.
 
 
