@@ -134,3 +134,16 @@ so the database refused a cell of a name taken. The repair now numbers new buffe
 number that the block has, which leaves the base's names as they were, and stops with a message where a
 name is still taken (commit "Post-route ECO repair: new buffers are numbered on from those that the
 block already has, ...").
+
+The first ``make eco-b NUM_CORES=8`` after the change (23:29) began to rebuild the base: the revision's
+start database is the base's ``6_final.odb``, whose chain of stamps takes ``route_repair.py`` in, so the
+base's post-route ECO stage was out of date. It had removed the base's ``5_route.odb`` and begun the
+stage's extraction when it was stopped, a minute in. The base's ``6_final.odb``, GDS, SPEF and views,
+which sign-off passed, were left as they were. The numbering change gives a block without such buffers
+the names of before (it counts on from 0), so it would not change the base's result, but the base's
+stage has not run again with it; the next ``make`` of the base reruns the post-route ECO and the stages
+after it (about 2 h 40 min), and its result has yet to be compared with run 17's.
+
+The revision then ran with the base's final database held as it is, by hand:
+``make -o build/lvcd/results/6_final.odb eco-b NUM_CORES=8`` (started 23:36), which reran the
+revision's post-route ECO stage with the changed repair and kept its patch and detailed route.

@@ -39,6 +39,10 @@ modes, clocks, routing, drc, lvs, rebuilt and the latency goal (19 cycles) pass.
 bank 2 at 27.0 ps in 14.2 to 30.6 ps). Stepping B's patch is applied to this route and routed in detail
 (3,461 nets, no violation); its post-route ECO has not yet run to its end, so B has no final database,
 views or sign-off run yet, and the flag revision has not been routed (runs/r17_eco_patches.rst).
+The repair's numbering of new buffers changed after run 17's repair (commit "Post-route ECO repair: new
+buffers are numbered on from those that the block already has, ..."); a block without such buffers is
+numbered as before, but the base's post-route ECO has not run again with the change, so the next `make`
+of the base reruns it and the stages after it.
 
 Figures name their run. Run 15's come from commit "Post-route ECO stage: threshold-voltage swaps against
 the extracted route first" on run 14's route, run 17's up to the global route from commit "Clock tree: each SRAM clock hung in a lead window", its detailed route from commit "Post-route ECO: a slew that no threshold-voltage swap mends has its loads split among new buffers", its post-route ECO from commit "Post-route ECO: endpoints under 4 ps of hold at the fast corner take delay buffers in the repair, which now leaves no hold miss", its last fixes, final database, views and own checks from commit "Routed-database fixes: the marker is mended by moving net23583's M3 wire one track, checked before and after by the router's checker, and column bank 2's input path takes two LVT cells; the stage runs in under a minute instead of a whole-die detailed route", its sign-off run from commit "Pending list: the routing and drc rows leave it, since sign-off of the mended route found nothing under them (the corner-spacing marker is gone)", stepping B's route from commit "Routed-database fixes: ...", and the bench figures from
