@@ -147,3 +147,19 @@ after it (about 2 h 40 min), and its result has yet to be compared with run 17's
 The revision then ran with the base's final database held as it is, by hand:
 ``make -o build/lvcd/results/6_final.odb eco-b NUM_CORES=8`` (started 23:36), which reran the
 revision's post-route ECO stage with the changed repair and kept its patch and detailed route.
+
+The revision's post-route ECO read as on its first run (setup -24.0 ps on 6 endpoints, hold +3.3 ps,
+12 slew violations; 5 threshold-voltage swaps to setup +12.5 ps). The repair numbered its buffers on
+from the base's:
+
+.. code-block:: text
+
+   [INFO ECO] eco_hold_8: 1 delay buffers ahead of u_column_buffer.gen_bank\[3\].u_sram.u_macro/wd_in[28]
+   [INFO ECO] eco_hold_9: 1 delay buffers ahead of u_column_buffer.gen_bank\[3\].u_sram.u_macro/wd_in[0]
+   [INFO ECO] 1058 held nets pass over the cells of the 60 nets to be routed and are opened
+   [INFO ECO] 5 threshold voltage swaps, 2 new buffers (2 for hold), 1118 nets to route
+   [INFO ECO] after the repair: setup 12.5 ps, hold 3.5 ps, 0 slew and 0 capacitance violations, 5458 s, 45641 MB
+
+Its route of 1,118 nets went through violations 6,917, 348, 125 and 0 in four passes (91 minutes, up to
+46.7 GB, alone on the machine). So stepping B adds 134 cells against the base (132 from the patch, 2
+delay buffers) and moves none, by the flow's count; sign-off's count has not been run.
