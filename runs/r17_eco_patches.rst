@@ -163,3 +163,18 @@ from the base's:
 Its route of 1,118 nets went through violations 6,917, 348, 125 and 0 in four passes (91 minutes, up to
 46.7 GB, alone on the machine). So stepping B adds 134 cells against the base (132 from the patch, 2
 delay buffers) and moves none, by the flow's count; sign-off's count has not been run.
+
+The same make then wrote stepping B's final database, GDS and views (final report, GDS and views done
+at 01:34). The final report (``build/eco/b/reports/6_final.timing.txt``):
+
+.. code-block:: text
+
+   mode func, spef parasitics, propagated clocks
+   setup slow: worst 12.5 ps, total 0.0 ps, 0 failing endpoints
+   hold fast: worst 7.5 ps, total 0.0 ps, 0 failing endpoints
+   standard cells 134242, of which buffers 15008
+
+``make keep-views-b`` put the revision's LEF and both Liberty views in ``views/lvcd_b``, which
+``signoff/lvcd_b.toml`` compares in its ``[[rebuilt]]`` items. Stepping B's sign-off run
+(``signoff run signoff/lvcd_b.toml --record -j 14 --out build/signoff/lvcd_b.r17``) and its own checks
+(``make own-checks-b NUM_CORES=4``) were started at 01:36.
