@@ -37,8 +37,11 @@ Setup is +7.5 ps at SS and hold +6.0 ps at FF; the rtl check, slack and electric
 modes, clocks, routing, drc, lvs, rebuilt and the latency goal (19 cycles) pass. The project's own checks
 (`make own-checks`) pass on it, the clock report with all ten macros inside their clock windows (column
 bank 2 at 27.0 ps in 14.2 to 30.6 ps). Stepping B's patch is applied to this route and routed in detail
-(3,461 nets, no violation); its post-route ECO has not yet run to its end, so B has no final database,
-views or sign-off run yet, and the flag revision has not been routed (runs/r17_eco_patches.rst).
+(3,461 nets, no violation), and its post-route ECO (5 swaps, 2 delay buffers, 1,118 nets routed again,
+no violation) gives a final database with setup +12.5 ps at SS and hold +7.5 ps at FF, 134 cells added
+and none moved by the flow's count; its GDS and views are written and its views kept in `views/lvcd_b`.
+B's sign-off run had not ended at this commit, and the flag revision has not been routed
+(runs/r17_eco_patches.rst).
 The repair's numbering of new buffers changed after run 17's repair (commit "Post-route ECO repair: new
 buffers are numbered on from those that the block already has, ..."); a block without such buffers is
 numbered as before, but the base's post-route ECO has not run again with the change, so the next `make`
@@ -70,7 +73,7 @@ commit "Bench: every latency case held to 20 cycles with no listed miss".
 | SLVT share | at most 25% of cells | run 17: 0% (LVT and RVT only) | run 17, `scripts/check_floorplan.py --final` | met on run 17 |
 | Static IR drop | within 3% per rail | run 17: 1.20% on VDD (8.39 mV), estimate | run 17, sign-off | met on run 17 |
 | Routing | signals M1 to M7, no violation | run 17: M2 to M7, no marker in sign-off's routing and drc checks after the last fixes (one corner-spacing marker on M3 before them) | run 17, sign-off | met on run 17 |
-| Stepping B | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included (single-tag rate 2.000 fields a cycle, split group of case C1); patch adds 132 cells and moves none on run 17's mended final route, routed in detail (3,461 nets, no violation); its post-route ECO stopped on a taken cell name, now mended, and has not run again | bench, `flow/eco/patch.py`, `make eco-b` | routed, not signed off |
+| Stepping B | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included (single-tag rate 2.000 fields a cycle, split group of case C1); on run 17's signed-off route: 132 patch cells and 2 delay buffers added, none moved (flow's count); final database setup +12.5 ps at SS, hold +7.5 ps at FF; views kept | bench, `flow/eco/patch.py`, `make eco-b` | routed, sign-off not yet run to its end |
 | B with overlong flag | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included; patch adds 174 cells (31 flops, 134 gates, 9 inverters) and moves none on B's global route | bench, `flow/eco/patch.py` | not routed |
 
 Every open item of the sign-off command stands in `signoff/pending` with its reason. Run records and the
