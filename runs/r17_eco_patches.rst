@@ -178,3 +178,9 @@ at 01:34). The final report (``build/eco/b/reports/6_final.timing.txt``):
 ``signoff/lvcd_b.toml`` compares in its ``[[rebuilt]]`` items. Stepping B's sign-off run
 (``signoff run signoff/lvcd_b.toml --record -j 14 --out build/signoff/lvcd_b.r17``) and its own checks
 (``make own-checks-b NUM_CORES=4``) were started at 01:36.
+
+``make own-checks-b NUM_CORES=4`` (at low priority beside B's sign-off run) passed every check: the
+floorplan and SLVT checks (0 items failed), the four-state and shift simulations, the views' read-back
+and the clock report. Func skew 16.3 ps at SS and 15.0 ps at FF against 30; shift skew 55.4 ps at SS and
+43.5 ps at FF against 90 and 60; insertion 402.6 ps at SS against 450; every macro inside its window
+(column bank 2 at 27.5 ps in 14.1 to 31.7 ps).
