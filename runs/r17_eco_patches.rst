@@ -184,3 +184,15 @@ floorplan and SLVT checks (0 items failed), the four-state and shift simulations
 and the clock report. Func skew 16.3 ps at SS and 15.0 ps at FF against 30; shift skew 55.4 ps at SS and
 43.5 ps at FF against 90 and 60; insertion 402.6 ps at SS against 450; every macro inside its window
 (column bank 2 at 27.5 ps in 14.1 to 31.7 ps).
+
+``signoff run signoff/lvcd_b.toml --record -j 14 --out build/signoff/lvcd_b.r17`` (59 minutes, on commit
+"Views of stepping B's final database (run 17 base): ..."):
+
+.. code-block:: text
+
+   SIGNOFF PASS lvcd_b: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen check (ports, pins, pin order, outline, clock tree against the base's final database)
+passed, and so did the goals: cells_added 134 (at most 200), cells_moved 0 (at most 400), latency 19
+cycles. Worst slack: func SS setup +0.0125 ns, func FF hold +0.0075 ns, shift SS setup +4.3028 ns
+(estimates where a macro is on the path). The flag revision is next: its patch on B's final route.

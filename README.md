@@ -15,7 +15,7 @@ clock trunk from the west edge.
 
 ## Status
 
-The base is signed off (run 17, SIGNOFF PASS); the two late changes are not yet. The base RTL was frozen at commit 8371513 ("Register the ingest's room levels,
+The base and stepping B are signed off (run 17, SIGNOFF PASS each); the flag revision is not yet. The base RTL was frozen at commit 8371513 ("Register the ingest's room levels,
 add a skid after the rows stage, copy spine and read selects") and changed once after the freeze, at commit
 f9bd8fa ("Staging depth of nine items"), because the bench's nine-item latency case with a 15-byte
 completing beat measured 21 cycles against the bound of 20. With nine staging items per lane it measures
@@ -40,7 +40,7 @@ bank 2 at 27.0 ps in 14.2 to 30.6 ps). Stepping B's patch is applied to this rou
 (3,461 nets, no violation), and its post-route ECO (5 swaps, 2 delay buffers, 1,118 nets routed again,
 no violation) gives a final database with setup +12.5 ps at SS and hold +7.5 ps at FF, 134 cells added
 and none moved by the flow's count; its GDS and views are written and its views kept in `views/lvcd_b`.
-B's sign-off run had not ended at this commit, and the flag revision has not been routed
+B's sign-off run gives SIGNOFF PASS (30 checks; cells_added 134, cells_moved 0), and the flag revision has not been routed
 (runs/r17_eco_patches.rst).
 The repair's numbering of new buffers changed after run 17's repair (commit "Post-route ECO repair: new
 buffers are numbered on from those that the block already has, ..."); a block without such buffers is
@@ -73,7 +73,7 @@ commit "Bench: every latency case held to 20 cycles with no listed miss".
 | SLVT share | at most 25% of cells | run 17: 0% (LVT and RVT only) | run 17, `scripts/check_floorplan.py --final` | met on run 17 |
 | Static IR drop | within 3% per rail | run 17: 1.20% on VDD (8.39 mV), estimate | run 17, sign-off | met on run 17 |
 | Routing | signals M1 to M7, no violation | run 17: M2 to M7, no marker in sign-off's routing and drc checks after the last fixes (one corner-spacing marker on M3 before them) | run 17, sign-off | met on run 17 |
-| Stepping B | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included (single-tag rate 2.000 fields a cycle, split group of case C1); on run 17's signed-off route: 132 patch cells and 2 delay buffers added, none moved (flow's count); final database setup +12.5 ps at SS, hold +7.5 ps at FF; views kept | bench, `flow/eco/patch.py`, `make eco-b` | routed, sign-off not yet run to its end |
+| Stepping B | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included (single-tag rate 2.000 fields a cycle, split group of case C1); on run 17's signed-off route: 132 patch cells and 2 delay buffers added, none moved; final database setup +12.5 ps at SS, hold +7.5 ps at FF; views kept | bench, `flow/eco/patch.py`, `make eco-b` | met: SIGNOFF PASS, 134 added, 0 moved |
 | B with overlong flag | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included; patch adds 174 cells (31 flops, 134 gates, 9 inverters) and moves none on B's global route | bench, `flow/eco/patch.py` | not routed |
 
 Every open item of the sign-off command stands in `signoff/pending` with its reason. Run records and the
