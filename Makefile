@@ -313,22 +313,24 @@ read-views:
 	      $$tool scripts/read_views.tcl || status=1; \
 	  done; \
 	done; \
-	for mode in func shift; do \
-	  VIEWS_DIR=$(VIEWS) PART=netlist MODE=$$mode CORNER=slow \
+	for run in func:slow func:fast shift:slow; do \
+	  VIEWS_DIR=$(VIEWS) PART=netlist MODE=$${run%:*} CORNER=$${run#*:} \
 	    sta -no_splash -threads $(NUM_CORES) -exit scripts/read_views.tcl || status=1; \
 	done; \
 	exit $$status
 
-# the whole sign-off: every stage from a clean checkout, the command, then the project's
-# own checks, for the base and each revision. Every check runs, and the target fails if
-# any of them failed.
+# the whole sign-off: every stage from a clean checkout, the command with its release bars
+# (the own checks' planted faults included), then the project's own checks, for the base
+# and each revision. Every check runs, and the target fails if any of them failed.
+SIGNOFF_RUN = signoff run --release -j $(NUM_CORES)
+
 signoff: views
 	status=0; \
-	signoff run signoff/lvcd.toml -j $(NUM_CORES) --out build/signoff/lvcd.full || status=1; \
+	$(SIGNOFF_RUN) signoff/lvcd.toml --out build/signoff/lvcd.full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	for revision in b b_flag; do \
 	  { $(MAKE) --no-print-directory eco-$$revision && \
-	    signoff run signoff/lvcd_$$revision.toml -j $(NUM_CORES) --out build/signoff/lvcd_$$revision.full; } || status=1; \
+	    $(SIGNOFF_RUN) signoff/lvcd_$$revision.toml --out build/signoff/lvcd_$$revision.full; } || status=1; \
 	  $(MAKE) --no-print-directory own-checks-$$revision || status=1; \
 	done; \
 	exit $$status

@@ -9,7 +9,8 @@ The block is delivered in three revisions: the base, stepping B and B with the o
 They share the outline, the pins, the macro placement and the clock tree, so any revision can replace another in the chip without a floorplan change.
 
 The figures of the base in these notes come from run 17, the routed base of the current RTL, which the sign-off command passes (SIGNOFF PASS, after one M3 wire was moved off a corner-spacing marker and two cells on column bank 2's input path took LVT variants).
-Stepping B is routed in detail but has no final database yet, and the flag revision has not been routed.
+Stepping B's figures come from its ECO on run 17's signed-off route, which the sign-off command also passes (SIGNOFF PASS, 134 cells added and none moved).
+The flag revision's figures are filled in once its routed ECO on stepping B has a final database.
 Each measured figure is listed once, in section Measured figures, with the command that gives it, so that the final runs of the three revisions can fill the same table.
 
 
@@ -151,59 +152,61 @@ The others are figures of the sign-off command's run of the revision (``report.j
      - Source
    * - Die
      - 324.324 x 216.216 um, run 17
-     - not routed
+     - 324.324 x 216.216 um, run 17
      - not routed
      - ``die_width_um``, ``die_height_um``
    * - ``clk`` insertion at the port registers, ``func``, SS and FF
      - 402.5 and 238.7 ps, run 17
-     - not routed
+     - 402.6 and 238.6 ps, run 17
      - not routed
      - clock report, mean
    * - ``clk`` skew at the port registers, ``func``, SS and FF
      - 17.3 and 15.7 ps, run 17
-     - not routed
+     - 16.3 and 15.0 ps, run 17
      - not routed
      - clock report, skew
    * - ``pclk`` insertion at the port registers, ``func``, SS and FF
      - 125.3 and 70.6 ps, run 17
-     - not routed
+     - 125.4 and 70.7 ps, run 17
      - not routed
      - clock report, mean
    * - ``pclk`` skew at the port registers, ``func``, SS and FF
      - 7.1 and 5.6 ps, run 17
-     - not routed
+     - 7.1 and 5.6 ps, run 17
      - not routed
      - clock report, skew
    * - ``clk`` skew at the port registers, ``shift``, SS and FF
      - 54.7 and 43.0 ps, run 17
-     - not routed
+     - 55.4 and 43.5 ps, run 17
      - not routed
      - clock report, skew
    * - Setup slack, ``func``, SS
      - 7.5 ps, run 17 (estimate)
-     - not routed
+     - 12.5 ps, run 17 (estimate)
      - not routed
      - ``setup_slack_func_SS_ns``
    * - Hold slack, ``func``, FF
      - 6.0 ps, run 17
-     - not routed
+     - 7.5 ps, run 17
      - not routed
      - ``hold_slack_func_FF_ns``
    * - Power, sustained workload, TT
      - 120.1 mW, run 17 (estimate)
-     - not routed
+     - 119.8 mW, run 17 (estimate)
      - not routed
      - ``power_mw``
    * - Static IR drop, ``VDD`` and ``VSS``
      - 1.20% (8.39 mV) and 1.13% (7.93 mV), run 17 (estimate)
-     - not routed
+     - 1.20% (8.39 mV) and 1.13% (7.92 mV), run 17 (estimate)
      - not routed
      - ``ir`` items ``drop/VDD``, ``drop/VSS``
 
 The clock skew in ``shift`` is held to the specification's figures for that mode, 90 ps at SS and 60 ps at FF.
 Sign-off of run 17 found the same 6.0 ps of hold slack at FF in ``shift`` as in ``func``, at column bank 3's write data.
 The worst setup path of run 17 runs from the crossbar's spine to lane 1's staging registers; the figure is marked as an estimate because sign-off marks every path that touches a macro so, and the macros' views are typical only.
-The figures come from ``signoff run signoff/lvcd.toml --record`` with ``--out build/signoff/lvcd.r17``, and the clock figures from ``make own-checks`` on the same database.
+The base's figures come from ``signoff run signoff/lvcd.toml --record`` with ``--out build/signoff/lvcd.r17c``, and its clock figures from ``make own-checks`` on the same database.
+Stepping B's come from ``signoff run signoff/lvcd_b.toml --record`` with ``--out build/signoff/lvcd_b.r17``, and its clock figures from ``make own-checks-b`` on the same database.
+Stepping B's worst setup path runs, as in the base, from the crossbar's spine to a lane's staging registers, and its worst hold at FF is at column bank 3's write data (7.5 ps, the same in ``shift``).
 
 
 Hand-off views
@@ -242,7 +245,7 @@ Each Liberty view is written in an OpenROAD session of its own, with one corner 
 The LEF and both Liberty views of each revision are kept in the repository, in ``views/lvcd/``, ``views/lvcd_b/`` and ``views/lvcd_b_flag/``, and each names the step that wrote it in its first line or its ``comment`` attribute.
 ``make keep-views``, ``make keep-views-b`` and ``make keep-views-b_flag`` copy them there from the build, and sign-off compares the kept views with the ones it has just built.
 The GDS, netlist and SPEF are built, never kept.
-No view is kept yet, because no revision of the current RTL has been routed.
+The base's and stepping B's views are kept from run 17; the flag revision's are kept once it has a final database.
 
 The views are timing and layout abstracts.
 The Liberty views model the ports only, and timing that reaches a queue or column macro rests on the macros' typical-only views.
@@ -255,12 +258,14 @@ Reading the views back
 A small top of the chip's own (``tests/cases/lvcd_integrator.v``) instantiates the block.
 OpenROAD loads it with the LEF and each Liberty view and checks that both name the same pins, and OpenSTA loads it with each Liberty view alone.
 In each session the budgets of ``lvcd_func.sdc`` are set on the top's ports against a clock whose registers see the edge at the block's mean insertion, and the worst setup and hold path of each port group is timed.
-OpenSTA then reads the netlist with each mode's SDC and the SPEF of the slow corner.
+OpenSTA then reads the netlist with each mode's SDC and the SPEF of the slow corner, and with ``lvcd_func.sdc`` and the SPEF of the fast corner.
 
 In run 17 (``make own-checks NUM_CORES=6`` on the final database after the last routed-database fixes) every group met its budget through the Liberty views.
 The netlist with ``lvcd_func.sdc`` and the SPEF gave 7.5 ps of setup and 32.5 ps of hold slack at SS, the sign-off figures.
 With ``lvcd_shift.sdc`` it gave 4,359.0 ps of setup and 33.7 ps of hold slack against sign-off's 32.5 ps at SS, because OpenSTA passes no clock edge through the lane clock gates while ``scan_en`` is held at 1, and so leaves the lane registers untimed in ``shift``.
 A chip that times ``shift`` flat in OpenSTA must time the lanes' scan paths some other way.
+
+Stepping B's views (``make own-checks-b`` on its final database of run 17) gave every figure of the table below within 0.3 ps, and its netlist gave 12.5 ps of setup and 32.5 ps of hold slack at SS with ``lvcd_func.sdc`` (sign-off's figures) and 4,310.0 ps and 33.7 ps with ``lvcd_shift.sdc``.
 
 .. list-table:: Worst slack through the Liberty views of run 17, in ps (estimates where a macro is on the path)
    :header-rows: 1
@@ -302,10 +307,54 @@ A chip that times ``shift`` flat in OpenSTA must time the lanes' scan paths some
      - 5365.1
      - 75.2
 
-Run 15's views left 52.3 ps of hold at FF at the worst row stream input (``s_axis_tdata[95]``) against 1.1 ps in that run's flat sign-off, so the Liberty views are optimistic for hold at the row stream inputs.
-Run 17's views give 69.4 ps (``s_axis_tlast``); the flat figure at that input on run 17 has not been read.
-The chip must therefore time hold at the row stream inputs flat, with the netlist and SPEF, or allow there for the 51 ps by which run 15's Liberty view was optimistic.
+The Liberty views carry no on-chip variation.
+They are written with the functional constraints loaded, derates included, but their port figures match the block's flat timing without its 5% derates far more closely than with them.
+``make read-views`` therefore also times the same port groups flat, with the netlist, the SPEF and ``lvcd_func.sdc`` at each corner.
+On run 17 (``make read-views NUM_CORES=3`` on the base's final views) the views read up to 71 ps more setup slack at SS and up to 39 ps more hold slack at FF at the block's inputs than the flat timing did:
 
+.. list-table:: Worst slack of run 17's base in ps, through the Liberty views and flat (estimates where a macro is on the path)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Port group
+     - Setup SS, views
+     - Setup SS, flat
+     - Hold FF, views
+     - Hold FF, flat
+   * - Row stream in
+     - 279.1
+     - 219.0
+     - 69.4
+     - 32.9
+   * - Row stream out (``s_axis_tready``)
+     - 232.9
+     - 252.9
+     - 139.8
+     - 118.0
+   * - Column stream out
+     - 259.8
+     - 281.1
+     - 74.6
+     - 59.6
+   * - Column stream in (``m_axis_tready``)
+     - 118.5
+     - 47.7
+     - 75.0
+     - 36.3
+   * - APB in
+     - 4734.6
+     - 4684.7
+     - 30.2
+     - 19.0
+   * - APB out
+     - 5245.7
+     - 5263.7
+     - 75.2
+     - 55.7
+
+With the derates set to 1 in a scratch copy of the flat session, the flat figures at the inputs came within 12 ps of the views' (column stream in 109.5 ps of setup at SS and 63.9 ps of hold at FF, for example), so the derate accounts for most of the difference there.
+The chip must time the block's ports flat, with the netlist and SPEF, or take the views with a margin of at least 71 ps for setup and 39 ps for hold at the ports.
+Run 15's views had shown the same optimism, 52.3 ps of hold at FF at the worst row stream input against 1.1 ps flat.
 
 Revisions
 =========
@@ -349,7 +398,7 @@ Scan and test
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` at 1.
 In functional use both must be tied or driven to 0.
 The scan flops have only an inverting output, and a chain can therefore invert between its ends.
-Run 15 has 8 chains of 1,928 flops, and the late changes add their flops to the existing chains.
+Run 17's base has 8 chains of 1,975 or 1,976 flops, and the late changes add their flops to the existing chains: stepping B's has 8 chains of 1,975 to 1,977 flops (15,807 scan flops, ``make own-checks-b``).
 
 
 Firmware rules

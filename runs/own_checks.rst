@@ -127,6 +127,16 @@ database, whose outline was sized from its own netlist, it failed as it should:
 The post-route ECO stage's new stop was seen on a copy of the stage whose swap-only exit was switched
 off, on run 14's routed database (runs/r17_base.rst).
 
+``make read-views`` also times the port groups flat, with the netlist, the SPEF and ``lvcd_func.sdc`` at
+SS and FF, and fails on a negative slack in any group. On a copy of run 17's base views whose
+``lvcd_func.sdc`` gives ``m_axis_tready`` an input budget of 500 ps in place of 400, it failed as it
+should:
+
+.. code-block:: text
+
+   column stream in   setup  m_axis_tready          u_packer.slot[178]$_DFFE_PP_/D      -52.3
+   FAIL column stream in: setup slack -52.3 ps against the block's budget
+
 Each own check of ``make signoff`` has a ``[[fault]]`` entry with ``release = true`` in
 ``signoff/lvcd.toml``. Since ``--release`` refuses ``--only``, the entries were run with the sign-off
 command's ``faults`` check from a copy of the configuration without the release flag, on copies of run

@@ -15,6 +15,46 @@ proc fail {message} {
   exit 1
 }
 
+set groups {
+  "row stream in" {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid}
+  "row stream out" {s_axis_tready}
+  "column stream out" {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}
+  "column stream in" {m_axis_tready}
+  "apb in" {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}
+  "apb out" {apb_prdata[*] apb_pready apb_pslverr}
+}
+
+# worst setup and hold path of each port group
+proc report_port_groups {groups} {
+  set failed 0
+  puts [format "%-18s %-6s %-22s %-22s %10s" group check from to "slack ps"]
+  dict for {group names} $groups {
+    set ports [get_ports $names]
+    set input [expr {[get_property [lindex $ports 0] direction] eq "input"}]
+    foreach side {max min} check {setup hold} {
+      if {$input} {
+        set paths [find_timing_paths -from $ports -path_delay $side]
+      } else {
+        set paths [find_timing_paths -to $ports -path_delay $side]
+      }
+      if {![llength $paths]} {
+        puts "FAIL $group: no $check path through the block's pins"
+        set failed 1
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      puts [format "%-18s %-6s %-22s %-22s %10.1f" $group $check \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $slack]
+      if {$slack < 0} {
+        puts "FAIL $group: $check slack [format %.1f $slack] ps against the block's budget"
+        set failed 1
+      }
+    }
+  }
+  return $failed
+}
+
 switch $::env(PART) {
   block {
     # abstract and timing model of the block under a top of the chip's own
@@ -118,14 +158,6 @@ switch $::env(PART) {
     }
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
-    set groups {
-      "row stream in" {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid}
-      "row stream out" {s_axis_tready}
-      "column stream out" {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}
-      "column stream in" {m_axis_tready}
-      "apb in" {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}
-      "apb out" {apb_prdata[*] apb_pready apb_pslverr}
-    }
     dict for {group names} $groups {
       foreach port [get_ports $names] {
         set name [get_full_name $port]
@@ -146,32 +178,7 @@ switch $::env(PART) {
     }
 
     # worst path of each port group
-    set failed 0
-    puts [format "%-18s %-6s %-22s %-22s %10s" group check from to "slack ps"]
-    dict for {group names} $groups {
-      set ports [get_ports $names]
-      set input [expr {[get_property [lindex $ports 0] direction] eq "input"}]
-      foreach side {max min} check {setup hold} {
-        if {$input} {
-          set paths [find_timing_paths -from $ports -path_delay $side]
-        } else {
-          set paths [find_timing_paths -to $ports -path_delay $side]
-        }
-        if {![llength $paths]} {
-          puts "FAIL $group: no $check path through the block's pins"
-          set failed 1
-          continue
-        }
-        set path [lindex $paths 0]
-        set slack [get_property $path slack]
-        puts [format "%-18s %-6s %-22s %-22s %10.1f" $group $check \
-          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $slack]
-        if {$slack < 0} {
-          puts "FAIL $group: $check slack [format %.1f $slack] ps against the block's budget"
-          set failed 1
-        }
-      }
-    }
+    set failed [report_port_groups $groups]
     if {$failed} {
       exit 1
     }
@@ -189,6 +196,11 @@ switch $::env(PART) {
     read_spef $views/lvcd_$corner.spef
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
+
+    # flat figures of the port groups, against those through the Liberty views
+    if {$::env(MODE) eq "func" && [report_port_groups $groups]} {
+      exit 1
+    }
   }
   default {
     error "unknown part $::env(PART)"

@@ -51,30 +51,41 @@ Figures name their run. Run 15's come from commit "Post-route ECO stage: thresho
 the extracted route first" on run 14's route, run 17's up to the global route from commit "Clock tree: each SRAM clock hung in a lead window", its detailed route from commit "Post-route ECO: a slew that no threshold-voltage swap mends has its loads split among new buffers", its post-route ECO from commit "Post-route ECO: endpoints under 4 ps of hold at the fast corner take delay buffers in the repair, which now leaves no hold miss", its last fixes, final database, views and own checks from commit "Routed-database fixes: the marker is mended by moving net23583's M3 wire one track, checked before and after by the router's checker, and column bank 2's input path takes two LVT cells; the stage runs in under a minute instead of a whole-die detailed route", its sign-off run from commit "Pending list: the routing and drc rows leave it, since sign-off of the mended route found nothing under them (the corner-spacing marker is gone)", stepping B's route from commit "Routed-database fixes: ...", and the bench figures from
 commit "Bench: every latency case held to 20 cycles with no listed miss".
 
-| Target | Specification | Measured | Source | State |
+| Target | Specification | Base | Stepping B | B with flag |
 |---|---|---|---|---|
-| Input rate, sustained workload | 16 bytes a cycle | 16.000 | bench run `test=workload`, RTL | met |
-| Output rate, sustained workload | 4 values a cycle | 4.000 | bench run `test=workload`, RTL | met |
-| Batch-to-output latency | at most 20 cycles | 19 in the nine-item case with 15 bytes kept, 18 with 16, every lane | bench run `test=latency`, RTL | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (second draw 29 of 30) | `make function` | met |
-| Coverage | 90% of lines and branches | 100% of lines, 314 of 317 branches | `make function` | met |
-| Core clock, setup at SS with OCV | 1.0 GHz | run 17: WNS +7.5 ps in func, +4.35 ns in shift | run 17 sign-off | met on run 17 (estimate) |
-| Hold at SS and FF | no violation | run 17: +6.0 ps at FF and +32.5 ps at SS, both modes | run 17, sign-off | met on run 17 |
-| Slew | Liberty's limits | run 17: no pin over | run 17, sign-off | met on run 17 |
-| Cells | about 50,000 planned at eight lanes, corrected to about 135,000 at six (specification, section Size) | 135,176 at synthesis, 134,195 placed, 2,916 of them hold buffers | run 17, sign-off and `scripts/hold_buffers.py` | at the corrected plan |
-| Lanes | 6 to 8 | 6 | runs 2 and 3 | set from the cell count |
-| Utilization at floorplan | 46% at RTL freeze | 46.40% of the fixed core | run 17, `scripts/check_floorplan.py` | within one point |
-| Outline | 1.5:1, long edge south, at most 70,125 um2 | 324.324 x 216.216 um, 70,124.0 um2, fixed | run 17 | met |
-| Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | run 17, `scripts/check_floorplan.py` | met |
-| Scan | 8 chains, balanced within 5% | 8 chains of 1,975 or 1,976 flops after the restitch | run 17, clock-tree stage | met |
-| Clock skew at port registers | func 30 ps; shift 90 ps at SS, 60 at FF (specification, section Clock tree) | run 17: func 17.3 ps, shift 54.7 ps at SS and 43.0 ps at FF | run 17, `scripts/clock_report.tcl` | met on run 17 |
-| Clock insertion at port registers | at most 450 ps at SS | run 17: 402.5 ps | run 17, `scripts/clock_report.tcl` | met on run 17 |
-| SRAM clock lead | inside each macro's window | run 17: 10 of 10 inside; column bank 2 at 27.0 ps in 14.2 to 30.6 ps after the two LVT swaps (input setup slack 13.5 ps) | run 17, `scripts/clock_report.tcl` | met on run 17 |
-| SLVT share | at most 25% of cells | run 17: 0% (LVT and RVT only) | run 17, `scripts/check_floorplan.py --final` | met on run 17 |
-| Static IR drop | within 3% per rail | run 17: 1.20% on VDD (8.39 mV), estimate | run 17, sign-off | met on run 17 |
-| Routing | signals M1 to M7, no violation | run 17: M2 to M7, no marker in sign-off's routing and drc checks after the last fixes (one corner-spacing marker on M3 before them) | run 17, sign-off | met on run 17 |
-| Stepping B | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included (single-tag rate 2.000 fields a cycle, split group of case C1); on run 17's signed-off route: 132 patch cells and 2 delay buffers added, none moved; final database setup +12.5 ps at SS, hold +7.5 ps at FF; views kept | bench, `flow/eco/patch.py`, `make eco-b` | met: SIGNOFF PASS, 134 added, 0 moved |
-| B with overlong flag | signs off, at most 200 cells added and 400 moved | bench passes, the catch-up case included; patch adds 174 cells (31 flops, 134 gates, 9 inverters) and moves none on B's global route | bench, `flow/eco/patch.py` | not routed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lvcd.r17c`) | SIGNOFF PASS, 30 checks (`lvcd_b.r17`) | not yet run (routed ECO in progress) |
+| Input rate, sustained workload | 16 bytes a cycle | 16.000 | 16.000 | passes |
+| Output rate, sustained workload | 4 values a cycle | 4.000 | 4.000 | passes |
+| Batch-to-output latency | at most 20 cycles | 19 (nine-item case with 15 bytes kept) | 19 | passes |
+| Single-tag rate, fields of 3 and 2 bytes | at least 1.95 fields a cycle in stepping B | 1.500 with stepping B's testbench, not a target | 2.000 | passes |
+| Mutants | 85%, 70% in control | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | not yet run |
+| Coverage | 90% of lines and branches | 100% of lines, 314 of 317 branches | 100% of lines, 314 of 317 branches | not yet run |
+| Setup at SS with OCV, func | 1.0 GHz, no violation | +7.5 ps (estimate) | +12.5 ps (estimate) | +8.5 ps on the new paths at global route |
+| Hold at SS and FF | no violation | +6.0 ps at FF, +32.5 ps at SS | +7.5 ps at FF, +32.5 ps at SS | not routed |
+| Shift mode setup at SS | no violation | +4.35 ns | +4.30 ns | not routed |
+| Slew and load | Liberty's limits | 0.294 of 0.32 ns, 15.7 of 23.04 fF | 0.305 of 0.32 ns, 15.7 of 23.04 fF | not routed |
+| Cells added and moved by the change | at most 200 and 400 | not applicable | 134 (132 and 2 delay buffers), 0 | 174 by the patch (31 flops, 134 gates, 9 inverters), 0; routed ECO not counted yet |
+| Cells placed | about 135,000 at six lanes (specification, section Size) | 134,195 (2,916 hold buffers) | 134,243 | not routed |
+| Outline | 1.5:1, long edge south, at most 70,125 um2 | 324.324 x 216.216 um, 70,124.0 um2 | same (frozen) | same (frozen) |
+| Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | same (frozen) | same (frozen) |
+| Scan | 8 chains, balanced within 5% | 8 of 1,975 or 1,976 flops | 8 of 1,975 to 1,977 flops | 8 of 1,975 to 1,977 flops at the patch |
+| Clock skew at port registers | func 30 ps; shift 90 ps at SS, 60 at FF | 17.3 ps; 54.7 and 43.0 ps | 16.3 ps; 55.4 and 43.5 ps | not routed |
+| Clock insertion at port registers | at most 450 ps at SS | 402.5 ps | 402.6 ps | not routed |
+| SRAM clock lead | inside each macro's window | 10 of 10 inside | 10 of 10 inside | not routed |
+| SLVT share | at most 25% of cells | 0% | 0% | not routed |
+| Static IR drop | within 3% per rail | 1.20% on VDD (estimate) | 1.20% on VDD (estimate) | not routed |
+| Routing | signals M1 to M7, no violation | M2 to M7, no marker | M2 to M7, no marker | not routed |
+| Lanes | 6 to 8 | 6 | 6 | 6 |
+| Utilization at floorplan | 46% at RTL freeze | 46.40% of the fixed core | not applicable | not applicable |
+
+Every revision's figures come from run 17. The sign-off figures are those of `signoff run` with `--record`
+in `build/signoff/lvcd.r17c` (base, commit "Pending list: the routing and drc rows leave it, ..."),
+`build/signoff/lvcd_b.r17` (stepping B, commit "Stepping B record: the project's own checks pass on its
+final database, ...") and no sign-off run of the flag revision yet. Clock, scan, SLVT and floorplan figures come from
+`make own-checks`, `make own-checks-b` and `make own-checks-b_flag` on the same final databases
+(`scripts/clock_report.tcl`, `scripts/check_floorplan.py`). The bench figures on the base RTL come from
+commit "Bench: every latency case held to 20 cycles with no listed miss" as well. Stepping B's mutant
+survivors are listed below.
 
 Every open item of the sign-off command stands in `signoff/pending` with its reason. Run records and the
 table of runs are in `runs/`. The macro timing views are typical only and are derated by 10%, so every
