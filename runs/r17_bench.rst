@@ -358,6 +358,131 @@ instead of 30 left at most 2 read-backs in any lane, in the base as well, becaus
 reaches the write word during the slow rows or after row 200. The case is therefore reached in every
 revision only while the lane's timing stays as it is on the RTL of run 17.
 
+Survivors in the revisions
+--------------------------
+
+Stepping B's sign-off run passed its mutants check at 28 of 30 in the default draw, with two survivors
+on lines that the base shares. A rerun on a fresh copy of the revision gave the same two, and the flag
+revision, run on its own RTL with the same bench, gave them as well::
+
+   survivor 5 (all): rtl/lvcd_column_buffer_arbiter.sv:56: bit 0 of the value after 'eligible <= eligible_next;' inverted, in the logic of u_column_buffer.gen_bank[0].u_arbiter.eligible (Yosys's $mux, pin Y, bit 0 of 6)
+   survivor 24 (all): rtl/lvcd_lane_decode.sv:43: bit 2 of a constant inverted in 'mask[i] ? bytes[8*i +: 7] : 7'd0', in the logic of gen_lane[4].u_lane.u_decode.delta_first (Yosys's $mux, pin A, bit 2 of 7)
+
+Mutant 5 sets lane 0's eligibility on bank 0 at every write and inverts it in every cycle without
+one. Lane 0 then wins the first write after a release only when that write comes an odd number of
+cycles after the bank's previous write. Stepping B accepts the rows of ``test=stall`` in other cycles
+than the base. Both bank 0 checks fell 2,426 and 2,428 cycles after the previous write, so the two extra
+cycles of the third release no longer gave the other parity.
+
+The parity is now set by the program of stepping B. The round-robin part of ``test=stall`` has four
+passes, with lanes 2, 3, 2 and 3 alone, so each half is checked twice. The lone lane's batch is made of
+1-byte fields and takes the same cycles in every pass. A sink command that waits for its last beat sets
+the hold to 2,400 cycles in the first pass of each half and to 2,401 in the second. The bench records
+the gap before each checked write. A new program record at the end of the passes fails unless every
+bank was checked after an even and after an odd gap, so a later change of the timing fails the run
+instead of losing the check. The rows that every lane takes in the passes are now 1-byte fields too,
+which keeps the program at 7,938 of its 8,192 records (7,687 before).
+
+.. list-table:: Cycles from a bank's previous write to its first write after the release, stepping B
+   :header-rows: 1
+
+   * - Bank
+     - Before
+     - After, first pass of the half
+     - After, second pass of the half
+   * - 0
+     - 2,426 and 2,428
+     - 2,444
+     - 2,445
+   * - 1
+     - 2,424 and 2,426
+     - 2,442
+     - 2,443
+   * - 2
+     - 2,423
+     - 2,442
+     - 2,443
+   * - 3
+     - 2,425
+     - 2,444
+     - 2,445
+
+The flag revision shows the same gaps. In a scratch copy of stepping B's RTL with the toggling bit,
+``test=stall`` fails with::
+
+   BENCH FAIL bank 0: lane 0 written first after the release, round robin from lane 2 gives lane 4 (test stall, cycle 20436)
+
+The mutant run of the command fails the same way at cycle 20437 in both revisions. With the one-cycle
+delay removed in a scratch copy of the cases, the unmutated RTL fails the new record in every bank::
+
+   BENCH FAIL bank 0: round robin checked only after even gaps since the last write (test stall, cycle 25769)
+
+The new passes leave each lane's queue at another byte offset, which moves the catch-up passes behind
+them. Stepping B and the flag revision now read back 13, 16, 15, 16, 16 and 14 words in lanes 0 to 5
+(20, 21, 16, 21, 15 and 15 before), against the floor of 12. The display of section Catch-up coverage
+point, in a scratch copy of the lane queue, counted the catch-up case 5, 7, 6, 7, 7 and 5 times. The
+other kind gives at most 9, so the floor still needs the catch-up case in every lane. The base program
+is unchanged.
+
+Mutant 24 changes no output and cannot be caught. The multiplexer forms the group of byte 0 of the
+first varint of a pair and is selected by ``first_mask[0]``. That register is loaded from
+``through(first_end)`` at every ``advance``. ``varint_end`` marks exactly one byte for any continuation
+bits (the first with bit 7 clear, else the fifth), so bit 0 is set from the first load on. Reset sets
+``advance``, so the load takes place during reset. Bit 0 is clear only before it, while ``delta_valid``
+and ``value_valid`` are 0, so the altered delta reaches no running sum, assembly register or output
+word. The decoder is the same RTL in the base and in stepping B. The base's proof settled the mutant,
+but stepping B's whole-design proof ended undecided within its time limit. A scratch miter of the
+decoder alone against a copy with the mutation, with every port free from a start of zeros and the
+command's ABC script, gave ``Networks are equivalent`` in 19 s. For the flag revision, whose decoder
+adds only the overlong detection, it took 16 s. The same miter with the constant moved to byte 1 gave
+``Output 0 of miter "bad/miter" was asserted in frame 5``. The mutant stays a survivor of both
+revisions, listed in the pending list (row ``bench_mutant_delta_first``).
+
+.. code-block:: text
+
+   make eco-source-b eco-source-b_flag
+   signoff run signoff/lvcd_b.toml --only bench,mutants -j 3 --out build/signoff/b_mut0
+   signoff run signoff/lvcd_b_flag.toml --only bench,mutants -j 3 --out build/signoff/bflag_mut0
+   make eco-source-b eco-source-b_flag
+   signoff run signoff/lvcd_b.toml --only bench,mutants -j 3 --out build/signoff/b_mut1
+   signoff run signoff/lvcd_b_flag.toml --only bench,mutants -j 3 --out build/signoff/bflag_mut1
+   signoff run signoff/lvcd.toml --only bench -j 3 --out build/signoff/base_bench
+
+The first two runs used the bench patches before the change. Both bench patches were made again from
+clean copies and apply without offset. The RTL of both revisions is the same as before, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Mutants, stepping B, default draw
+     - 28 of 30
+     - 29 of 30
+   * - Mutants, stepping B, control logic
+     - 20 of 20
+     - 20 of 20
+   * - Mutants, flag revision, default draw
+     - 28 of 30
+     - 29 of 30
+   * - Mutants, flag revision, control logic
+     - 20 of 20
+     - 20 of 20
+   * - Bench items passed, stepping B and flag revision
+     - 16 of 16 each
+     - 16 of 16 each
+   * - Bench items passed, base
+     - 16 of 16
+     - 16 of 16
+   * - ``test=stall`` records, stepping B
+     - 7,687
+     - 7,938
+
+Coverage and the second draw were not run on either revision. The new record's branch for a bank
+that was never checked was not seen to fail. The base keeps its two bank 0 checks and the timing that
+they rest on. Stepping B's catch-up margin is now one word in lane 0 (13 against the floor of 12).
+
 Open
 ----
 

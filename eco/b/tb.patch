@@ -19,7 +19,15 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
    localparam logic [7:0] OP_APB_WRITE = 8'h10;
    localparam logic [7:0] OP_APB_READ = 8'h11;
    localparam logic [7:0] OP_WAIT_ROWS = 8'h12;
-@@ -62,6 +67,7 @@
+@@ -43,6 +48,7 @@
+   localparam logic [7:0] OP_EXPECT_ROTATION = 8'h0F;
+   localparam logic [7:0] OP_MARK_READ_BACKS = 8'h1A;
+   localparam logic [7:0] OP_EXPECT_READ_BACKS = 8'h1B;
++  localparam logic [7:0] OP_EXPECT_ROTATION_GAPS = 8'h1C;
+   localparam logic [7:0] OP_REPEAT = 8'h30;
+   localparam logic [7:0] OP_END = 8'h3F;
+ 
+@@ -62,6 +68,7 @@
    localparam logic [11:0] ADDRESS_ROWS = 12'h008;
    localparam logic [11:0] ADDRESS_BATCHES = 12'h00C;
    localparam logic [11:0] ADDRESS_DROPPED = 12'h010;
@@ -27,7 +35,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
  
    localparam int CORE_RESET_LENGTH = 8;
    localparam int APB_RESET_LENGTH = 4;
-@@ -170,6 +176,7 @@
+@@ -170,6 +177,7 @@
    int source_segment_queue [$];
    bit source_busy;
    bit source_mark;
@@ -35,7 +43,18 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
    int source_percent;
    int beats_in;
    int bytes_in;
-@@ -221,6 +228,10 @@
+@@ -197,8 +205,10 @@
+   // column bank write order
+   int bank_last_lane [BANKS];
+   int unsigned bank_writes_seen [BANKS];
++  int bank_write_cycle [BANKS];
+   bit [BANKS-1:0] rotation_armed;
+   logic [LANES-1:0] rotation_lanes;
++  bit [1:0] rotation_gaps [BANKS];
+ 
+   // queue words read back at the macro edge after their write
+   int unsigned queue_accesses_seen [LANES];
+@@ -221,6 +231,10 @@
    int rate_bytes_base;
    int rate_bytes_end;
    int rate_beats;
@@ -46,7 +65,39 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
  
    // apb master
    int apb_state;
-@@ -558,6 +569,7 @@
+@@ -439,11 +453,13 @@
+   task automatic watch_banks();
+     int lane;
+     int expected;
++    int gap;
+     logic [LANES-1:0] lanes;
+     for (int n = 0; n < BANKS; n++) begin
+       if (core_reset_active) begin
+         bank_last_lane[n] = LANES - 1;
+         bank_writes_seen[n] = lvcd_mem_pkg::column_writes[n];
++        bank_write_cycle[n] = cycle;
+         rotation_armed[n] = 0;
+       end else if (lvcd_mem_pkg::column_writes[n] != bank_writes_seen[n]) begin
+         lane = int'(lvcd_mem_pkg::column_write_address[n][7:5]);
+@@ -453,6 +469,9 @@
+             lanes[l] = rotation_lanes[l] && l % 2 == n % 2;
+           end
+           expected = rotation_winner(bank_last_lane[n], lanes);
++          gap = cycle - bank_write_cycle[n];
++          rotation_gaps[n][gap % 2] = 1;
++          $display("bank %0d: first write after the release, %0d cycles after the last one", n, gap);
+           if (lane != expected) begin
+             fail($sformatf("bank %0d: lane %0d written first after the release, round robin from lane %0d gives lane %0d",
+                            n, lane, bank_last_lane[n], expected));
+@@ -460,6 +479,7 @@
+         end
+         bank_last_lane[n] = lane;
+         bank_writes_seen[n] = lvcd_mem_pkg::column_writes[n];
++        bank_write_cycle[n] = cycle;
+       end
+     end
+   endtask
+@@ -558,6 +578,7 @@
          s_axis_tkeep = entry[143:128];
          s_axis_tlast = entry[144];
          source_mark = entry[145];
@@ -54,7 +105,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
          source_busy = 1;
        end
        break;
-@@ -644,6 +656,15 @@
+@@ -644,6 +665,15 @@
          bytes_in += fired_bytes;
          progress_cycle = cycle;
          source_busy = 0;
@@ -70,7 +121,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
          if (source_mark) begin
            source_mark = 0;
            latency_mark_cycle = cycle;
-@@ -878,6 +899,7 @@
+@@ -878,6 +908,7 @@
      logic [31:0] batches;
      logic [31:0] dropped;
      logic [31:0] status;
@@ -78,7 +129,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
      logic [3:0] status_expected;
  
      // samples are at most 16 pclk cycles old
-@@ -886,6 +908,7 @@
+@@ -886,6 +917,7 @@
      apb_read(ADDRESS_BATCHES, batches);
      apb_read(ADDRESS_DROPPED, dropped);
      apb_read(ADDRESS_STATUS, status);
@@ -86,7 +137,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
      status_expected = {entry[97], entry[96], 1'b0, entry[98]};
      if (rows != entry[31:0]) begin
        fail($sformatf("ROWS %0d, expected %0d", rows, entry[31:0]));
-@@ -899,6 +922,9 @@
+@@ -899,6 +931,9 @@
      if (status[3:0] != status_expected) begin
        fail($sformatf("STATUS %b, expected %b", status[3:0], status_expected));
      end
@@ -96,7 +147,26 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
    endtask
  
    task automatic execute(input logic [159:0] entry);
-@@ -998,6 +1024,21 @@
+@@ -991,6 +1026,18 @@
+           end
+         end
+       end
++      OP_EXPECT_ROTATION_GAPS: begin
++        // the round-robin state may change while a bank is idle, so each bank is checked after an even
++        // and after an odd number of cycles since its last write
++        for (int n = 0; n < BANKS; n++) begin
++          if (entry[n] && rotation_gaps[n] == 2'b00) begin
++            fail($sformatf("bank %0d: no round-robin check after a release", n));
++          end else if (entry[n] && rotation_gaps[n] != 2'b11) begin
++            fail($sformatf("bank %0d: round robin checked only after %s gaps since the last write", n,
++                           rotation_gaps[n][0] ? "even" : "odd"));
++          end
++        end
++      end
+       OP_LATENCY_BOUND: begin
+         // a case may be held tighter than the specification's bound, never looser
+         if (int'(entry[31:0]) > LATENCY_BOUND) begin
+@@ -998,6 +1045,21 @@
          end
          latency_bound = int'(entry[31:0]);
        end
@@ -118,7 +188,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
        OP_APB_WRITE: begin
          apb_write(entry[43:32], entry[31:0], entry[64]);
        end
-@@ -1145,13 +1186,13 @@
+@@ -1145,13 +1207,13 @@
      int handle;
      string name;
      stem = test_name;
@@ -134,7 +204,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
      handle = $fopen(name, "r");
      if (handle == 0) begin
        fail($sformatf("no vectors for test %s", test_name));
-@@ -1159,7 +1200,7 @@
+@@ -1159,7 +1221,7 @@
      end
      $fclose(handle);
      $readmemh(name, program_memory);
@@ -143,7 +213,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
      if (program_memory[0][159:152] != OP_HEADER) begin
        fail("program vectors have no header");
        finish_run();
-@@ -1215,6 +1256,7 @@
+@@ -1215,6 +1277,7 @@
      source_segment_queue.delete();
      source_busy = 0;
      source_mark = 0;
@@ -151,7 +221,18 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
      source_percent = 100;
      beats_in = 0;
      bytes_in = 0;
-@@ -1250,6 +1292,10 @@
+@@ -1237,6 +1300,10 @@
+     previous_last = 1'b0;
+     rotation_armed = '0;
+     rotation_lanes = '0;
++    for (int n = 0; n < BANKS; n++) begin
++      bank_write_cycle[n] = 0;
++      rotation_gaps[n] = '0;
++    end
+     latency_armed = 0;
+     latency_mark_cycle = 0;
+     latency_count = 0;
+@@ -1250,6 +1317,10 @@
      rate_bytes_base = 0;
      rate_bytes_end = 0;
      rate_beats = 0;
@@ -173,7 +254,15 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  OP_APB_WRITE = 0x10
  OP_APB_READ = 0x11
  OP_WAIT_ROWS = 0x12
-@@ -59,6 +60,7 @@
+@@ -51,6 +52,7 @@
+ OP_EXPECT_ROTATION = 0x0F
+ OP_MARK_READ_BACKS = 0x1A
+ OP_EXPECT_READ_BACKS = 0x1B
++OP_EXPECT_ROTATION_GAPS = 0x1C
+ OP_REPEAT = 0x30
+ OP_END = 0x3F
+ 
+@@ -59,6 +61,7 @@
  
  BEAT_LAST = 0x01
  BEAT_MARK = 0x02
@@ -181,7 +270,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  
  HEADER_RATE = 0x01
  HEADER_LATENCY = 0x02
-@@ -81,8 +83,8 @@
+@@ -81,8 +84,8 @@
  ADDRESS_OVERLONG = 0x080
  MAP_MASK = 0x8000077F
  
@@ -192,7 +281,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  
  
  def record(op, flags=0, arg=0, data=0):
-@@ -192,11 +194,11 @@
+@@ -192,11 +195,11 @@
              self.output_beats += len(beats)
  
      # row stream
@@ -206,7 +295,13 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
          self.emit(record(OP_BEAT, flags, keep, value))
          self.model.beat(data, keep, last)
          self.input_beats += 1
-@@ -252,6 +254,9 @@
+@@ -249,9 +252,15 @@
+         mask = sum(1 << lane for lane in lanes)
+         self.emit(record(OP_EXPECT_ROTATION, data=(half << 32) | mask))
+ 
++    def expect_rotation_gaps(self, banks):
++        self.emit(record(OP_EXPECT_ROTATION_GAPS, data=sum(1 << bank for bank in banks)))
++
      def latency_bound(self, cycles):
          self.emit(record(OP_LATENCY_BOUND, data=cycles))
  
@@ -216,7 +311,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
      # register file
      def apb_write(self, address, value, error=False, nosync=False):
          data = (int(error) << 64) | (address << 32) | value
-@@ -682,6 +687,8 @@
+@@ -682,6 +691,8 @@
      run.check()
  
      split_group(run, [tag for tag in range(1, 128) if tag not in tags][1], SPLIT_GATE_EDGES)
@@ -225,7 +320,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
      return run
  
  
-@@ -712,6 +719,68 @@
+@@ -712,6 +723,68 @@
      run.check()
  
  
@@ -294,7 +389,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  def register_checks(run):
      run.apb_read(ADDRESS_CTRL, 0, 0x3)
      run.apb_read(ADDRESS_STATUS, 0, 0xF)
-@@ -904,9 +973,33 @@
+@@ -904,9 +977,33 @@
          run.send(stream, last=False, sizes=lambda: rng.choice([16, 16, 3, 7, 11]))
      run.beat([], 0, last=True)
      run.check()
@@ -328,3 +423,69 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  # column stream stalled while short batches arrive, some under an empty map
  def stall_run(lanes):
      run = Run("stall", lanes, 71)
+@@ -921,10 +1018,10 @@
+     run.sink(100, hold=6000)
+     run.mark_stall()
+ 
+-    def rows(count, tags):
++    def rows(count, tags, lengths=(1, 1, 2)):
+         stream = []
+         for _ in range(count):
+-            stream.extend(row_bytes([(tag, random_varint(rng, rng.choice([1, 1, 2]))) for tag in tags]))
++            stream.extend(row_bytes([(tag, random_varint(rng, rng.choice(lengths))) for tag in tags]))
+         return stream
+ 
+     run.send(rows(128, [0x41, 0x42]), last=False)
+@@ -943,22 +1040,27 @@
+     if remaining:
+         run.send(rows(remaining, [0x41, 0x43]), last=True)
+     everyone = make_map([(0x44 + lane, lane) for lane in range(lanes)], rng=rng)
+-    # The third release holds the column stream two cycles longer, which puts it at the other parity of
+-    # its banks' idle cycles than the first, so that a round-robin state that changes while a bank is idle
+-    # is checked both ways.
+-    for alone, hold in ((2, 2500), (3, 2500), (2, 2502)):
++    # A bank's round-robin state may change while the bank is idle, so each bank is checked once after
++    # an even and once after an odd number of cycles since its last write. The lone lane's rows of 1-byte
++    # fields take the same cycles in every pass, the release is timed from their last beat, and the
++    # second pass of each half releases one cycle later.
++    checked = set()
++    for alone, delay in ((2, 0), (3, 0), (2, 1), (3, 1)):
+         run.write_map(make_map([(0x44 + alone, alone)], rng=rng))
+         run.commit()
+         run.write_map(everyone)
+-        run.sink(100, hold=hold)
+-        run.send(rows(ROWS_PER_BATCH, [0x44 + alone]), last=True)
++        run.sink(100, hold=2500)
++        run.send(rows(ROWS_PER_BATCH, [0x44 + alone], (1,)), last=True)
++        run.sink(100, hold=ROTATION_RELEASE + delay, nosync=False)
+         run.commit()
+         half = (run.model.rows_completed // ROWS_PER_BATCH + 1) % 2
+-        run.send(rows(ROWS_PER_BATCH + 20, [0x44 + lane for lane in range(lanes)]), last=False)
++        checked |= {2 * half, 2 * half + 1}
++        run.send(rows(ROWS_PER_BATCH + 20, [0x44 + lane for lane in range(lanes)], (1,)), last=False)
+         run.wait_clk(300)
+         run.expect_rotation(half, range(lanes))
+-        run.send(rows(ROWS_PER_BATCH - 20, [0x44 + lane for lane in range(lanes)]), last=True)
++        run.send(rows(ROWS_PER_BATCH - 20, [0x44 + lane for lane in range(lanes)], (1,)), last=True)
+         run.drain()
++    run.expect_rotation_gaps(checked)
+     run.check()
+ 
+     # each lane falls a few queue words behind its byte packer and then catches up while fields still arrive
+@@ -971,10 +1073,14 @@
+     return run
+ 
+ 
++# cycles from the last beat of the lone lane's batch to the release of the column stream
++ROTATION_RELEASE = 2400
++
++
+ # Each lane must read back at least this many queue words at the edge after their write in its three
+ # catch-up passes. The count also holds the words of a ring half freed at the write edge, about half of
+-# it. On the RTL of run 17 the floor equals the most of those that one lane gave and lies three below
+-# the fewest read-backs of a lane, in every revision.
++# it. On the RTL of run 17 the floor lies three above the most of those that one lane gave and one
++# below the fewest read-backs of a lane.
+ CATCH_UP_READ_BACKS = 12
+ 
+ 
