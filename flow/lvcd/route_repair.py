@@ -35,6 +35,12 @@ tcl("set_propagated_clock [all_clocks]")
 db = design.getDb()
 block = design.getBlock()
 
+
+def find_inst(name):
+    # the timer's names drop the escapes that the database keeps before brackets
+    return block.findInst(name) or block.findInst(name.replace("[", "\\[").replace("]", "\\]"))
+
+
 # changes chosen by the threshold-voltage stage on the extracted route
 swaps = []
 split = []
@@ -45,13 +51,13 @@ with open(f"{results}/5_4_changes.txt") as changes:
         words = line.split()
         if len(words) == 2 and words[0] == "hold_floor":
             hold_floor = float(words[1])
-        elif (len(words) == 4 and words[0] == "hold" and block.findInst(words[1]) is not None
-              and block.findInst(words[1]).findITerm(words[2]) is not None and words[3].isdigit()):
-            holds.append((block.findInst(words[1]).findITerm(words[2]), int(words[3])))
-        elif len(words) == 2 and words[0] == "split" and block.findInst(words[1]) is not None:
-            split.append(block.findInst(words[1]))
-        elif len(words) == 3 and words[0] == "swap" and block.findInst(words[1]) and db.findMaster(words[2]):
-            swaps.append((block.findInst(words[1]), db.findMaster(words[2])))
+        elif (len(words) == 4 and words[0] == "hold" and find_inst(words[1]) is not None
+              and find_inst(words[1]).findITerm(words[2]) is not None and words[3].isdigit()):
+            holds.append((find_inst(words[1]).findITerm(words[2]), int(words[3])))
+        elif len(words) == 2 and words[0] == "split" and find_inst(words[1]) is not None:
+            split.append(find_inst(words[1]))
+        elif len(words) == 3 and words[0] == "swap" and find_inst(words[1]) and db.findMaster(words[2]):
+            swaps.append((find_inst(words[1]), db.findMaster(words[2])))
         else:
             fail(f"unparsed line in 5_4_changes.txt: {line.strip()}")
 if not (split or holds) or hold_floor is None:
