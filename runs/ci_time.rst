@@ -188,3 +188,6 @@ already has, ..." passed in 2,047 s beside the own checks and the first sign-off
 route (8 threads). A clean clone of commit "Records: stepping B routed on the mended base (3,461 nets,
 88 min, no violation) and its repair's stop on a taken name; integration notes read the Liberty views
 of run 17" passed in 2,093 s beside the second sign-off run (8 threads).
+
+A clean clone of commit "Stepping B bench: round-robin passes at both parities of the bank gap, ..."
+passed in 1,598 s beside the flag revision's detailed route and its post-route ECO stage (8 threads).
