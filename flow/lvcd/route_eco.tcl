@@ -224,9 +224,19 @@ if {$setup >= 0 && $left == 0 && $capacitance == 0 && [llength $hold_short] == 0
   }
   eco_info "[llength $swaps] cells take another threshold voltage"
 
-  # split loads and hold buffers are placed and routed in a session of their own, which
-  # checks the result and leaves no hold miss
-  if {[llength $::split] > 0 || [llength $holds] > 0} {
+  # split loads, hold buffers and cells of another width are placed and routed in a session
+  # of their own, which checks the result and leaves no hold miss
+  set resized 0
+  foreach swap $swaps {
+    lassign $swap name master
+    set old [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+    set new [[ord::get_db] findMaster $master]
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      eco_info "$name takes $master of another width than [$old getName]"
+      incr resized
+    }
+  }
+  if {[llength $::split] > 0 || [llength $holds] > 0 || $resized > 0} {
     set out [open $::env(RESULTS_DIR)/5_4_changes.txt w]
     foreach swap $swaps {
       puts $out "swap [join $swap]"

@@ -60,8 +60,13 @@ with open(f"{results}/5_4_changes.txt") as changes:
             swaps.append((find_inst(words[1]), db.findMaster(words[2])))
         else:
             fail(f"unparsed line in 5_4_changes.txt: {line.strip()}")
-if not (split or holds) or hold_floor is None:
-    fail("no driver to split, no hold pin or no hold floor in 5_4_changes.txt")
+
+# the resizer's threshold-voltage moves can pick a variant of another width (BUFx5_ASAP7_75t_R
+# to BUFx6f_ASAP7_75t_L), so such a cell is legalized with the new buffers
+resized = [inst for inst, master in swaps
+           if (master.getWidth(), master.getHeight()) != (inst.getMaster().getWidth(), inst.getMaster().getHeight())]
+if not (split or holds or resized) or hold_floor is None:
+    fail("no driver to split, no hold pin, no resized cell or no hold floor in 5_4_changes.txt")
 
 
 def center(iterm):
@@ -166,7 +171,9 @@ for number, (load, count) in enumerate(holds, next_number("eco_hold_", "_0")):
     load.connect(net)
     info(f"{name}: {count} delay buffers ahead of {load.getInst().getName()}/{load.getMTerm().getName()}")
 tcl("global_connect")
-created_names = {inst.getName() for inst in created}
+for inst in resized:
+    info(f"{inst.getName()} takes {inst.getMaster().getName()} of another width and is legalized again")
+created_names = {inst.getName() for inst in created + resized}
 held = [inst for inst in block.getInsts() if inst.getPlacementStatus() == "PLACED"
         and inst.getName() not in created_names]
 for inst in held:
@@ -206,6 +213,9 @@ info(f"{len(swaps)} threshold voltage swaps, {len(created)} new buffers ({sum(c 
 tcl(f"detailed_route -output_drc {reports}/5_4_route_repair_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1")
 for name, saved in guides.items():
     restore_guides(block.findNet(name), saved)
+
+# the route is kept ahead of the checks, which can stop the stage after an hour of routing
+tcl(f"write_db {results}/5_4_route_repair_routed.odb")
 unrouted = [net.getName() for net in block.getNets()
             if not net.isSpecial() and net.getITermCount() + net.getBTermCount() > 1 and net.getWire() is None]
 if unrouted:
