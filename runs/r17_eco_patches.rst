@@ -196,3 +196,72 @@ The frozen check (ports, pins, pin order, outline, clock tree against the base's
 passed, and so did the goals: cells_added 134 (at most 200), cells_moved 0 (at most 400), latency 19
 cycles. Worst slack: func SS setup +0.0125 ns, func FF hold +0.0075 ns, shift SS setup +4.3028 ns
 (estimates where a macro is on the path). The flag revision is next: its patch on B's final route.
+
+The flag revision on stepping B's final route
+---------------------------------------------
+
+``make -o build/lvcd/results/6_final.odb -o build/eco/b/results/6_final.odb eco-b_flag NUM_CORES=8``
+(03:04, on commit "Stepping B signed off: ...", with both final databases below held as they are)
+applied the flag revision's patch to stepping B's ``6_final.odb`` in 295 s at 3.9 GB:
+
+.. code-block:: text
+
+   [INFO ECO] functional patch: 134 gates, 31 registers added, 0 removed, 7 sinks changed, 9 inverted cuts
+   [INFO ECO] swept 6 cells without loads
+   [INFO ECO] cells added 174, removed 6, moved 0
+   [INFO ECO] 6761 held nets pass over the cells of the 409 touched nets and are opened
+   [INFO ECO] 7170 nets touched, 6996 detailed routes removed
+   [INFO ECO] new paths at 87 endpoints: setup -100.1 ps, hold 17.6 ps
+   [INFO ECO] setup -100.1 ps at gen_lane[4].u_lane.overlong$_SDFF_PP0_/D
+   [INFO ECO] 0 held nets pass over the cells of the 409 touched nets and are opened
+   [INFO ECO] the patched database matches the revision at every sink
+
+The 174 cells are 31 flops, 134 gates and 9 inverters, with no buffer, as on the global route of the
+first patch runs. The resizer resized 10 of them (7 up, 3 to LVT) and left the new paths at +8.5 ps of
+setup. The 31 flops joined the existing chains, which now hold 1,975 to 1,992 flops (15,838 in all).
+
+The detailed route of the 7,170 nets, with every other wire held, went through violations 15,111, 829,
+471, 14 and 0 in five passes (86 minutes, 45.3 GB); the router rerouted 8 of the 128,138 held nets. The
+post-route ECO stage then read setup -92.8 ps (15 endpoints, TNS -368.2 ps), hold +4.0 ps and 10 slew
+violations. 26 threshold-voltage swaps brought setup to +12.9 ps. Three drivers had no faster variant
+and their loads were listed for splitting: the new flag register of lane 4 and two of the patch's
+inverters. No pin took a delay buffer (column bank 3's ``wd_in[29]`` is at 4.0 ps of hold at FF, with
+41 ps of setup). The repair then stopped on its list:
+
+.. code-block:: text
+
+   [ERROR ECO] unparsed line in 5_4_changes.txt: split gen_lane[4].u_lane.overlong$_SDFF_PP0_
+
+The ECO stage writes a driver under the timer's name, and the database keeps the escapes before the
+brackets (``gen_lane\[4\]``). The repair now looks a name up in both forms (commit "Post-route ECO
+repair: a driver named with brackets is found under the database's escaped name, ..."). The same make
+then reran the revision's post-route ECO stage from its detailed route (04:55), which chose the same 26
+swaps and three splits:
+
+.. code-block:: text
+
+   [INFO ECO] eco_slew_gen_lane\[4\].u_lane.overlong$_SDFF_PP0__0 drives 3 of the 3 loads of eco_b_flag_net_5
+   [INFO ECO] eco_slew_eco_b_flag_17_0 drives 2 of the 2 loads of eco_b_flag_net_49
+   [INFO ECO] eco_slew_eco_b_flag_21_0 drives 2 of the 2 loads of eco_b_flag_net_53
+   [INFO ECO] 2466 held nets pass over the cells of the 105 nets to be routed and are opened
+   [INFO ECO] 26 threshold voltage swaps, 3 new buffers (0 for hold), 2571 nets to route
+
+Its route of 2,571 nets went through violations 7,179, 212, 15 and 0 in four passes (70 minutes, 45.8
+GB), and the repair then stopped at the placement check after the fillers:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (1).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+A scratch copy of the repair without its route (the same changes on the same database, then the
+placement check with ``-verbose``) named the cell: ``place27642 (BUFx6f_ASAP7_75t_L) overlaps _182931_
+(AO21x1_ASAP7_75t_R)``. The resizer's threshold-voltage move had given ``place27642``, a
+``BUFx5_ASAP7_75t_R`` of 0.432 um, the LVT buffer of 0.540 um, and the repair held every cell but its
+new buffers in place. The ECO stage now names each swap to a cell of another width and sends it to the
+repair, which legalizes such a cell with the new buffers, and the repair writes its routed database
+(``5_4_route_repair_routed.odb``) ahead of the checks (commit "Post-route ECO: a threshold-voltage move
+to a variant of another width ..."). The scratch copy with the change legalized four cells (the three
+new buffers and ``place27642``, at most 7.6 um) and passed the placement check with the fillers. The
+base's and stepping B's swaps kept their cells' widths. The route lost with the stop was run again
+(06:19).
