@@ -263,5 +263,6 @@ repair, which legalizes such a cell with the new buffers, and the repair writes 
 (``5_4_route_repair_routed.odb``) ahead of the checks (commit "Post-route ECO: a threshold-voltage move
 to a variant of another width ..."). The scratch copy with the change legalized four cells (the three
 new buffers and ``place27642``, at most 7.6 um) and passed the placement check with the fillers. The
-base's and stepping B's swaps kept their cells' widths. The route lost with the stop was run again
+base's and stepping B's swaps kept their cells' widths, by a comparison of each database before its
+post-route ECO with the result (only filler cells of the base changed width). The route lost with the stop was run again
 (06:19).
