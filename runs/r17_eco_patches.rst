@@ -266,3 +266,34 @@ new buffers and ``place27642``, at most 7.6 um) and passed the placement check w
 base's and stepping B's swaps kept their cells' widths, by a comparison of each database before its
 post-route ECO with the result (only filler cells of the base changed width). The route lost with the stop was run again
 (06:19).
+
+The second repair (``make -o build/lvcd/results/6_final.odb -o build/eco/b/results/6_final.odb
+eco-b_flag NUM_CORES=8``, 06:19) chose the same changes, legalized ``place27642`` with the three new
+buffers and routed 2,571 nets through violations 7,179, 372, 212, 15 and 0 in five passes (83 minutes
+for the stage, 46.8 GB, alone on the machine):
+
+.. code-block:: text
+
+   [INFO ECO] place27642 takes BUFx6f_ASAP7_75t_L of another width and is legalized again
+   [INFO ECO] 26 threshold voltage swaps, 3 new buffers (0 for hold), 2571 nets to route
+   [INFO ECO] after the repair: setup 10.8 ps, hold 3.9 ps, 0 slew and 0 capacitance violations, 4961 s, 45736 MB
+
+So the flag revision adds 177 cells against stepping B (174 from the patch, 3 buffers that split the
+loads of slow new nets) and removes 6, by the flow's count. The same make wrote the final database, GDS
+and views (08:22). The final report (``build/eco/b_flag/reports/6_final.timing.txt``):
+
+.. code-block:: text
+
+   mode func, spef parasitics, propagated clocks
+   setup slow: worst 10.8 ps, total 0.0 ps, 0 failing endpoints
+   hold fast: worst 7.9 ps, total 0.0 ps, 0 failing endpoints
+   standard cells 134413, of which buffers 15011
+
+The worst setup path runs from lane 4's decoder (``search_more[3]``) to a slot count of its queue, and
+the worst hold is at column bank 3's write data, as in stepping B. ``make keep-views-b_flag`` put the
+revision's LEF and both Liberty views in ``views/lvcd_b_flag``.
+
+.. figure:: r17_flag_routing.png
+
+   The flag revision's final route (the final report's routing picture, shrunk by
+   ``scripts/shrink_picture.py``).
