@@ -49,3 +49,9 @@ set_output_delay {*}$core_edge -max 4000 $core_outputs
 set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_ingest.u_extract.next_map*/D u_apb.u_sample_request_sync.stage1*/D u_apb.u_enable_sync.stage1*/D u_apb.u_commit_request_sync.stage1*/D}]
 # the same for the status samples and acknowledges that the APB side takes from the core
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_apb.sample[*]*/D u_apb.u_sample_ack_sync.stage1*/D u_apb.u_core_reset_sync.stage1*/D u_apb.u_commit_ack_sync.stage1*/D}]
+# the flag revision's clear handshake and the lane flags that take the clear mask, which
+# only that revision has
+set flag_crossings [get_pins -quiet {u_apb.u_clear_request_sync.stage1*/D gen_lane*.u_lane.overlong*/D}]
+if {[llength $flag_crossings] > 0} {
+  set_false_path -hold -from [get_clocks pclk] -to $flag_crossings
+}
