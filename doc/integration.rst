@@ -10,7 +10,7 @@ They share the outline, the pins, the macro placement and the clock tree, so any
 
 The figures of the base in these notes come from run 17, the routed base of the current RTL, which the sign-off command passes (SIGNOFF PASS, after one M3 wire was moved off a corner-spacing marker and two cells on column bank 2's input path took LVT variants).
 Stepping B's figures come from its ECO on run 17's signed-off route, which the sign-off command also passes (SIGNOFF PASS, 134 cells added and none moved).
-The flag revision's figures are filled in once its routed ECO on stepping B has a final database.
+The flag revision's figures come from its ECO on stepping B's final route, which the sign-off command does not pass yet: its run failed only the shift-mode hold of three D inputs of the new clear handshake, which the shift constraints now drop like the base's crossings, and the full run has not been repeated since.
 Each measured figure is listed once, in section Measured figures, with the command that gives it, so that the final runs of the three revisions can fill the same table.
 
 
@@ -153,52 +153,52 @@ The others are figures of the sign-off command's run of the revision (``report.j
    * - Die
      - 324.324 x 216.216 um, run 17
      - 324.324 x 216.216 um, run 17
-     - not routed
+     - 324.324 x 216.216 um, run 17
      - ``die_width_um``, ``die_height_um``
    * - ``clk`` insertion at the port registers, ``func``, SS and FF
      - 402.5 and 238.7 ps, run 17
      - 402.6 and 238.6 ps, run 17
-     - not routed
+     - 402.6 and 238.6 ps, run 17
      - clock report, mean
    * - ``clk`` skew at the port registers, ``func``, SS and FF
      - 17.3 and 15.7 ps, run 17
      - 16.3 and 15.0 ps, run 17
-     - not routed
+     - 16.0 and 14.9 ps, run 17
      - clock report, skew
    * - ``pclk`` insertion at the port registers, ``func``, SS and FF
      - 125.3 and 70.6 ps, run 17
      - 125.4 and 70.7 ps, run 17
-     - not routed
+     - 125.5 and 70.9 ps, run 17
      - clock report, mean
    * - ``pclk`` skew at the port registers, ``func``, SS and FF
      - 7.1 and 5.6 ps, run 17
      - 7.1 and 5.6 ps, run 17
-     - not routed
+     - 17.4 and 14.3 ps, run 17
      - clock report, skew
    * - ``clk`` skew at the port registers, ``shift``, SS and FF
      - 54.7 and 43.0 ps, run 17
      - 55.4 and 43.5 ps, run 17
-     - not routed
+     - 54.5 and 42.9 ps, run 17
      - clock report, skew
    * - Setup slack, ``func``, SS
      - 7.5 ps, run 17 (estimate)
      - 12.5 ps, run 17 (estimate)
-     - not routed
+     - 10.8 ps, run 17 (estimate)
      - ``setup_slack_func_SS_ns``
    * - Hold slack, ``func``, FF
      - 6.0 ps, run 17
      - 7.5 ps, run 17
-     - not routed
+     - 7.9 ps, run 17
      - ``hold_slack_func_FF_ns``
    * - Power, sustained workload, TT
      - 120.1 mW, run 17 (estimate)
      - 119.8 mW, run 17 (estimate)
-     - not routed
+     - 119.8 mW, run 17 (estimate)
      - ``power_mw``
    * - Static IR drop, ``VDD`` and ``VSS``
      - 1.20% (8.39 mV) and 1.13% (7.93 mV), run 17 (estimate)
      - 1.20% (8.39 mV) and 1.13% (7.92 mV), run 17 (estimate)
-     - not routed
+     - 1.20% (8.39 mV) and 1.13% (7.92 mV), run 17 (estimate)
      - ``ir`` items ``drop/VDD``, ``drop/VSS``
 
 The clock skew in ``shift`` is held to the specification's figures for that mode, 90 ps at SS and 60 ps at FF.
@@ -206,6 +206,7 @@ Sign-off of run 17 found the same 6.0 ps of hold slack at FF in ``shift`` as in 
 The worst setup path of run 17 runs from the crossbar's spine to lane 1's staging registers; the figure is marked as an estimate because sign-off marks every path that touches a macro so, and the macros' views are typical only.
 The base's figures come from ``signoff run signoff/lvcd.toml --record`` with ``--out build/signoff/lvcd.r17c``, and its clock figures from ``make own-checks`` on the same database.
 Stepping B's come from ``signoff run signoff/lvcd_b.toml --record`` with ``--out build/signoff/lvcd_b.r17``, and its clock figures from ``make own-checks-b`` on the same database.
+The flag revision's come from ``signoff run signoff/lvcd_b_flag.toml --record`` with ``--out build/signoff/lvcd_b_flag.r17``, its hold figures from the rerun of the timing checks with the mended shift constraints (``--out build/signoff/lvcd_b_flag.r17_shift``), and its clock figures from ``make own-checks-b_flag``.
 Stepping B's worst setup path runs, as in the base, from the crossbar's spine to a lane's staging registers, and its worst hold at FF is at column bank 3's write data (7.5 ps, the same in ``shift``).
 
 
@@ -245,7 +246,7 @@ Each Liberty view is written in an OpenROAD session of its own, with one corner 
 The LEF and both Liberty views of each revision are kept in the repository, in ``views/lvcd/``, ``views/lvcd_b/`` and ``views/lvcd_b_flag/``, and each names the step that wrote it in its first line or its ``comment`` attribute.
 ``make keep-views``, ``make keep-views-b`` and ``make keep-views-b_flag`` copy them there from the build, and sign-off compares the kept views with the ones it has just built.
 The GDS, netlist and SPEF are built, never kept.
-The base's and stepping B's views are kept from run 17; the flag revision's are kept once it has a final database.
+The views of all three revisions are kept from run 17.
 
 The views are timing and layout abstracts.
 The Liberty views model the ports only, and timing that reaches a queue or column macro rests on the macros' typical-only views.
@@ -379,6 +380,10 @@ The ports, their budgets, the reset rules and the register map outside OVERLONG 
      - reads 0, without error
      - reads 0, without error
      - one sticky flag per lane, cleared by writing 1, a write while a clear crosses completes with PSLVERR
+   * - Cells added and moved against the revision below (run 17)
+     - none
+     - 134 added (132 and 2 delay buffers), 86 removed, none moved
+     - 177 added (174 and 3 buffers), 6 removed, 1 moved (a buffer legalized after a wider threshold-voltage variant)
    * - Sign-off configuration
      - ``signoff/lvcd.toml``
      - ``signoff/lvcd_b.toml``

@@ -297,3 +297,63 @@ revision's LEF and both Liberty views in ``views/lvcd_b_flag``.
 
    The flag revision's final route (the final report's routing picture, shrunk by
    ``scripts/shrink_picture.py``).
+
+Own checks and sign-off of the flag revision
+--------------------------------------------
+
+``make own-checks-b_flag NUM_CORES=2`` (at low priority beside the sign-off run) passed the clock
+report, the floorplan and SLVT checks, the shift simulation (8 chains of 1,975 to 1,992 flops, one
+lockup latch, 4,036 cycles) and the views' read-back, and failed the four-state simulation:
+
+.. code-block:: text
+
+   FAIL power_on: read OVERLONG_SAMPLED at 080 returned data 000000Xx, pslverr 0, pready 1
+   FAIL power_on: read OVERLONG_TRAFFIC at 080 returned data 000000Xx, pslverr 0, pready 1
+   FAIL core_minimum: read OVERLONG_SAMPLED at 080 returned data 000000Xx, pslverr 0, pready 1
+   FAIL core_minimum: read OVERLONG_TRAFFIC at 080 returned data 000000Xx, pslverr 0, pready 1
+
+Every other read and output was known. The six lane flags hold 0 while the core reset is applied and
+turn unknown at the clock edge that releases it (33.5 ns in ``power_on``), and the unreset snapshot and
+the sample carry the unknown to the register. Traced back from lane 0's flag input, every unknown comes
+from registers without a reset that the flag cannot see in that state: the decoder's ``search_more`` and
+``buffer`` bits and ``clear_mask[0]``. With every ``search_valid`` bit at 0, ``take_first`` is 0 and so is
+the set term in the RTL, but three gates take one unreset bit in both polarities and give X where the
+result is constant (``_157333_`` AO221, ``sm1 & !sm1 & sm0``; ``_157350_`` AO21; ``eco_b_flag_7`` OA211).
+A SAT proof in Yosys of lane 0's input cone (282 gates), with the known state fixed and its 74 unreset
+bits free, gave ``SUCCESS`` for a constant 0, and 20,000 random values of those bits gave 0 as well. The
+synthesized netlist of the revision reads the same ``000000Xx`` under the same testbench, so the pattern
+comes from synthesis of the flag's set term, not from the ECO. The unknown is the gate model's
+pessimism. Lanes 1 to 5 show the same timing but were not proved one by one, and the ``core_minimum``
+scenario was not traced. The check stays failing, listed in the pending list (row ``fourstate_flag``),
+until the testbench gives unreset flops known random values over several seeds or the RTL resets
+``search_more``.
+
+The clock report of the flag revision: func skew 16.0 ps at SS and 14.9 ps at FF for ``clk``, 17.4 and
+14.3 ps for ``pclk`` (the clear mask's new registers), against 30; shift skew 54.5 ps at SS and 42.9 ps
+at FF against 90 and 60; insertion 402.6 ps at SS against 450; every macro inside its window (column
+bank 2 at 27.9 ps in 13.1 to 30.4 ps).
+
+``signoff run signoff/lvcd_b_flag.toml --record -j 14 --out build/signoff/lvcd_b_flag.r17`` (08:22, on
+commit "Views of the flag revision's final database ...") failed its slack check in mode ``shift``:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed, 1416 s
+           fail hold/shift/SS: -0.21142 ns (at least 0), u_apb.clear_request$_SDFFE_PP0P_/QN to u_apb.u_clear_request_sync.stage1$_DFF_P_/D; 3 of 33813 endpoints miss, by 0.2619 ns in all
+
+The three endpoints are the D inputs of the clear request's first synchronizer stage and of lanes 0
+and 1's flags (from ``clear_mask``), which take data from ``pclk`` into ``clk``. The shift constraints
+drop the hold check of such D inputs, since every scan flop takes its scan input while ``scan_en`` is 1,
+but they named only the base's crossing registers. They now also name the flag revision's, where they
+exist, so that the base and stepping B match nothing new (commit "Shift constraints: the flag revision's
+clear handshake and lane flags ..."). The change was made while the run went on, so that run's sdc,
+exceptions, constrained and clocks checks, which ended after it, may have read either version.
+The rerun of the timing checks with the mended constraints (``signoff run signoff/lvcd_b_flag.toml
+--only slack,sdc,exceptions,constrained -j 8 --out build/signoff/lvcd_b_flag.r17_shift``) passed all
+four, slack 36 of 36, with hold +7.9 ps at FF and +32.5 ps at SS in both modes and 17 exceptions. The
+full run ended ``SIGNOFF FAIL lvcd_b_flag (not signed off): 29 passed; failed: slack``. Its goals passed:
+cells_added 177 (at most 200) and cells_moved 1 (at most 400), the buffer that the repair legalized.
+Its other figures: setup +10.8 ps at SS in func, +4.31 ns in shift, worst slew 0.295 ns against 0.32,
+mutants 29 of 30 (survivor 24) and 20 of 20, coverage 1,096 of 1,096 lines and 327 of 330 branches,
+119.8 mW and 1.20% IR drop on VDD (estimates). The figures it wrote to ``runs/signoff.csv`` were not kept,
+since they hold the failing shift hold. The full run has not been repeated with the mended constraints.

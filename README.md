@@ -15,81 +15,95 @@ clock trunk from the west edge.
 
 ## Status
 
-The base and stepping B are signed off (run 17, SIGNOFF PASS each); the flag revision is not yet. The base RTL was frozen at commit 8371513 ("Register the ingest's room levels,
-add a skid after the rows stage, copy spine and read selects") and changed once after the freeze, at commit
-f9bd8fa ("Staging depth of nine items"), because the bench's nine-item latency case with a 15-byte
-completing beat measured 21 cycles against the bound of 20. With nine staging items per lane it measures
-19. The two late changes are patches in `eco/` applied to copies.
+Release 1.0 has not been made. The base and stepping B are signed off on run 17 (SIGNOFF PASS each), and
+the flag revision is routed on stepping B's route but not signed off: its sign-off run failed
+only the hold check of three shift-mode D inputs that its new clear handshake takes across the clocks,
+which the shift constraints now drop as they do for the base's crossings, and a partial rerun passes
+slack; the full run has not been repeated, and its four-state simulation reads OVERLONG as unknown
+through the gate model's pessimism (Open items). The release needs one `make signoff` of a clean checkout, with `signoff run --release` of each
+configuration, and that run has not been made. The flow's post-route ECO stage changed twice after the
+base's post-route ECO ran (new buffers numbered on from those that the block already has, and drivers
+named with brackets found under the database's escaped name), so that `make` of the base reruns its
+post-route ECO and every stage after it, and of stepping B as well. The reruns have not been compared
+with run 17's databases yet.
 
-Run 17 is the latest routed layout, the first of the changed RTL and of the head flow: the outline fixed at
-324.324 x 216.216 um, both registers of each merged pair kept, double spacing only on the clock trunk,
-0.288 um between stacked queue macros, each SRAM clock hung in a lead window derived from its setup and
-hold, the scan chains restitched along the tree's leaf nets and hold repaired to a margin of 11 ps. Its
-post-route ECO took 25 threshold-voltage swaps, split one scan-enable net of 70 loads among five
-buffers and put delay buffers ahead of 8 endpoints under 4 ps of hold, and routed them again with every
-net of the clock trunk's rule (2,956 nets, 88 minutes, no violation). A last scripted stage on the routed
-database (`flow/lvcd/route_fix.py`) then moved one M3 wire of net23583 by one track, off the corner-spacing
-marker that sign-off had found there and the router had not, and gave the two cells ahead of column bank
-2's worst input pin their LVT variants, checked before and after by the router's checker.
-The sign-off command judged the result in full (`signoff run signoff/lvcd.toml --record`): SIGNOFF PASS,
-29 checks passed, none failed or open (frozen, antenna, levels, faults and record not applicable).
-Setup is +7.5 ps at SS and hold +6.0 ps at FF; the rtl check, slack and electrical at SS and FF in both
-modes, clocks, routing, drc, lvs, rebuilt and the latency goal (19 cycles) pass. The project's own checks
-(`make own-checks`) pass on it, the clock report with all ten macros inside their clock windows (column
-bank 2 at 27.0 ps in 14.2 to 30.6 ps). Stepping B's patch is applied to this route and routed in detail
-(3,461 nets, no violation), and its post-route ECO (5 swaps, 2 delay buffers, 1,118 nets routed again,
-no violation) gives a final database with setup +12.5 ps at SS and hold +7.5 ps at FF, 134 cells added
-and none moved by the flow's count; its GDS and views are written and its views kept in `views/lvcd_b`.
-B's sign-off run gives SIGNOFF PASS (30 checks; cells_added 134, cells_moved 0), and the flag revision has not been routed
-(runs/r17_eco_patches.rst).
-The repair's numbering of new buffers changed after run 17's repair (commit "Post-route ECO repair: new
-buffers are numbered on from those that the block already has, ..."); a block without such buffers is
-numbered as before, but the base's post-route ECO has not run again with the change, so the next `make`
-of the base reruns it and the stages after it.
+The base RTL was frozen at commit 8371513 ("Register the ingest's room levels, add a skid after the rows
+stage, copy spine and read selects") and changed once after the freeze, at commit f9bd8fa ("Staging
+depth of nine items"), because the bench's nine-item latency case with a 15-byte completing beat
+measured 21 cycles against the bound of 20. With nine staging items per lane it measures 19. The two late
+changes are patches in `eco/` applied to copies.
 
-Figures name their run. Run 15's come from commit "Post-route ECO stage: threshold-voltage swaps against
-the extracted route first" on run 14's route, run 17's up to the global route from commit "Clock tree: each SRAM clock hung in a lead window", its detailed route from commit "Post-route ECO: a slew that no threshold-voltage swap mends has its loads split among new buffers", its post-route ECO from commit "Post-route ECO: endpoints under 4 ps of hold at the fast corner take delay buffers in the repair, which now leaves no hold miss", its last fixes, final database, views and own checks from commit "Routed-database fixes: the marker is mended by moving net23583's M3 wire one track, checked before and after by the router's checker, and column bank 2's input path takes two LVT cells; the stage runs in under a minute instead of a whole-die detailed route", its sign-off run from commit "Pending list: the routing and drc rows leave it, since sign-off of the mended route found nothing under them (the corner-spacing marker is gone)", stepping B's route from commit "Routed-database fixes: ...", and the bench figures from
-commit "Bench: every latency case held to 20 cycles with no listed miss".
+Run 17 is the routed layout of the current RTL: the outline fixed at 324.324 x 216.216 um, each SRAM
+clock hung in a lead window derived from its setup and hold, the scan chains restitched along the tree's
+leaf nets and hold repaired to a margin of 11 ps. Its post-route ECO took 25 threshold-voltage swaps,
+split one scan-enable net among five buffers, put delay buffers ahead of 8 endpoints under 4 ps of hold
+and routed them again (2,956 nets, no violation). A last scripted stage on the routed database
+(`flow/lvcd/route_fix.py`) moved one M3 wire by one track off a corner-spacing marker that sign-off had
+found and the router had not, and gave two cells on column bank 2's input path their LVT variants.
+Stepping B's patch on that route added 132 cells and its post-route ECO 2 delay buffers, with none
+moved. The flag revision's patch on stepping B's route added 174 cells and its post-route ECO 3 buffers that
+split the loads of slow new nets, with one cell moved by legalization (a threshold-voltage move to a
+wider buffer). Run records are in `runs/` (runs/r17_base.rst, runs/r17_eco_patches.rst,
+runs/r17_bench.rst).
 
 | Target | Specification | Base | Stepping B | B with flag |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lvcd.r17c`) | SIGNOFF PASS, 30 checks (`lvcd_b.r17`) | not yet run (routed ECO in progress) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lvcd.r17c`) | SIGNOFF PASS, 30 checks (`lvcd_b.r17`) | SIGNOFF FAIL, 29 passed, slack failed at 3 shift hold endpoints (`lvcd_b_flag.r17`); slack, sdc, exceptions and constrained pass with the mended shift constraints (`lvcd_b_flag.r17_shift`) |
 | Input rate, sustained workload | 16 bytes a cycle | 16.000 | 16.000 | passes |
 | Output rate, sustained workload | 4 values a cycle | 4.000 | 4.000 | passes |
 | Batch-to-output latency | at most 20 cycles | 19 (nine-item case with 15 bytes kept) | 19 | passes |
 | Single-tag rate, fields of 3 and 2 bytes | at least 1.95 fields a cycle in stepping B | 1.500 with stepping B's testbench, not a target | 2.000 | passes |
-| Mutants | 85%, 70% in control | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | not yet run |
-| Coverage | 90% of lines and branches | 100% of lines, 314 of 317 branches | 100% of lines, 314 of 317 branches | not yet run |
-| Setup at SS with OCV, func | 1.0 GHz, no violation | +7.5 ps (estimate) | +12.5 ps (estimate) | +8.5 ps on the new paths at global route |
-| Hold at SS and FF | no violation | +6.0 ps at FF, +32.5 ps at SS | +7.5 ps at FF, +32.5 ps at SS | not routed |
-| Shift mode setup at SS | no violation | +4.35 ns | +4.30 ns | not routed |
-| Slew and load | Liberty's limits | 0.294 of 0.32 ns, 15.7 of 23.04 fF | 0.305 of 0.32 ns, 15.7 of 23.04 fF | not routed |
-| Cells added and moved by the change | at most 200 and 400 | not applicable | 134 (132 and 2 delay buffers), 0 | 174 by the patch (31 flops, 134 gates, 9 inverters), 0; routed ECO not counted yet |
-| Cells placed | about 135,000 at six lanes (specification, section Size) | 134,195 (2,916 hold buffers) | 134,243 | not routed |
+| Mutants | 85%, 70% in control | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 in its sign-off run, 29 of 30 with the new bench | 29 of 30, 20 of 20 |
+| Coverage | 90% of lines and branches | 100% of lines, 314 of 317 branches | 100% of lines, 314 of 317 branches | 100% of lines, 327 of 330 branches |
+| Setup at SS with OCV, func | 1.0 GHz, no violation | +7.5 ps (estimate) | +12.5 ps (estimate) | +10.8 ps (estimate) |
+| Hold at SS and FF | no violation | +6.0 ps at FF, +32.5 ps at SS | +7.5 ps at FF, +32.5 ps at SS | +7.9 ps at FF, +32.5 ps at SS, both modes with the mended shift constraints |
+| Shift mode setup at SS | no violation | +4.35 ns | +4.30 ns | +4.31 ns |
+| Slew and load | Liberty's limits | 0.294 of 0.32 ns, 15.7 of 23.04 fF | 0.305 of 0.32 ns, 15.7 of 23.04 fF | 0.295 of 0.32 ns, 15.7 of 23.04 fF |
+| Cells added and moved by the change | at most 200 and 400 | not applicable | 134 (132 and 2 delay buffers), 0 | 177 (174 and 3 buffers), 1 moved |
+| Cells placed | about 135,000 at six lanes (specification, section Size) | 134,195 (2,916 hold buffers) | 134,243 | 134,414 |
 | Outline | 1.5:1, long edge south, at most 70,125 um2 | 324.324 x 216.216 um, 70,124.0 um2 | same (frozen) | same (frozen) |
 | Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | same (frozen) | same (frozen) |
-| Scan | 8 chains, balanced within 5% | 8 of 1,975 or 1,976 flops | 8 of 1,975 to 1,977 flops | 8 of 1,975 to 1,977 flops at the patch |
-| Clock skew at port registers | func 30 ps; shift 90 ps at SS, 60 at FF | 17.3 ps; 54.7 and 43.0 ps | 16.3 ps; 55.4 and 43.5 ps | not routed |
-| Clock insertion at port registers | at most 450 ps at SS | 402.5 ps | 402.6 ps | not routed |
-| SRAM clock lead | inside each macro's window | 10 of 10 inside | 10 of 10 inside | not routed |
-| SLVT share | at most 25% of cells | 0% | 0% | not routed |
-| Static IR drop | within 3% per rail | 1.20% on VDD (estimate) | 1.20% on VDD (estimate) | not routed |
-| Routing | signals M1 to M7, no violation | M2 to M7, no marker | M2 to M7, no marker | not routed |
+| Scan | 8 chains, balanced within 5% | 8 of 1,975 or 1,976 flops | 8 of 1,975 to 1,977 flops | 8 of 1,975 to 1,992 flops |
+| Clock skew at port registers | func 30 ps; shift 90 ps at SS, 60 at FF | 17.3 ps; 54.7 and 43.0 ps | 16.3 ps; 55.4 and 43.5 ps | 16.0 ps, pclk 17.4 ps; 54.5 and 42.9 ps |
+| Clock insertion at port registers | at most 450 ps at SS | 402.5 ps | 402.6 ps | 402.6 ps |
+| SRAM clock lead | inside each macro's window | 10 of 10 inside | 10 of 10 inside | 10 of 10 inside |
+| SLVT share | at most 25% of cells | 0% | 0% | 0% |
+| Static IR drop | within 3% per rail | 1.20% on VDD (estimate) | 1.20% on VDD (estimate) | 1.20% on VDD (estimate) |
+| Routing | signals M1 to M7, no violation | M2 to M7, no marker | M2 to M7, no marker | M2 to M7, no marker |
 | Lanes | 6 to 8 | 6 | 6 | 6 |
 | Utilization at floorplan | 46% at RTL freeze | 46.40% of the fixed core | not applicable | not applicable |
 
 Every revision's figures come from run 17. The sign-off figures are those of `signoff run` with `--record`
 in `build/signoff/lvcd.r17c` (base, commit "Pending list: the routing and drc rows leave it, ..."),
 `build/signoff/lvcd_b.r17` (stepping B, commit "Stepping B record: the project's own checks pass on its
-final database, ...") and no sign-off run of the flag revision yet. Clock, scan, SLVT and floorplan figures come from
+final database, ...") and `build/signoff/lvcd_b_flag.r17` with `build/signoff/lvcd_b_flag.r17_shift` (flag revision, commits "Views of the flag revision's final database ..." and "Shift constraints: the flag revision's clear handshake ..."). Clock, scan, SLVT and floorplan figures come from
 `make own-checks`, `make own-checks-b` and `make own-checks-b_flag` on the same final databases
 (`scripts/clock_report.tcl`, `scripts/check_floorplan.py`). The bench figures on the base RTL come from
 commit "Bench: every latency case held to 20 cycles with no listed miss" as well. Stepping B's mutant
-survivors are listed below.
+figures are those of its sign-off run, before its bench took the round-robin passes at both parities
+(29 of 30 since then, runs/r17_bench.rst); its full sign-off run has not been repeated with the new bench.
 
-Every open item of the sign-off command stands in `signoff/pending` with its reason. Run records and the
-table of runs are in `runs/`. The macro timing views are typical only and are derated by 10%, so every
-timing figure that rests on them is an estimate, and so are power and IR drop.
+The macro timing views are typical only and are derated by 10%, so every timing figure that rests on
+them is an estimate, and so are power and IR drop.
+
+## Open items
+
+Each row of `signoff/pending` stands for a miss or a weakness that is still open:
+
+| Row | Figure and cause |
+|---|---|
+| `rate_backlog_5byte` | a lane that drains a full queue of 5-byte varints gives about 1.65 values a cycle (152 to 156 cycles a batch against 128), while 3-byte varints and the copy path give 2.0 |
+| `placement_lane_regions` | the flow gives the lanes no placement region, and in run 17 only lanes 3 and 4 lie between their queue macros and the column buffer (lanes 0, 1, 2 and 5 have 69.7%, 89.8%, 95.4% and 79.4% of their cells there) |
+| `bench_queue_catchup` | the catch-up coverage point also counts a ring half freed at the write edge, which the macro pins cannot tell apart, and the passes reach the case only within a few cycles of their release point (lane 0 of stepping B one word above the floor of 12) |
+| `bench_mutant_favour` | mutant 1 of the second draw survives and is argued unreachable from the RTL |
+| `bench_mutant_delta_first` | mutant 24 of the default draw survives in stepping B and the flag revision: it changes no output, and the command's proof ends undecided |
+| `fourstate_flag` | the flag revision's four-state simulation reads OVERLONG as unknown after reset; a SAT proof of lane 0's flag input gives 0, so it is the gate model's pessimism on unreset `search_more` bits, and the check stays failing |
+| `eco_routed` | the flag revision's full sign-off run has not been repeated since its shift constraints were mended |
+
+Two weaknesses are not rows of the list. The Liberty views carry no on-chip variation, and through them
+the ports read up to 71 ps more setup slack at SS and 39 ps more hold slack at FF than the block's flat
+timing on run 17 (integration notes, section Reading the views back). The base's and stepping B's
+post-route ECO stages have not run again since the stage changed, as said above.
 
 ## Tools
 
