@@ -191,3 +191,7 @@ of run 17" passed in 2,093 s beside the second sign-off run (8 threads).
 
 A clean clone of commit "Stepping B bench: round-robin passes at both parities of the bank gap, ..."
 passed in 1,598 s beside the flag revision's detailed route and its post-route ECO stage (8 threads).
+
+A clean clone of commit "Shift constraints: the flag revision's clear handshake and lane flags ..."
+passed in 1,814 s beside the flag revision's sign-off runs. ``signoff run --early`` on the base gave the
+same 16 exceptions and 866 excepted endpoints as before the change.
