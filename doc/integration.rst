@@ -101,6 +101,7 @@ Periods, uncertainties and corners are given in the specification, section Clock
 ``rst_n`` and ``presetn`` are asynchronous, active-low inputs with no timing relation to either clock or to each other.
 Each is synchronized inside the block, so after power-on the chip's reset controller may assert and release them at any time.
 Both clocks must run during either reset.
+``pclk`` may stop between APB transfers while neither reset is asserted, and sample ages count ``pclk`` cycles.
 
 .. list-table::
    :header-rows: 1

@@ -170,9 +170,8 @@ In the base revision the ingest register accepts a group only when every slot th
 In revision b it accepts in each cycle every held slot ahead of the first held slot without room, and keeps the rest until they have room, so the last case above applies while any slot of the group is still held.
 Room and the order of the slots are given in the specification, section Late changes.
 
-A write that clears CTRL.ENABLE stops the stream within 5 clk cycles of the ``pclk`` edge that completes the write.
+After a write that clears CTRL.ENABLE no beat transfers later than the 5th ``clk`` edge after the ``pclk`` edge at which the write takes effect, and after one that sets it ``s_axis_tready`` is 1 at that 5th edge unless another case above holds it at 0.
 Beats already taken are processed in full.
-Setting CTRL.ENABLE lets the stream resume within 5 clk cycles in the same way.
 
 
 Column stream
@@ -209,7 +208,7 @@ APB
 The register port is APB without ``pprot`` and ``pstrb``, and each write is 32 bits.
 Out of reset ``apb_pready`` is 1 in each cycle, and each transfer takes one setup and one access cycle.
 ``apb_prdata`` and ``apb_pslverr`` are registers loaded at the end of the setup phase from the state in that phase.
-A write takes effect at the edge that completes its access phase.
+A write takes effect at the ``pclk`` edge that ends its setup phase (for an access that waited through an APB reset, at the end of the first cycle out of reset), and the state in that phase decides its outcome.
 
 A transfer completes with ``apb_pslverr`` = 1 in two cases.
 The first is an offset that the register map does not list, including one that is not a multiple of 4, for which a read returns 0 and a write changes nothing.
@@ -240,7 +239,7 @@ Registers
    * - 0x008
      - ROWS
      - RO
-     - rows completed since the core reset, modulo 2^32, sampled
+     - rows ended since the core reset, modulo 2^32, sampled
    * - 0x00C
      - BATCHES
      - RO
@@ -335,7 +334,7 @@ Sampled fields
 KEEP_ERROR, TRUNCATED, ROWS, BATCHES and DROPPED are copied from the core by a continuous four-phase handshake.
 Each sample takes all five at one ``clk`` cycle, and a read returns a sample that is at least 2 and at most 16 ``pclk`` cycles old at the read's setup phase, because the core holds its sample from the request until the synchronized acknowledge returns.
 Two reads can return different samples.
-BATCHES counts a batch when the packer pops it, which is up to three beats before the batch's last beat leaves the column stream.
+BATCHES counts a batch when the packer pops it. The count changes no earlier than the third ``clk`` edge after word 60 of the batch's last column transfers, and no later than the edge that transfers its word 63.
 An APB reset clears the APB-side copies, which read 0 until the next sample arrives.
 
 OVERLONG in the flag revision
@@ -396,7 +395,7 @@ No port accepts a transfer while the logic behind it is in reset.
 
 * ``s_axis_tready`` and ``m_axis_tvalid`` are 0 in each cycle in which the core is in reset and in the first cycle after it. The reset begins at most four ``clk`` edges after ``rst_n`` falls.
 * Work in flight when the core enters reset is discarded, beats already taken included, and a column-stream beat that has not transferred is withdrawn.
-* After the core leaves reset, ``s_axis_tready`` rises when CTRL.ENABLE is 1. A beat offered in the first cycle out of reset waits for it and is processed as the first beat after the reset.
+* After the core leaves reset, ``s_axis_tready`` is 1 from the second cycle after it when CTRL.ENABLE is 1. A beat offered in the first cycle out of reset waits for it and is processed as the first beat after the reset.
 * ``apb_pready`` is 0 in each cycle in which the APB domain is in reset and in the first cycle after it, and 1 otherwise.
 * An access whose setup phase begins in the first cycle out of reset, or later, completes with zero wait states.
 * An access that is waiting when the APB domain leaves reset is decoded in the first cycle out of reset and completes in the next one. It behaves as an access started then, with current read data, the usual error rules and its write taking effect.
@@ -415,7 +414,7 @@ Concurrent requests
      - Outcome
    * - MAP write while a commit is pending
      - The write completes with PSLVERR and changes nothing. The decision follows COMMIT_PENDING in the write's setup phase, even if the acknowledge arrives before its access phase ends.
-   * - CTRL.COMMIT written while COMMIT_PENDING = 1
+   * - CTRL.COMMIT written while COMMIT_PENDING = 1 in the write's setup phase
      - No further effect. The pending commit carries the same staged map, because MAP writes are refused while it is pending. ENABLE is written normally.
    * - Two commits in a row, the second while the core holds a copied map not yet applied
      - COMMIT_PENDING stays 1 until the first map has been applied. The core then copies the staged map as it stands and acknowledges, and the second map applies at the next batch boundary after that copy has been checked.

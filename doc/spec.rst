@@ -182,9 +182,10 @@ The column buffer keeps a batch FIFO of ``BATCH_DEPTH`` = 4 entries.
 Each entry holds the batch's lane mask, one done bit per lane and the 12-bit batch number.
 An entry is pushed when the ingest accepts the slot that opens row 256k, with that batch's mask, which may be empty.
 ``batch_free`` is 1 when an entry is free even after a push in the current cycle, so that the registered flag errs only on the safe side.
-The packer pops the head entry after reading its last word, and pops a batch with an empty mask without output.
+The packer pops the head entry after reading its last word.
+A batch with an empty mask is popped, and counted in BATCHES, as soon as it reaches the head of the batch FIFO, which can be before its 256 rows have arrived.
 The column buffer also gives the packer the mask of the entry behind the head (``following_valid``, ``following_mask``), so the packer loads its column order for the next batch at the pop.
-BATCHES counts at the pop, which is up to three beats before that batch's last beat leaves the column stream.
+BATCHES counts at the pop, at the edge that the Leichhardt-VCD interface gives in section Sampled fields.
 Batch b uses half b mod 2 of the column buffer.
 A lane writes its words of an entry only while that entry is one of the two oldest, which means that the packer has released its half.
 
@@ -388,7 +389,8 @@ Each cycle then brings one 16-byte beat with four fields, and a batch of 256 row
      - 1 beat a cycle
 
 Because the lanes decode and write at least twice as fast as the packer drains, they catch up after waiting for a half.
-The packer sends one beat a cycle with no gap between columns or batches, because the next batch's first column is complete when the packer finishes the previous batch.
+Input and output both take 64N cycles a batch, so the packer ends batch b exactly when the first column of batch b + 1 can first be complete at the same latency.
+A batch whose first column completes later, counted from its last row, than that of the batch before leaves a gap, and such gaps add up to no more than the spread of the batch latency (section Latency), so the rate over a run of batches is 4 values a cycle.
 In a group of four consecutive fields each lane has at most one item, and the credit loop then holds at most four of its nine credits. Credits therefore do not stall the sustained workload.
 The workload run (``test=workload``) must print ``FIGURE input_bytes_per_cycle`` of 16 and ``FIGURE output_values_per_cycle`` of 4 over its steady state, with one tag on each lane.
 The run ``test=rate4`` does the same with four tags on lanes 0 to 3.
@@ -468,6 +470,7 @@ Clocks and crossings
      - 10 ns, in phase with ``clk``
 
 Clock uncertainty is 30 ps for setup and 8 ps for hold on both clocks in both modes.
+The rules and cycle counts of these documents hold with ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz, and other frequencies are not specified.
 Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
 In ``func`` the inputs ``scan_en`` and ``test_mode`` are held at 0, and in ``shift`` at 1.
 
@@ -495,7 +498,7 @@ Resets
 Each is sampled as data by a two-flop synchronizer and one more register in its domain (``u_reset_core``, ``u_reset_apb``), so that both assertion and release reach the reset registers on a timed edge.
 The third stage is the reset of the logic.
 A port reset, asserted while the second or the third stage is, clears the registers that drive ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready``.
-It asserts one cycle ahead of the logic's reset, and these outputs stay low until one cycle after the logic leaves reset, so no transfer completes in a cycle in which the logic behind the port is in reset.
+It asserts one cycle ahead of the logic's reset, and these outputs stay low until one cycle after the logic leaves reset, so these outputs are 0 from the first cycle of the logic's reset and no transfer completes in a cycle in which the logic behind the port is in reset.
 Every other register that has a reset uses a synchronous, active-high one, because ASAP7 has no scan flop with an asynchronous reset.
 In test mode the synchronizers are bypassed and the reset follows the pin, so that the tester controls reset.
 Both clocks must run during either reset.
