@@ -413,8 +413,8 @@ Firmware rules
 #. After power-up the MAP registers are undefined. Write all 16 entries before the first commit.
 #. Bring the slice up with CTRL.ENABLE = 0. Write the map, write CTRL.COMMIT, wait for STATUS.COMMIT_PENDING = 0, and then set ENABLE, so that the map applies from the first batch.
 #. Write MAP only while COMMIT_PENDING is 0, and check PSLVERR. A refused write changes nothing.
-#. A commit applies at a batch boundary. To know which batch it reaches, commit while the row stream is idle (interface document, section Map and commit).
-#. After each core reset, wait for STATUS.CORE_IN_RESET = 0 and commit again. CTRL.ENABLE is kept across a core reset, so rows that arrive before the new map applies are taken under an empty map and their fields are dropped. Where those rows matter, clear ENABLE before the core reset and set it again once the new commit has been acknowledged.
+#. A commit applies at a batch boundary, and replaces a committed map that has not applied yet. To know which batch it reaches, commit while the row stream is idle (interface document, section Map and commit).
+#. After each core reset, wait for STATUS.CORE_IN_RESET = 0 and commit again. CTRL.ENABLE is kept across a core reset, so rows that arrive before the new map applies are taken under an empty map and their fields are dropped, unless the core copied the earlier staged map as it left reset (interface document, section Concurrent requests). Where those rows matter, clear ENABLE before the core reset and set it again once the new commit has been acknowledged.
 #. After an APB reset, ENABLE and COMMIT_PENDING are 0 and MAP is kept. A commit in flight may have been applied or dropped. Commit again before setting ENABLE.
 #. ROWS, BATCHES, DROPPED, KEEP_ERROR and TRUNCATED are samples that lag the core by up to the age given in the interface document, section Sampled fields. Read final values once the slice is idle and that time has passed. KEEP_ERROR and TRUNCATED clear only on a core reset.
 #. Give each tag one entry. With duplicates the lowest entry wins, and a lane named only by a losing entry stays enabled and sends columns of zeros.

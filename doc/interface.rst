@@ -371,12 +371,14 @@ Commit
 ------
 
 Writing CTRL.COMMIT = 1 sets COMMIT_PENDING and raises the commit request.
-In the first ``clk`` cycle in which the core sees the synchronized request while it holds no next map, it copies the 16 staged entries into its next map.
-It then checks the copy for entries hidden by a lower entry with the same tag, one entry a cycle, and acknowledges when the check ends.
+In the first ``clk`` cycle in which the core sees the synchronized request, it copies the 16 staged entries into its next map.
+A next map that the core still holds from an earlier commit is replaced.
+The core then checks the copy for entries hidden by a lower entry with the same tag, one entry a cycle, and acknowledges when the check ends.
 COMMIT_PENDING clears when the acknowledge reaches the APB domain, about 16 ``clk`` cycles and the acknowledge synchronizer after the copy.
-With the core out of reset and holding no next map, this takes at most 6 ``pclk`` cycles from the write.
+With the core out of reset, this takes at most 6 ``pclk`` cycles from the write.
 
 The next map becomes active at the first batch whose first row is extracted in a cycle after the check has ended.
+A batch whose first row is extracted in the cycle of the copy takes the map that the copy replaces, which otherwise never applies, and one whose first row is extracted after the copy and before the check ends keeps the active map.
 For a commit made while the row stream is idle, let R be the number of rows opened since the core reset.
 The map applies from batch R / 256 when R is a multiple of 256, and from batch R / 256 + 1 (integer division) otherwise.
 After a core reset with no rows yet, it therefore applies from batch 0.
@@ -417,11 +419,11 @@ Concurrent requests
    * - CTRL.COMMIT written while COMMIT_PENDING = 1 in the write's setup phase
      - No further effect. The pending commit carries the same staged map, because MAP writes are refused while it is pending. ENABLE is written normally.
    * - Two commits in a row, the second while the core holds a copied map not yet applied
-     - COMMIT_PENDING stays 1 until the first map has been applied. The core then copies the staged map as it stands and acknowledges, and the second map applies at the next batch boundary after that copy has been checked.
+     - The second commit is copied and acknowledged as the first was. Its map replaces the first and applies at the next batch boundary after its check. The first map applies only to a batch whose first row is extracted in the cycle of the copy.
    * - Commit against a batch boundary while rows arrive
      - The end of the check after the copy and the first row of a batch can meet in either order, so the new map applies from that batch or from the next one. Each batch uses one whole map, and a group that spans the boundary uses for each slot the map of that slot's row.
    * - Core reset during a commit handshake
-     - If COMMIT_PENDING is still 1 when the core leaves reset, the staged map is copied then. If the acknowledge reached the APB domain first, the copy was cleared with the maps. Firmware commits again after each core reset.
+     - The core copies the staged map when it leaves reset if it still sees the request, which is so while COMMIT_PENDING is 1 and for up to 3 ``clk`` cycles after it clears. A copy made after COMMIT_PENDING has cleared is not acknowledged again, and the map becomes the next map. Otherwise the copy was cleared with the maps. Firmware commits again after each core reset, and that commit is copied and acknowledged whether or not the core copied the earlier one.
    * - APB reset during a commit handshake
      - The commit is applied whole or dropped. COMMIT_PENDING reads 0 after the reset in either case.
    * - APB access during a core reset

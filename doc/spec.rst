@@ -193,7 +193,8 @@ Map swap
 --------
 
 The core holds the active map and at most one next map.
-It copies the staged map from the register file into the next map and then checks the copy once, one entry a cycle (16 cycles).
+It copies the staged map from the register file into the next map in the first cycle in which it sees a commit request, whether or not it holds a next map, and then checks the copy once, one entry a cycle (16 cycles).
+A copy replaces a next map that has not been applied, and until the check ends the core holds no next map, so the replaced map applies only to a batch that opens in the cycle of the copy.
 The check marks each entry that a lower entry with the same tag hides, so that at most one entry can match a tag and the lowest index wins.
 Only when the check ends does the core hold the next map and acknowledge the commit.
 The extraction stage makes the next map active when it meets the first field of row 256k while a next map is held.
@@ -522,7 +523,7 @@ At power-on both resets are asserted together, in the order that the integration
      - MAP and all core registers
 
 A core reset alone restarts row and batch numbering at 0 and leaves both maps empty (lane mask 0).
-A commit still pending in the APB domain is copied after the core leaves reset.
+A commit whose request the core still sees when it leaves reset is copied then (interface document, section Concurrent requests).
 An APB reset alone lowers ENABLE. The core stops taking beats once that change reaches it, and the work already taken drains.
 A commit that an APB reset meets is applied whole or dropped, and the active map is always one whole committed map.
 The port behaviour during each reset is given in the interface document, section Resets.

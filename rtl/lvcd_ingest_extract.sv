@@ -185,7 +185,7 @@ module lvcd_ingest_extract
   assign load = in_valid & out_ready;
   assign swap = load & next_held & batch_seen[SLOTS-1];
   assign scan_done = scanning && scan == 4'(MAP_ENTRIES - 1);
-  assign copy = commit_request & ~commit_ack & ~next_held & ~scanning;
+  assign copy = commit_request & ~commit_ack & ~scanning;
 
   // the lowest entry with a tag wins, and each copied entry is checked against those below it, one a cycle
   always_comb begin
@@ -198,6 +198,7 @@ module lvcd_ingest_extract
   end
 
   // row number and map state
+  // a copy replaces a held next map at once, so a batch that opens during the check keeps the active map
   always_ff @(posedge clk) begin
     if (rst) begin
       row_low <= 8'd0;
@@ -234,7 +235,7 @@ module lvcd_ingest_extract
       if (scan_done) begin
         next_mask <= lane_mask(next_map);
       end
-      next_held <= (next_held & ~swap) | scan_done;
+      next_held <= (next_held & ~swap & ~copy) | scan_done;
       commit_ack <= commit_request & (commit_ack | scan_done);
     end
   end
