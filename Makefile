@@ -174,7 +174,7 @@ $(STAMPS)/route_eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route_eco.sha
 	$(call room,$(ROUTE_ROOM_GB))
-	rm -f $@ $(RESULTS)/5_4_changes.txt $(RESULTS)/5_5_route_fix.done $(RESULTS)/5_5_route_fix_in.odb
+	rm -f $@ $(RESULTS)/5_4_changes.txt
 	$(call timed,route_eco) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) \
 	  RUN_SCRIPT=$(abspath flow/lvcd/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco run
 	test ! -f $(RESULTS)/5_4_changes.txt || env LD_PRELOAD=$(JEMALLOC) /usr/bin/time -v -o $(LOGS)/route_repair.time \
@@ -182,33 +182,10 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route_eco.sha
 	test -f $@
 	$(ORFS_LATE) do-5_route.sdc
 
-# The last fixes on the routed database, from the list in flow/lvcd/route_fix.txt
-# (flow/lvcd/route_fix.py): wire points of a net moved off a marker that sign-off found and
-# the router did not report, and cells swapped for their threshold-voltage variants. The
-# stage writes 5_route.odb in place from the post-route ECO's result, kept as
-# 5_5_route_fix_in.odb. The list names nets and points of one run, so the stage stops where
-# they do not fit. A revision's route is judged on its own and skips this stage.
-ifeq ($(ECO_REVISION),)
-ROUTE_FIX_INPUTS = $(STAMPS)/route_eco.sha flow/lvcd/route_fix.py flow/lvcd/route_fix.txt \
-	flow/eco/messages.py
-
-$(STAMPS)/route_fix.sha: $(RESULTS)/5_route.odb FORCE
-	$(call digest,$(ROUTE_FIX_INPUTS),)
-
-$(RESULTS)/5_5_route_fix.done: $(STAMPS)/route_fix.sha
-	$(call timed,route_fix) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) \
-	  RUN_SCRIPT=$(abspath flow/lvcd/route_fix.py) RUN_LOG_NAME_STEM=5_5_route_fix run
-	cp $(STAMPS)/route_fix.sha $@
-
-ROUTED = $(RESULTS)/5_5_route_fix.done
-ROUTED_STAMP = $(STAMPS)/route_fix.sha
-else
 ROUTED = $(RESULTS)/5_route.odb
-ROUTED_STAMP =
-endif
 
 # final database, extraction, report and GDS
-FINAL_INPUTS = $(STAMPS)/route_eco.sha $(ROUTED_STAMP) flow/lvcd/layer_rc.tcl
+FINAL_INPUTS = $(STAMPS)/route_eco.sha flow/lvcd/layer_rc.tcl
 
 $(STAMPS)/final.sha: $(ROUTED) FORCE
 	$(call digest,$(FINAL_INPUTS),$(DONT_USE) $(call section,final report))
