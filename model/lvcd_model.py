@@ -90,7 +90,6 @@ class Decoder:
     def reset(self):
         self.active_map = TagMap.empty(self.lanes)
         self.next_map = None
-        self.waiting_maps = []
         self.rows_opened = 0
         self.rows_completed = 0
         self.dropped = 0
@@ -104,12 +103,10 @@ class Decoder:
         self.batches = []
         self.beats = []
 
+    # A commit replaces a next map that no batch has taken yet. Commits are made with the row stream idle,
+    # so no batch opens in the cycle of the copy and the replaced map never applies.
     def commit(self, entries):
-        tag_map = TagMap(entries, self.lanes)
-        if self.next_map is None:
-            self.next_map = tag_map
-        else:
-            self.waiting_maps.append(tag_map)
+        self.next_map = TagMap(entries, self.lanes)
 
     def beat(self, data, keep, last):
         count = 0
@@ -159,8 +156,6 @@ class Decoder:
             if self.next_map is not None:
                 self.active_map = self.next_map
                 self.next_map = None
-                if self.waiting_maps:
-                    self.next_map = self.waiting_maps.pop(0)
             self.current = Batch(row // ROWS_PER_BATCH, self.active_map)
         self.rows_opened += 1
         self.row_open = True

@@ -39,6 +39,8 @@ module lvcd_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h20;
   localparam logic [7:0] OP_APB_RESET = 8'h21;
   localparam logic [7:0] OP_WAIT_RESETS = 8'h22;
+  localparam logic [7:0] OP_TIMED_COMMIT = 8'h1D;
+  localparam logic [7:0] OP_COMMIT_CORE_RESET = 8'h23;
   localparam logic [7:0] OP_EXPECT_GATES = 8'h0E;
   localparam logic [7:0] OP_EXPECT_ROTATION = 8'h0F;
   localparam logic [7:0] OP_MARK_READ_BACKS = 8'h1A;
@@ -873,6 +875,63 @@ module lvcd_tb;
     fail("COMMIT_PENDING stays set");
   endtask
 
+  function automatic int pclk_edges_since(input real edge_time);
+    return $rtoi((apb_setup_time - edge_time) / PCLK_PERIOD_NS + 0.5);
+  endfunction
+
+  // A read whose setup phase ends at the k-th pclk edge after the write returns the state that edge k - 1
+  // left, so the first read ends its setup phase at edge bound + 1, or at edge 8 after a second write.
+  task automatic timed_commit(input logic [31:0] data, input int bound, input int limit, input bit again,
+                              input logic [31:0] again_data);
+    logic [31:0] value;
+    real written;
+    int edges;
+    int first;
+    string state;
+    apb_write(ADDRESS_CTRL, data, 0);
+    written = apb_setup_time;
+    first = bound + 1;
+
+    // The second write ends its setup phase at the 5th pclk edge, where COMMIT_PENDING is still 1 and the
+    // acknowledge is already synchronized or arrives. An earlier commit write would merge into the pending
+    // request and go unseen, while one taken here waits for the acknowledge to fall and is raised again.
+    if (again) begin
+      while ($realtime < written + 3.5 * PCLK_PERIOD_NS) begin
+        @(posedge pclk);
+      end
+      apb_write(ADDRESS_CTRL, again_data, 0);
+      edges = pclk_edges_since(written);
+      if (edges != 5) begin
+        fail($sformatf("second CTRL write ends its setup phase %0d pclk edges after the commit write, not 5", edges));
+        return;
+      end
+      first = edges + 3;
+    end
+
+    while ($realtime < written + (first - 1.5) * PCLK_PERIOD_NS) begin
+      @(posedge pclk);
+    end
+    apb_read(ADDRESS_STATUS, value);
+    edges = pclk_edges_since(written);
+    if (edges != first) begin
+      fail($sformatf("STATUS read after a commit write ends its setup phase %0d pclk edges after the write, not %0d",
+                     edges, first));
+      return;
+    end
+    while (value[0] !== 1'b0 && edges <= limit) begin
+      apb_read(ADDRESS_STATUS, value);
+      edges = pclk_edges_since(written);
+    end
+    if (edges > first) begin
+      state = "still set";
+      if (value[0] === 1'b0) begin
+        state = "clear";
+      end
+      fail($sformatf("COMMIT_PENDING not clear within %0d pclk cycles of the commit write, %s after %0d", first - 1,
+                     state, edges - 1));
+    end
+  endtask
+
   task automatic check_counters(input logic [159:0] entry);
     logic [31:0] rows;
     logic [31:0] batches;
@@ -1024,6 +1083,9 @@ module lvcd_tb;
       OP_WAIT_COMMIT: begin
         poll_commit();
       end
+      OP_TIMED_COMMIT: begin
+        timed_commit(entry[31:0], int'(entry[47:32]), int'(entry[63:48]), entry[96], entry[95:64]);
+      end
       OP_COUNT_GATES: begin
         int unsigned clocks [LANES];
         for (int l = 0; l < LANES; l++) begin
@@ -1099,6 +1161,45 @@ module lvcd_tb;
       end
       OP_WAIT_RESETS: begin
         wait (!core_reset_armed && !core_reset_active && !apb_reset_armed && !apb_reset_active);
+      end
+      OP_COMMIT_CORE_RESET: begin
+        logic signed [15:0] first;
+        logic signed [15:0] step;
+        int offset;
+        real completion;
+        real start;
+        if (core_reset_armed || core_reset_active) begin
+          fail("core reset requested while one is in progress");
+        end
+        first = entry[47:32];
+        step = entry[63:48];
+        offset = int'(first) + int'(step) * loop_index;
+
+        // the write is requested at a pclk edge, so its access phase ends two edges later, and the reset
+        // takes rst_n low at the first clk edge after its start
+        @(posedge pclk);
+        completion = $realtime + 2 * PCLK_PERIOD_NS;
+        start = completion + offset * period_ns;
+        if (start <= $realtime) begin
+          fail("core reset of a commit write scheduled in the past");
+        end
+        fork
+          apb_write(ADDRESS_CTRL, entry[31:0], 0);
+          begin
+            if (start > $realtime) begin
+              #(start - $realtime);
+            end
+            program_segment++;
+            core_reset_length = int'(entry[71:64]) + loop_index % int'(entry[79:72]);
+            core_reset_delay = 0;
+            core_reset_armed = 1;
+          end
+        join
+        if (apb_setup_time < completion - PCLK_PERIOD_NS - 0.001 || apb_setup_time > completion - PCLK_PERIOD_NS + 0.001) begin
+          fail($sformatf("commit write before a core reset ends its setup phase at %0.3f ns, not at %0.3f ns",
+                         apb_setup_time, completion - PCLK_PERIOD_NS));
+        end
+        wait (!core_reset_armed && !core_reset_active);
       end
       default: begin
         fail($sformatf("unknown operation %h at record %0d", op, pc));

@@ -19,7 +19,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
    localparam logic [7:0] OP_APB_WRITE = 8'h10;
    localparam logic [7:0] OP_APB_READ = 8'h11;
    localparam logic [7:0] OP_WAIT_ROWS = 8'h12;
-@@ -43,6 +48,7 @@
+@@ -45,6 +50,7 @@
    localparam logic [7:0] OP_EXPECT_ROTATION = 8'h0F;
    localparam logic [7:0] OP_MARK_READ_BACKS = 8'h1A;
    localparam logic [7:0] OP_EXPECT_READ_BACKS = 8'h1B;
@@ -27,7 +27,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
    localparam logic [7:0] OP_REPEAT = 8'h30;
    localparam logic [7:0] OP_END = 8'h3F;
  
-@@ -62,6 +68,7 @@
+@@ -64,6 +70,7 @@
    localparam logic [11:0] ADDRESS_ROWS = 12'h008;
    localparam logic [11:0] ADDRESS_BATCHES = 12'h00C;
    localparam logic [11:0] ADDRESS_DROPPED = 12'h010;
@@ -35,7 +35,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
  
    localparam int CORE_RESET_LENGTH = 8;
    localparam int APB_RESET_LENGTH = 4;
-@@ -170,6 +177,7 @@
+@@ -172,6 +179,7 @@
    int source_segment_queue [$];
    bit source_busy;
    bit source_mark;
@@ -43,7 +43,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
    int source_percent;
    int beats_in;
    int bytes_in;
-@@ -197,8 +205,10 @@
+@@ -199,8 +207,10 @@
    // column bank write order
    int bank_last_lane [BANKS];
    int unsigned bank_writes_seen [BANKS];
@@ -54,7 +54,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
  
    // queue words read back at the macro edge after their write
    int unsigned queue_accesses_seen [LANES];
-@@ -221,6 +231,10 @@
+@@ -223,6 +233,10 @@
    int rate_bytes_base;
    int rate_bytes_end;
    int rate_beats;
@@ -65,7 +65,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
  
    // apb master
    int apb_state;
-@@ -439,11 +453,13 @@
+@@ -441,11 +455,13 @@
    task automatic watch_banks();
      int lane;
      int expected;
@@ -79,7 +79,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
          rotation_armed[n] = 0;
        end else if (lvcd_mem_pkg::column_writes[n] != bank_writes_seen[n]) begin
          lane = int'(lvcd_mem_pkg::column_write_address[n][7:5]);
-@@ -453,6 +469,9 @@
+@@ -455,6 +471,9 @@
              lanes[l] = rotation_lanes[l] && l % 2 == n % 2;
            end
            expected = rotation_winner(bank_last_lane[n], lanes);
@@ -89,7 +89,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
            if (lane != expected) begin
              fail($sformatf("bank %0d: lane %0d written first after the release, round robin from lane %0d gives lane %0d",
                             n, lane, bank_last_lane[n], expected));
-@@ -460,6 +479,7 @@
+@@ -462,6 +481,7 @@
          end
          bank_last_lane[n] = lane;
          bank_writes_seen[n] = lvcd_mem_pkg::column_writes[n];
@@ -97,7 +97,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
        end
      end
    endtask
-@@ -558,6 +578,7 @@
+@@ -560,6 +580,7 @@
          s_axis_tkeep = entry[143:128];
          s_axis_tlast = entry[144];
          source_mark = entry[145];
@@ -105,7 +105,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
          source_busy = 1;
        end
        break;
-@@ -644,6 +665,15 @@
+@@ -646,6 +667,15 @@
          bytes_in += fired_bytes;
          progress_cycle = cycle;
          source_busy = 0;
@@ -121,7 +121,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
          if (source_mark) begin
            source_mark = 0;
            latency_mark_cycle = cycle;
-@@ -878,6 +908,7 @@
+@@ -937,6 +967,7 @@
      logic [31:0] batches;
      logic [31:0] dropped;
      logic [31:0] status;
@@ -129,7 +129,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
      logic [3:0] status_expected;
  
      // samples are at most 16 pclk cycles old
-@@ -886,6 +917,7 @@
+@@ -945,6 +976,7 @@
      apb_read(ADDRESS_BATCHES, batches);
      apb_read(ADDRESS_DROPPED, dropped);
      apb_read(ADDRESS_STATUS, status);
@@ -137,7 +137,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
      status_expected = {entry[97], entry[96], 1'b0, entry[98]};
      if (rows != entry[31:0]) begin
        fail($sformatf("ROWS %0d, expected %0d", rows, entry[31:0]));
-@@ -899,6 +931,9 @@
+@@ -958,6 +990,9 @@
      if (status[3:0] != status_expected) begin
        fail($sformatf("STATUS %b, expected %b", status[3:0], status_expected));
      end
@@ -147,7 +147,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
    endtask
  
    task automatic execute(input logic [159:0] entry);
-@@ -991,6 +1026,18 @@
+@@ -1050,6 +1085,18 @@
            end
          end
        end
@@ -166,7 +166,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
        OP_LATENCY_BOUND: begin
          // a case may be held tighter than the specification's bound, never looser
          if (int'(entry[31:0]) > LATENCY_BOUND) begin
-@@ -998,6 +1045,21 @@
+@@ -1057,6 +1104,21 @@
          end
          latency_bound = int'(entry[31:0]);
        end
@@ -188,7 +188,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
        OP_APB_WRITE: begin
          apb_write(entry[43:32], entry[31:0], entry[64]);
        end
-@@ -1145,13 +1207,13 @@
+@@ -1246,13 +1308,13 @@
      int handle;
      string name;
      stem = test_name;
@@ -204,7 +204,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
      handle = $fopen(name, "r");
      if (handle == 0) begin
        fail($sformatf("no vectors for test %s", test_name));
-@@ -1159,7 +1221,7 @@
+@@ -1260,7 +1322,7 @@
      end
      $fclose(handle);
      $readmemh(name, program_memory);
@@ -213,7 +213,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
      if (program_memory[0][159:152] != OP_HEADER) begin
        fail("program vectors have no header");
        finish_run();
-@@ -1215,6 +1277,7 @@
+@@ -1316,6 +1378,7 @@
      source_segment_queue.delete();
      source_busy = 0;
      source_mark = 0;
@@ -221,7 +221,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
      source_percent = 100;
      beats_in = 0;
      bytes_in = 0;
-@@ -1237,6 +1300,10 @@
+@@ -1338,6 +1401,10 @@
      previous_last = 1'b0;
      rotation_armed = '0;
      rotation_lanes = '0;
@@ -232,7 +232,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
      latency_armed = 0;
      latency_mark_cycle = 0;
      latency_count = 0;
-@@ -1250,6 +1317,10 @@
+@@ -1351,6 +1418,10 @@
      rate_bytes_base = 0;
      rate_bytes_end = 0;
      rate_beats = 0;
@@ -254,7 +254,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  OP_APB_WRITE = 0x10
  OP_APB_READ = 0x11
  OP_WAIT_ROWS = 0x12
-@@ -51,6 +52,7 @@
+@@ -53,6 +54,7 @@
  OP_EXPECT_ROTATION = 0x0F
  OP_MARK_READ_BACKS = 0x1A
  OP_EXPECT_READ_BACKS = 0x1B
@@ -262,7 +262,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  OP_REPEAT = 0x30
  OP_END = 0x3F
  
-@@ -59,6 +61,7 @@
+@@ -61,6 +63,7 @@
  
  BEAT_LAST = 0x01
  BEAT_MARK = 0x02
@@ -270,7 +270,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  
  HEADER_RATE = 0x01
  HEADER_LATENCY = 0x02
-@@ -81,8 +84,8 @@
+@@ -88,8 +91,8 @@
  ADDRESS_OVERLONG = 0x080
  MAP_MASK = 0x8000077F
  
@@ -281,7 +281,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  
  
  def record(op, flags=0, arg=0, data=0):
-@@ -192,11 +195,11 @@
+@@ -199,11 +202,11 @@
              self.output_beats += len(beats)
  
      # row stream
@@ -295,7 +295,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
          self.emit(record(OP_BEAT, flags, keep, value))
          self.model.beat(data, keep, last)
          self.input_beats += 1
-@@ -249,9 +252,15 @@
+@@ -256,9 +259,15 @@
          mask = sum(1 << lane for lane in lanes)
          self.emit(record(OP_EXPECT_ROTATION, data=(half << 32) | mask))
  
@@ -311,7 +311,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
      # register file
      def apb_write(self, address, value, error=False, nosync=False):
          data = (int(error) << 64) | (address << 32) | value
-@@ -682,6 +691,8 @@
+@@ -704,6 +713,8 @@
      run.check()
  
      split_group(run, [tag for tag in range(1, 128) if tag not in tags][1], SPLIT_GATE_EDGES)
@@ -320,7 +320,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
      return run
  
  
-@@ -712,6 +723,68 @@
+@@ -734,6 +745,68 @@
      run.check()
  
  
@@ -389,7 +389,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  def register_checks(run):
      run.apb_read(ADDRESS_CTRL, 0, 0x3)
      run.apb_read(ADDRESS_STATUS, 0, 0xF)
-@@ -904,9 +977,33 @@
+@@ -1009,9 +1082,33 @@
          run.send(stream, last=False, sizes=lambda: rng.choice([16, 16, 3, 7, 11]))
      run.beat([], 0, last=True)
      run.check()
@@ -423,7 +423,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  # column stream stalled while short batches arrive, some under an empty map
  def stall_run(lanes):
      run = Run("stall", lanes, 71)
-@@ -921,10 +1018,10 @@
+@@ -1026,10 +1123,10 @@
      run.sink(100, hold=6000)
      run.mark_stall()
  
@@ -436,7 +436,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
          return stream
  
      run.send(rows(128, [0x41, 0x42]), last=False)
-@@ -943,22 +1040,27 @@
+@@ -1048,22 +1145,27 @@
      if remaining:
          run.send(rows(remaining, [0x41, 0x43]), last=True)
      everyone = make_map([(0x44 + lane, lane) for lane in range(lanes)], rng=rng)
@@ -472,7 +472,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
      run.check()
  
      # each lane falls a few queue words behind its byte packer and then catches up while fields still arrive
-@@ -971,10 +1073,14 @@
+@@ -1076,10 +1178,14 @@
      return run
  
  

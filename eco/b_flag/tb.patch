@@ -1,7 +1,7 @@
 diff -ruN a/model/lvcd_model.py b/model/lvcd_model.py
 --- a/model/lvcd_model.py
 +++ b/model/lvcd_model.py
-@@ -96,6 +96,7 @@
+@@ -95,6 +95,7 @@
          self.dropped = 0
          self.keep_error = False
          self.truncated = False
@@ -9,7 +9,7 @@ diff -ruN a/model/lvcd_model.py b/model/lvcd_model.py
          self.partial = []
          self.row_open = False
          self.row_follows_row = False
-@@ -152,6 +153,11 @@
+@@ -149,6 +150,11 @@
              self.dropped += 1
              return
          self.row_deltas[lane] = zigzag_decode(varint_payload(varint))
@@ -33,7 +33,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
    localparam logic [7:0] OP_SAMPLE_READS = 8'h18;
    localparam logic [7:0] OP_COUNT_GATES = 8'h19;
    localparam logic [7:0] OP_CORE_RESET = 8'h20;
-@@ -182,6 +184,7 @@
+@@ -184,6 +186,7 @@
    int beats_in;
    int bytes_in;
    int stall_cycles;
@@ -41,7 +41,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
  
    // column stream sink and checker
    int sink_percent;
-@@ -661,6 +664,7 @@
+@@ -663,6 +666,7 @@
        if (in_fire) begin
          fired_bytes = keep_bytes(s_axis_tkeep);
          count_openings(s_axis_tdata, fired_bytes, s_axis_tlast, $realtime + 0.5 * period_ns);
@@ -49,7 +49,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
          beats_in++;
          bytes_in += fired_bytes;
          progress_cycle = cycle;
-@@ -1074,6 +1078,62 @@
+@@ -1133,6 +1137,62 @@
                           entry[95:64]));
          end
        end
@@ -112,7 +112,7 @@ diff -ruN a/tb/lvcd_tb.sv b/tb/lvcd_tb.sv
        OP_WAIT_ROWS: begin
          poll_rows(entry[31:0]);
        end
-@@ -1282,6 +1342,7 @@
+@@ -1383,6 +1443,7 @@
      beats_in = 0;
      bytes_in = 0;
      stall_cycles = 0;
@@ -132,7 +132,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  OP_SAMPLE_READS = 0x18
  OP_COUNT_GATES = 0x19
  OP_CORE_RESET = 0x20
-@@ -84,6 +86,17 @@
+@@ -91,6 +93,17 @@
  ADDRESS_OVERLONG = 0x080
  MAP_MASK = 0x8000077F
  
@@ -150,7 +150,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  # clock edges at each idle lane's queue macro in case C1, in the two cycles in which the group is split
  SPLIT_GATE_EDGES = 2
  
-@@ -274,6 +287,30 @@
+@@ -281,6 +294,30 @@
          mask = sum(1 << lane for lane in lanes)
          self.emit(record(OP_COUNT_GATES, FLAG_NOSYNC, data=(edges << 64) | (mask << 32) | cycles))
  
@@ -181,7 +181,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
      def sample_reads(self, count):
          self.emit(record(OP_SAMPLE_READS, FLAG_NOSYNC, data=count))
  
-@@ -323,6 +360,7 @@
+@@ -345,6 +382,7 @@
          data |= int(counters["keep_error"]) << 96
          data |= int(counters["truncated"]) << 97
          data |= int(pending) << 98
@@ -189,7 +189,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
          self.emit(record(OP_CHECK, data=data))
  
      # resets
-@@ -982,25 +1020,152 @@
+@@ -1087,25 +1125,152 @@
      return run
  
  
@@ -354,7 +354,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
      run.check()
  
  
-@@ -1183,9 +1348,71 @@
+@@ -1288,9 +1453,71 @@
          run.check(pending=False)
  
      run.repeat(40, 0, block)
@@ -426,7 +426,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
  def apb_reset_run(lanes):
      run = Run("reset_apb", lanes, 91)
      rng = run.rng
-@@ -1245,9 +1472,48 @@
+@@ -1350,9 +1577,48 @@
      run.commit()
      run.send(rows(260), last=True)
      run.check()

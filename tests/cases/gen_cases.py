@@ -47,6 +47,8 @@ OP_COUNT_GATES = 0x19
 OP_CORE_RESET = 0x20
 OP_APB_RESET = 0x21
 OP_WAIT_RESETS = 0x22
+OP_TIMED_COMMIT = 0x1D
+OP_COMMIT_CORE_RESET = 0x23
 OP_EXPECT_GATES = 0x0E
 OP_EXPECT_ROTATION = 0x0F
 OP_MARK_READ_BACKS = 0x1A
@@ -71,6 +73,11 @@ EXPECT_END = 0x3F
 
 EXPECT_CLOSE = 0x01
 EXPECT_LAST = 0x02
+
+# COMMIT_PENDING clears within 6 pclk cycles of the commit write (interface document, section Map and
+# commit), and a miss is followed for 200 cycles
+COMMIT_BOUND_PCLK = 6
+COMMIT_POLL_PCLK = 200
 
 ADDRESS_CTRL = 0x000
 ADDRESS_STATUS = 0x004
@@ -289,8 +296,6 @@ class Run:
             self.beat([], 0, last=True)
 
     def commit(self, wait=True):
-        if wait and self.model.next_map is not None:
-            raise RuntimeError(f"{self.name}: commit would wait for a batch boundary")
         self.close_open_row()
         self.emit(record(OP_WAIT_ROWS, data=self.model.rows_completed))
         self.emit(record(OP_COMMIT, data=int(wait)))
@@ -302,9 +307,26 @@ class Run:
     def wait_commit(self):
         self.emit(record(OP_WAIT_COMMIT))
 
-    def check(self, pending=None):
-        if pending is None:
-            pending = bool(self.model.waiting_maps)
+    # commit with ENABLE clear (CTRL = 0x2), held to the acknowledge bound. A second CTRL value (again) is
+    # written while the commit is pending and may change only ENABLE.
+    def timed_commit(self, again=None):
+        data = (COMMIT_POLL_PCLK << 48) | (COMMIT_BOUND_PCLK << 32) | 0x2
+        if again is not None:
+            data |= (1 << 96) | (again << 64)
+        self.emit(record(OP_TIMED_COMMIT, data=data))
+        self.model.commit(self.staged)
+
+    # the core reset of trial i starts offset + i * step clk cycles after the commit write completes and
+    # lasts length + i % span cycles
+    def commit_core_reset(self, offset, step, length, span):
+        data = (span << 72) | (length << 64) | ((step & 0xFFFF) << 48) | ((offset & 0xFFFF) << 32) | 0x2
+        self.emit(record(OP_COMMIT_CORE_RESET, data=data))
+        self.model.reset()
+        self.collected = 0
+        self.segment_beats = 0
+        self.emit_expect(record(EXPECT_SEGMENT_END))
+
+    def check(self, pending=False):
         self.drain()
         counters = self.model.counters()
         data = counters["rows"]
@@ -730,9 +752,85 @@ def register_checks(run):
         run.apb_read(ADDRESS_MAP + 4 * index, value, MAP_MASK)
 
 
-# map commits at batch boundaries, and map writes against a pending commit
+def idle_rows(rng, tags, count):
+    stream = []
+    for _ in range(count):
+        stream.extend(row_bytes([(tag, random_varint(rng, rng.choice((1, 2, 3)))) for tag in tags]))
+    return stream
+
+
+# Firmware rule 6 from power-up, with ENABLE clear and the row stream idle: a commit, an APB reset of
+# 4 to 7 pclk cycles, and the commit again while the core still holds the first copy. Each pass moves
+# the three tags up one lane, so that a batch decoded with a stale map shows.
+def commit_after_apb_reset(run, rng):
+    run.source(100)
+    run.sink(100)
+    for shift, length in enumerate(range(4, 8)):
+        entries = make_map([(tag, tag - 1 + shift) for tag in (1, 2, 3)])
+        run.write_map(entries)
+        run.timed_commit()
+        run.apb_reset(length=length)
+        for index, value in enumerate(TagMap(entries, run.lanes).registers()):
+            run.apb_read(ADDRESS_MAP + 4 * index, value, MAP_MASK)
+        run.apb_read(ADDRESS_CTRL, 0, 0x3)
+        run.apb_read(ADDRESS_STATUS, 0, 0x1)
+        run.timed_commit()
+        run.apb_write(ADDRESS_CTRL, 0x1)
+        run.send(idle_rows(rng, (1, 2, 3), ROWS_PER_BATCH), last=True)
+    run.check()
+
+
+# Firmware rule 2 with a corrected map: the second commit replaces the first before ENABLE is set, so
+# batch 0 takes tag 3 into lane 2
+def commit_corrected_map(run, rng):
+    run.apb_write(ADDRESS_CTRL, 0x0)
+    run.core_reset()
+    run.write_map(make_map([(1, 0), (2, 1)]))
+    run.timed_commit()
+    run.write_map(make_map([(1, 0), (2, 1), (3, 2)]))
+    run.timed_commit()
+    run.apb_write(ADDRESS_CTRL, 0x1)
+    run.send(idle_rows(rng, (1, 2, 3), 2 * ROWS_PER_BATCH), last=True)
+    run.check()
+
+
+# Firmware rule 5 with ENABLE clear: a core reset of 8 to 11 clk cycles from 8 cycles before to 64
+# after the commit write completes, in 37 trials. A reset that meets the handshake leaves the commit
+# pending, and the core copies it out of reset and holds it for batch 0, so the commit after
+# CORE_IN_RESET reads 0 must replace that copy. Each trial starts from a core reset, so that no map
+# is held from the trial before.
+def commit_across_core_reset(run, rng):
+    run.write_map(make_map([(1, 3), (2, 4), (3, 5)]))
+    trial_rows = idle_rows(rng, (1, 2, 3), ROWS_PER_BATCH)
+
+    def trial():
+        run.core_reset()
+        run.commit_core_reset(-8, 2, 8, 4)
+        run.wait_pclk(4)
+        run.apb_read(ADDRESS_STATUS, 0, 0x2)
+        run.timed_commit()
+        run.apb_write(ADDRESS_CTRL, 0x1)
+        run.send(trial_rows, last=True)
+        run.drain()
+
+    run.repeat(37, 0, trial)
+    run.check()
+
+
+# map commits with the row stream idle, at batch boundaries, and map writes against a pending commit
 def commit_run(lanes):
     run = Run("commit", lanes, 51)
+    idle = random.Random(57)
+    commit_after_apb_reset(run, idle)
+    commit_corrected_map(run, idle)
+    commit_across_core_reset(run, idle)
+
+    # both resets together leave the registers as at power-up, with MAP kept
+    run.apb_reset(fork=True)
+    run.core_reset()
+    run.wait_resets()
+    run.wait_pclk(20)
+
     rng = run.rng
     register_checks(run)
     run.source(80)
@@ -772,12 +870,19 @@ def commit_run(lanes):
     run.commit()
     run.write_map(fourth)
     run.commit(wait=False)
-    run.wait_pclk(40)
-    run.apb_read(ADDRESS_STATUS, 1, 0x1)
-    run.apb_write(ADDRESS_MAP + 12, 0x80000123, error=True)
+
+    # The fourth map replaces the third, which never applies. The MAP write ends its setup phase at the
+    # 3rd pclk edge after the commit write, and COMMIT_PENDING clears no earlier than the 5th.
+    run.apb_write(ADDRESS_MAP + 12, 0x80000123, error=True, nosync=True)
     run.apb_read(ADDRESS_MAP + 12, TagMap(fourth, lanes).registers()[3], MAP_MASK)
-    run.apb_write(ADDRESS_CTRL, 0x3)
-    run.apb_read(ADDRESS_STATUS, 1, 0x1)
+    run.wait_commit()
+
+    # CTRL = 0x3 at the 5th pclk edge after the fourth map is committed again. A second commit taken there
+    # would hold COMMIT_PENDING for about 5 more cycles, through the reads that follow.
+    run.timed_commit(again=0x3)
+    for _ in range(3):
+        run.apb_read(ADDRESS_STATUS, 0, 0x1, nosync=True)
+    run.apb_read(ADDRESS_CTRL, 0x1, 0x3, nosync=True)
 
     # input held while ENABLE is clear
     stream = []
