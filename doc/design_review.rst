@@ -7,6 +7,7 @@ They worked concrete cases through it and reported only faults that they could s
 Findings R1 to R10 come from that review.
 The revised plan was reviewed a second time, which gave cases C1 to C6.
 Case L1 came later from the latency count of the specification and the sign-off of run 14, and it changed the staging depth.
+Cases M1 to M3 came from simulation of the commit rule after run 17 and from a review of its mended form by a reviewer who had no part in it.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 Runs named ``test=`` are the twelve runs of the top-level testbench, which all pass on the RTL.
 Over them the bench detects 26 of 30 mutants and all 20 in control logic, and covers every line and 310 of 313 branches of the RTL.
@@ -107,3 +108,18 @@ A case marked planned is covered by no run yet.
      - The nine-item case of C4 with a completing beat that keeps 15 bytes, because its first byte ends a field carried from the beat before. At a staging depth of eight items the lane has four credits after the first group, the second group waits three cycles for credits, and the beat's keep adds one cycle, so the first column beat comes 21 cycles after the completing beat against the bound of 20. Run 14's sign-off failed its latency goal at 21.
      - The staging depth is nine items (``STAGE_DEPTH`` = 9), the most that one beat can give a lane, so both groups of a completing beat are accepted without a credit wait (specification, section Latency).
      - ``test=latency``, with the nine-item case in every lane at 16 and 15 bytes kept, measures 18 and 19 cycles on the RTL of the base, and 17 for the case with three items in the first group.
+   * - M1
+     - high
+     - With ENABLE = 0 and the row stream idle, a first commit is copied and held as the next map, which only the first row of a batch releases. A second commit is then never copied or acknowledged, so COMMIT_PENDING stays 1 and firmware that waits for it hangs. This follows from firmware rule 6 after an APB reset, from a corrected map committed again before ENABLE, and in about half of the core resets that meet a commit handshake.
+     - The core copies a commit in the first cycle in which it sees the request, and the copy replaces a next map that it still holds (specification, section Map swap).
+     - ``test=commit``, which commits again after APB resets of 4 to 7 ``pclk`` cycles, replaces a map before ENABLE, and commits after 37 core resets placed from 8 ``clk`` cycles before to 64 after a commit write, each held to the 6-cycle acknowledge bound and decoding the next batch with the newest map.
+   * - M2
+     - low
+     - A copy in the cycle that extracts the first row of a batch lets that batch take the replaced map.
+     - None needed, since each batch still uses one whole committed map. The interface document states the case (section Map and commit).
+     - Not run in the bench, whose commits are made with the row stream idle. A scratch simulation of the extraction unit placed the copy at every offset from 19 cycles before to 3 after a boundary group.
+   * - M3
+     - low
+     - A core reset that ends within 3 ``clk`` cycles after COMMIT_PENDING clears still sees the request and copies the staged map without a second acknowledge, so rows before firmware's next commit are decoded rather than dropped.
+     - None needed, since firmware commits again after each core reset and that commit replaces the copy. The interface document states the case (section Concurrent requests).
+     - ``test=commit`` places core resets across the handshake. A reset ending inside this window was seen only in a scratch top-level simulation.
