@@ -189,6 +189,16 @@ are not measured before routing.
      - 0
      - 0 in sign-off after the last fixes (1 before them, 0 in the router)
      - 33,002 (18,047 cells, 14,955 macros)
+   * - 18
+     - r18_base.rst
+     - RTL with the mended commit rule, run 17's flow without its last-fixes stage
+     - global route; detailed route started
+     - +1.0
+     - 0
+     - +11.0 ps at FF, func
+     - 0
+     - not run
+     - 33,247 (18,292 cells, 14,955 macros)
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst. The bench,
 clock-tree, hold and unit records of run 17's changes are r17_bench.rst, r17_clock.rst, r17_hold.rst and
