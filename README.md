@@ -15,25 +15,32 @@ clock trunk from the west edge.
 
 ## Status
 
-Release 1.0 has not been made. The base and stepping B are signed off on run 17 (SIGNOFF PASS each), and
-the flag revision is routed on stepping B's route but not signed off: its sign-off run failed
-only the hold check of three shift-mode D inputs that its new clear handshake takes across the clocks,
-which the shift constraints now drop as they do for the base's crossings, and a partial rerun passes
-slack; the full run has not been repeated, and its four-state simulation reads OVERLONG as unknown
-through the gate model's pessimism (Open items). The release needs one `make signoff` of a clean checkout, with `signoff run --release` of each
-configuration, and that run has not been made. The flow's post-route ECO stage changed twice after the
-base's post-route ECO ran (new buffers numbered on from those that the block already has, and drivers
-named with brackets found under the database's escaped name), so that `make` of the base reruns its
-post-route ECO and every stage after it, and of stepping B as well. The reruns have not been compared
-with run 17's databases yet.
+Release 1.0 has not been made, and no revision is signed off on the current RTL. The map commit rule of
+the base RTL was mended after run 17 (commit 3f43286, "Map commit: the core copies a commit whenever it
+first sees the request, ..."): a commit made while the core still held an earlier, unapplied copy was
+never acknowledged while the row stream was idle, so firmware that waited for COMMIT_PENDING could hang.
+Stepping B and the flag revision share the change. Run 18 lays out the mended RTL from synthesis and has
+reached its global route with no overflow, setup +1.0 ps at SS and hold +11.0 ps at FF
+(runs/r18_base.rst). Its detailed route, post-route ECO, views and sign-off, and both late changes on its
+route, are still to run. The release needs one `make signoff` of a clean checkout, with
+`signoff run --release` of each configuration, after that.
+
+The table gives run 17, the last complete layout, which is of the RTL before the mend (commit 451db99).
+On it the base and stepping B signed off (SIGNOFF PASS each). The flag revision was routed on stepping
+B's route, and its sign-off run failed only the hold check of three shift-mode D inputs that its clear
+handshake takes across the clocks, which the shift constraints now drop as they do for the base's
+crossings; a partial rerun passed slack, the full run was not repeated, and its four-state simulation
+reads OVERLONG as unknown through the gate model's pessimism (Open items). The LEF and Liberty views kept
+in `views/` are run 17's. Run 17's last-fixes stage (`flow/lvcd/route_fix.py` with the nets and points
+of `flow/lvcd/route_fix.txt`) is no longer part of the build, and runs at commit 451db99.
 
 The base RTL was frozen at commit 8371513 ("Register the ingest's room levels, add a skid after the rows
-stage, copy spine and read selects") and changed once after the freeze, at commit f9bd8fa ("Staging
+stage, copy spine and read selects") and changed twice after the freeze: at commit f9bd8fa ("Staging
 depth of nine items"), because the bench's nine-item latency case with a 15-byte completing beat
-measured 21 cycles against the bound of 20. With nine staging items per lane it measures 19. The two late
-changes are patches in `eco/` applied to copies.
+measured 21 cycles against the bound of 20 (it now measures 19), and at commit 3f43286 for the commit
+rule. The two late changes are patches in `eco/` applied to copies.
 
-Run 17 is the routed layout of the current RTL: the outline fixed at 324.324 x 216.216 um, each SRAM
+Run 17 is the routed layout of the RTL before the commit mend: the outline fixed at 324.324 x 216.216 um, each SRAM
 clock hung in a lead window derived from its setup and hold, the scan chains restitched along the tree's
 leaf nets and hold repaired to a margin of 11 ps. Its post-route ECO took 25 threshold-voltage swaps,
 split one scan-enable net among five buffers, put delay buffers ahead of 8 endpoints under 4 ps of hold
@@ -82,6 +89,9 @@ final database, ...") and `build/signoff/lvcd_b_flag.r17` with `build/signoff/lv
 commit "Bench: every latency case held to 20 cycles with no listed miss" as well. Stepping B's mutant
 figures are those of its sign-off run, before its bench took the round-robin passes at both parities
 (29 of 30 since then, runs/r17_bench.rst); its full sign-off run has not been repeated with the new bench.
+On the mended RTL, sign-off of the sources (lock, design, bench, coverage and mutants, commit 95c9d8e)
+passes with bench 16 of 16, 16.000 bytes and 4.000 values a cycle, a latency of 19 cycles, and mutants
+30 of 30 and 19 of 20 in control (runs/r18_base.rst). The revisions' benches pass on it as well.
 
 The macro timing views are typical only and are derated by 10%, so every timing figure that rests on
 them is an estimate, and so are power and IR drop.
@@ -97,13 +107,13 @@ Each row of `signoff/pending` stands for a miss or a weakness that is still open
 | `bench_queue_catchup` | the catch-up coverage point also counts a ring half freed at the write edge, which the macro pins cannot tell apart, and the passes reach the case only within a few cycles of their release point (lane 0 of stepping B one word above the floor of 12) |
 | `bench_mutant_favour` | mutant 1 of the second draw survives and is argued unreachable from the RTL |
 | `bench_mutant_delta_first` | mutant 24 of the default draw survives in stepping B and the flag revision: it changes no output, and the command's proof ends undecided |
+| `bench_mutant_queue_holding` | control mutant 109 of the mended RTL's draw (lane 2's queue `holding` left out of its clock gate enable) survives and is argued equivalent, since a queue holds bytes only while a batch in flight has its lane enabled |
 | `fourstate_flag` | the flag revision's four-state simulation reads OVERLONG as unknown after reset; a SAT proof of lane 0's flag input gives 0, so it is the gate model's pessimism on unreset `search_more` bits, and the check stays failing |
-| `eco_routed` | the flag revision's full sign-off run has not been repeated since its shift constraints were mended |
+| `layout_commit_mend` | the mended RTL has no routed database or sign-off yet: run 18 reached its global route (setup +1.0 ps, hold +11.0 ps, no overflow), and on run 17 the flag revision's full sign-off run was not repeated after its shift constraints were mended |
 
 Two weaknesses are not rows of the list. The Liberty views carry no on-chip variation, and through them
 the ports read up to 71 ps more setup slack at SS and 39 ps more hold slack at FF than the block's flat
-timing on run 17 (integration notes, section Reading the views back). The base's and stepping B's
-post-route ECO stages have not run again since the stage changed, as said above.
+timing on run 17 (integration notes, section Reading the views back).
 
 ## Tools
 
