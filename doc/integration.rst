@@ -8,9 +8,10 @@ The APB port, the clocks, the resets and the scan ports are on the west edge.
 The block is delivered in three revisions: the base, stepping B and B with the overlong flag.
 They share the outline, the pins, the macro placement and the clock tree, so any revision can replace another in the chip without a floorplan change.
 
-The figures of the base in these notes come from run 17, the routed base of the current RTL, which the sign-off command passes (SIGNOFF PASS, after one M3 wire was moved off a corner-spacing marker and two cells on column bank 2's input path took LVT variants).
+The figures of the base in these notes come from run 17, the routed base of the RTL before the map commit mend, which the sign-off command passes (SIGNOFF PASS, after one M3 wire was moved off a corner-spacing marker and two cells on column bank 2's input path took LVT variants).
 Stepping B's figures come from its ECO on run 17's signed-off route, which the sign-off command also passes (SIGNOFF PASS, 134 cells added and none moved).
 The flag revision's figures come from its ECO on stepping B's final route, which the sign-off command does not pass yet: its run failed only the shift-mode hold of three D inputs of the new clear handshake, which the shift constraints now drop like the base's crossings, and the full run has not been repeated since.
+No layout of the mended RTL has reached its final database yet, so no figure here is of it.
 Each measured figure is listed once, in section Measured figures, with the command that gives it, so that the final runs of the three revisions can fill the same table.
 
 
@@ -19,7 +20,7 @@ Outline and pins
 
 The block is a rectangle of 1.5 to 1 with the long edge south.
 The outline of each revision is given in section Measured figures.
-The outline of the current RTL is fixed by the specification at 324.324 by 216.216 um, and the pin positions below are those of run 17's LEF view, the same as in run 15.
+The outline is fixed by the specification at 324.324 by 216.216 um, and the pin positions below are those of run 17's LEF view, the same as in run 15.
 The LEF view of each revision gives the exact position of every pin.
 
 Pins
