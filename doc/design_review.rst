@@ -10,7 +10,7 @@ Case L1 came later from the latency count of the specification and the sign-off 
 Cases M1 to M3 came from simulation of the commit rule after run 17 and from a review of its mended form by a reviewer who had no part in it.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 Runs named ``test=`` are the twelve runs of the top-level testbench, which all pass on the RTL.
-Over them the bench detects 26 of 30 mutants and all 20 in control logic, and covers every line and 310 of 313 branches of the RTL.
+Over them the bench detects all 30 mutants of the default draw and 19 of 20 in control logic (the survivor is argued equivalent), and covers every line and 314 of 317 branches of the RTL.
 Runs 1 to 3 are the flow runs of the run table.
 A case marked planned is covered by no run yet.
 
