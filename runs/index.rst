@@ -192,12 +192,12 @@ are not measured before routing.
    * - 18
      - r18_base.rst
      - RTL with the mended commit rule, run 17's flow without its last-fixes stage
-     - global route; detailed route started
-     - +1.0
+     - detailed route with fill cells, not yet timed
+     - +1.0 at the global route
      - 0
-     - +11.0 ps at FF, func
+     - +11.0 ps at FF, func, at the global route
      - 0
-     - not run
+     - 0 in the router
      - 33,247 (18,292 cells, 14,955 macros)
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst. The bench,

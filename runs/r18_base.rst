@@ -126,9 +126,45 @@ The picture is drawn by ``scripts/layout_picture.py`` from the global route's da
 lies in two parts, one along the south edge west of the column macros and one above the column macros
 beside the crossbar (cyan). Which of its stages lie in each part was not read.
 
+Detailed route
+--------------
+
+The detailed route ran at 8 threads (``make build/lvcd/results/5_3_fillcell.odb NUM_CORES=8``) and ended
+with no violation after 2 hours 41 minutes, pin access included. The router held up to 44.7 GB. For 20
+minutes of its first pass a clean-clone CI run went on beside it, and with 1 GB left free that run was
+stopped to keep the router alive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations after the pass, run 18
+     - 47,750
+     - 7,159
+     - 5,793
+     - 207
+     - 0
+   * - Minutes, run 18
+     - 45.8
+     - 51.5
+     - 33.7
+     - 16.3
+     - 1.5
+   * - Violations after the pass, run 17
+     - 48,039
+     - 7,010
+     - 5,694
+     - 217
+     - 7
+
 Not run yet
 -----------
 
-The detailed route was started on the global route's database. The post-route ECO, the final database,
-the views, the sign-off run, the project's own checks and both late changes on this route have not run.
-No congestion picture was drawn for this run.
+The routed database with fill cells (``5_3_fillcell.odb``) was not timed. The post-route ECO, the final
+database, the views, the sign-off run, the project's own checks and both late changes on this route have
+not run. No congestion picture was drawn for this run.

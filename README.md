@@ -20,9 +20,9 @@ the base RTL was mended after run 17 (commit 3f43286, "Map commit: the core copi
 first sees the request, ..."): a commit made while the core still held an earlier, unapplied copy was
 never acknowledged while the row stream was idle, so firmware that waited for COMMIT_PENDING could hang.
 Stepping B and the flag revision share the change. Run 18 lays out the mended RTL from synthesis and has
-reached its global route with no overflow, setup +1.0 ps at SS and hold +11.0 ps at FF
-(runs/r18_base.rst). Its detailed route, post-route ECO, views and sign-off, and both late changes on its
-route, are still to run. The release needs one `make signoff` of a clean checkout, with
+reached its global route with no overflow, setup +1.0 ps at SS and hold +11.0 ps at FF, and its detailed
+route with no violation in the router (runs/r18_base.rst). Its post-route ECO, views and sign-off, and
+both late changes on its route, are still to run. The release needs one `make signoff` of a clean checkout, with
 `signoff run --release` of each configuration, after that.
 
 The table gives run 17, the last complete layout, which is of the RTL before the mend (commit 451db99).
@@ -109,7 +109,7 @@ Each row of `signoff/pending` stands for a miss or a weakness that is still open
 | `bench_mutant_delta_first` | mutant 24 of the default draw survives in stepping B and the flag revision: it changes no output, and the command's proof ends undecided |
 | `bench_mutant_queue_holding` | control mutant 109 of the mended RTL's draw (lane 2's queue `holding` left out of its clock gate enable) survives and is argued equivalent, since a queue holds bytes only while a batch in flight has its lane enabled |
 | `fourstate_flag` | the flag revision's four-state simulation reads OVERLONG as unknown after reset; a SAT proof of lane 0's flag input gives 0, so it is the gate model's pessimism on unreset `search_more` bits, and the check stays failing |
-| `layout_commit_mend` | the mended RTL has no routed database or sign-off yet: run 18 reached its global route (setup +1.0 ps, hold +11.0 ps, no overflow), and on run 17 the flag revision's full sign-off run was not repeated after its shift constraints were mended |
+| `layout_commit_mend` | the mended RTL has no final database or sign-off yet: run 18's global route has setup +1.0 ps, hold +11.0 ps and no overflow, and its detailed route no violation in the router, and on run 17 the flag revision's full sign-off run was not repeated after its shift constraints were mended |
 
 Two weaknesses are not rows of the list. The Liberty views carry no on-chip variation, and through them
 the ports read up to 71 ps more setup slack at SS and 39 ps more hold slack at FF than the block's flat
