@@ -195,3 +195,8 @@ passed in 1,598 s beside the flag revision's detailed route and its post-route E
 A clean clone of commit "Shift constraints: the flag revision's clear handshake and lane flags ..."
 passed in 1,814 s beside the flag revision's sign-off runs. ``signoff run --early`` on the base gave the
 same 16 exceptions and 866 excepted endpoints as before the change.
+
+A clean clone of commit "Design review: the bench's mutant and coverage figures brought to the mended
+RTL's draw" was stopped after 20 minutes beside run 18's detailed route, when the router held 43 GB and
+the machine had 1 GB free; its function checks had passed. A second clean clone of the same commit
+passed in 1,937 s with nothing else running.
