@@ -36,7 +36,7 @@ place: $(RESULTS)/3_3_place_gp.odb
 resize: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_route.odb $(RESULTS)/5_5_route_restore.done
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # a stage reruns only when the digest of its inputs changes. The digest file is
@@ -174,7 +174,7 @@ $(STAMPS)/route_eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route_eco.sha
 	$(call room,$(ROUTE_ROOM_GB))
-	rm -f $@ $(RESULTS)/5_4_changes.txt
+	rm -f $@ $(RESULTS)/5_4_changes.txt $(RESULTS)/5_5_route_restore.done $(RESULTS)/5_5_route_restore_in.odb
 	$(call timed,route_eco) env LD_PRELOAD=$(JEMALLOC) $(ORFS_LATE) \
 	  RUN_SCRIPT=$(abspath flow/lvcd/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco run
 	test ! -f $(RESULTS)/5_4_changes.txt || env LD_PRELOAD=$(JEMALLOC) /usr/bin/time -v -o $(LOGS)/route_repair.time \
@@ -182,10 +182,24 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route_eco.sha
 	test -f $@
 	$(ORFS_LATE) do-5_route.sdc
 
-ROUTED = $(RESULTS)/5_route.odb
+# Where the repair route ends with markers of the router, the nets that it routed again with
+# their pins unchanged take back their wires of the full route (flow/lvcd/route_restore.py),
+# checked by the router's checker. The stage writes 5_route.odb in place from the repair's
+# result, kept as 5_5_route_restore_in.odb, and leaves it as it is where no marker is left.
+ROUTE_RESTORE_INPUTS = $(STAMPS)/route_eco.sha flow/lvcd/route_restore.py flow/eco/messages.py
+
+$(STAMPS)/route_restore.sha: $(RESULTS)/5_route.odb FORCE
+	$(call digest,$(ROUTE_RESTORE_INPUTS),)
+
+$(RESULTS)/5_5_route_restore.done: $(STAMPS)/route_restore.sha
+	$(call timed,route_restore) $(ORFS_LATE) \
+	  RUN_SCRIPT=$(abspath flow/lvcd/route_restore.py) RUN_LOG_NAME_STEM=5_5_route_restore run
+	cp $(STAMPS)/route_restore.sha $@
+
+ROUTED = $(RESULTS)/5_5_route_restore.done
 
 # final database, extraction, report and GDS
-FINAL_INPUTS = $(STAMPS)/route_eco.sha flow/lvcd/layer_rc.tcl
+FINAL_INPUTS = $(STAMPS)/route_restore.sha flow/lvcd/layer_rc.tcl
 
 $(STAMPS)/final.sha: $(ROUTED) FORCE
 	$(call digest,$(FINAL_INPUTS),$(DONT_USE) $(call section,final report))
