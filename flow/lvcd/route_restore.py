@@ -314,6 +314,10 @@ def give_back(names, round_number):
             fail(f"{name} does not have the shapes of its wire in the full route after the read")
 
 
+TILE = 40 * micron
+OVERLAP = 2 * micron
+
+
 # boxes around the wires given back, merged where they meet
 def boxes_of(names):
     boxes = []
@@ -335,7 +339,19 @@ def boxes_of(names):
             else:
                 out.append(box)
         boxes = out
-    return boxes
+    # The checker's memory grows with its box (one of 18,000 um2 held 44 GB), so each box is
+    # cut into tiles that overlap by more than a marker's size: a marker cut off at one
+    # tile's edge lies inside the next one, and one seen twice counts once.
+    tiles = []
+    for x0, y0, x1, y1 in boxes:
+        for tx in range(x0, x1, TILE - OVERLAP):
+            for ty in range(y0, y1, TILE - OVERLAP):
+                tiles.append([tx, ty, min(tx + TILE, x1), min(ty + TILE, y1)])
+                if ty + TILE >= y1:
+                    break
+            if tx + TILE >= x1:
+                break
+    return tiles
 
 
 # Rounds: the nets are given back, the checker looks around every wire given back, in the
@@ -384,7 +400,7 @@ for round_number in range(1, ROUNDS + 1):
     new_markers = sorted(found["after"] - found["full"])
     named = [fields for fields in new_markers if given & set(fields[1].split())]
     others = {net for fields in new_markers for net in fields[1].split() if net not in given and net in changed}
-    info(f"round {round_number}: {len(given)} nets given back, {len(boxes)} boxes of {area:.0f} um2, "
+    info(f"round {round_number}: {len(given)} nets given back, {len(boxes)} checker tiles over {area:.0f} um2, "
          f"{len(new_markers)} markers not in the full route, {len(named)} naming a net given back, "
          f"{len(others)} more changed nets named")
     for kind, sources, layer, corners in new_markers[:20]:
