@@ -200,3 +200,6 @@ A clean clone of commit "Design review: the bench's mutant and coverage figures 
 RTL's draw" was stopped after 20 minutes beside run 18's detailed route, when the router held 43 GB and
 the machine had 1 GB free; its function checks had passed. A second clean clone of the same commit
 passed in 1,937 s with nothing else running.
+
+A clean clone of commit "Route stage after the post-route ECO: ..." with an empty HOME passed in 1,855 s,
+beside the route restore stage of run 18 (8 threads).

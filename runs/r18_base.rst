@@ -162,9 +162,104 @@ stopped to keep the router alive.
      - 217
      - 7
 
+Post-route ECO
+--------------
+
+``make route NUM_CORES=8`` (started 02:24 on 12-29, alone on the machine) timed the extracted route with
+fill cells: setup -19.7 ps at SS (TNS -40.9 ps, 6 endpoints), hold -0.7 ps at FF, no slew or capacitance
+violation, and no router marker. Seventeen threshold-voltage swaps took setup to +12.5 ps (TNS 0), and
+three endpoints under the hold floor took a delay buffer each (stage 4 minutes 48 seconds, 4.1 GB):
+
+.. code-block:: text
+
+   [INFO LVCD-ECO] hold: u_packer.slot_valid\[1\]$_SDFF_PP0_/D at -0.7 ps, setup 249.9 ps, takes 1 buffers
+   [INFO LVCD-ECO] hold: u_packer.slot_valid\[0\]$_SDFF_PP0_/D at 0.3 ps, setup 313.9 ps, takes 1 buffers
+   [INFO LVCD-ECO] hold: u_ingest.u_search.entry_keep\[0\]\[12\]$_DFFE_PP_/D at 1.9 ps, setup 316.4 ps, takes 1 buffers
+   [INFO ECO] 2506 held nets pass over the cells of the 99 nets to be routed and are opened
+   [INFO ECO] 17 threshold voltage swaps, 3 new buffers (3 for hold), 2605 nets to route
+   [INFO ECO] after the repair: setup 11.0 ps, hold 3.7 ps, 0 slew and 0 capacitance violations, 9357 s, 45762 MB
+
+The 99 nets are those of the new buffers and swapped cells and every net with a non-default rule (the
+clock tree). The repair route did not converge: its violations after each reported pass were 11,571, 796, 401,
+13, 8 and 8, then 4 for seven passes, then rose through 12, 11, 42, 66 and 74 and ended at 61 after the
+64th iteration (2 hours 36 minutes in all, 46.9 GB resident, its first two passes 39 and 43 minutes). The markers
+lay in one place, lane 4's decoder buffer registers at x 240 to 252 um, y 69 to 82 um, on M2 to M4 (37
+end-of-line keep-out, 10 shorts, 6 end-of-line spacing, 5 metal spacing, 3 cut spacing), among lane 4's
+clock leaf nets, which the repair routes again. The full route had routed the same place with no marker.
+
+Route restore
+-------------
+
+A new stage (``flow/lvcd/route_restore.py``, commit "Route stage after the post-route ECO: ...") gives
+nets that the repair routed again, with their pins and cells unchanged, their wires of the full detailed
+route back, starting at the markers. The router's checker (``drt::check_drc``) reports markers in the full
+route too, which its router did not count (257 in the 5,438 um2 box of the first round, 172 of them
+end-of-line keep-out), so a marker counts only where the full route has none of its kind, nets and
+place. Each changed net that a counted marker names is given back in the next round.
+
+Two first versions were stopped: one that closed the set by nearness alone (0.2 um) reached a net whose
+old wire passes the new delay buffer ``eco_hold_1_0`` and stopped, and one that counted every marker of
+the checker did not converge (1,492 markers in its first round).
+
+.. code-block:: text
+
+   [INFO ECO] the repair route left 61 markers
+   [INFO ECO] the repair changed the wires of 2827 nets, 6 of which cannot take their old wire back
+   [INFO ECO] 157 changed nets lie at the markers
+
+The rounds of the version that gave back only nets named beside a net given back (sequential checks,
+started 06:15 without a CI run beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Nets given back
+     - 157
+     - 504
+     - 1,014
+     - 1,219
+     - 1,281
+     - 1,293
+     - 1,296
+   * - Checker box, um2
+     - 5,438
+     - 15,213
+     - 15,534
+     - 18,033
+     - 18,033
+     - 18,033
+     - 18,033
+   * - Markers not in the full route
+     - 1,287
+     - 2,872
+     - 867
+     - 178
+     - 45
+     - 19
+     - 16
+
+It was stopped in round 8: of round 6's 19 markers, 10 named no net given back (single-net end-of-line
+keep-out and spacing markers on M2 at x 158 to 171 um, a short at (202.1, 122.3) um, markers on M4 at
+(251.4, 149.1) um), which that rule could never take back. The rule now gives back every changed net
+that a counted marker names. Run with the checks of both databases at once, the stage lost a check to
+the machine's memory limit in round 2 (each check held 24 GB over 15,000 um2); run one check at a time
+beside a clean-clone CI run, round 4's check held 43.5 GB and was killed the same way. The checks now
+cover 40 um tiles that overlap by 2 um. That version was started at 07:01 and was still in its first
+round's checks when the session's results were committed, so the stage has not yet ended on this route
+and ``5_route.odb`` is still the repair's result with its 61 markers.
+
 Not run yet
 -----------
 
-The routed database with fill cells (``5_3_fillcell.odb``) was not timed. The post-route ECO, the final
-database, the views, the sign-off run, the project's own checks and both late changes on this route have
-not run. No congestion picture was drawn for this run.
+The route restore has not ended on this route, so no marker-free ``5_route.odb`` of the mended RTL
+exists. The final database, the views, the sign-off run, the project's own checks and both late changes
+on this route have not run. The routed database with fill cells (``5_3_fillcell.odb``) was timed only by
+the post-route ECO. No congestion or routing picture was drawn for this run.

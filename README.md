@@ -21,8 +21,13 @@ first sees the request, ..."): a commit made while the core still held an earlie
 never acknowledged while the row stream was idle, so firmware that waited for COMMIT_PENDING could hang.
 Stepping B and the flag revision share the change. Run 18 lays out the mended RTL from synthesis and has
 reached its global route with no overflow, setup +1.0 ps at SS and hold +11.0 ps at FF, and its detailed
-route with no violation in the router (runs/r18_base.rst). Its post-route ECO, views and sign-off, and
-both late changes on its route, are still to run. The release needs one `make signoff` of a clean checkout, with
+route with no violation in the router (runs/r18_base.rst). Its post-route ECO (17 threshold-voltage
+swaps, 3 delay buffers) left setup +11.0 ps and hold +3.7 ps, but its repair route ended with 61 router
+markers in one place of lane 4. A new stage (`flow/lvcd/route_restore.py`) gives the nets that the repair
+routed again their wires of the full route back, in rounds checked by the router's checker, and
+that stage has not yet ended on run 18 (runs/r18_base.rst), so no marker-free route of the mended RTL
+exists yet. Run 18's final database, views and sign-off, and both late changes on its route, are still
+to run. The release needs one `make signoff` of a clean checkout, with
 `signoff run --release` of each configuration, after that.
 
 The table gives run 17, the last complete layout, which is of the RTL before the mend (commit 451db99).
@@ -109,7 +114,7 @@ Each row of `signoff/pending` stands for a miss or a weakness that is still open
 | `bench_mutant_delta_first` | mutant 24 of the default draw survives in stepping B and the flag revision: it changes no output, and the command's proof ends undecided |
 | `bench_mutant_queue_holding` | control mutant 109 of the mended RTL's draw (lane 2's queue `holding` left out of its clock gate enable) survives and is argued equivalent, since a queue holds bytes only while a batch in flight has its lane enabled |
 | `fourstate_flag` | the flag revision's four-state simulation reads OVERLONG as unknown after reset; a SAT proof of lane 0's flag input gives 0, so it is the gate model's pessimism on unreset `search_more` bits, and the check stays failing |
-| `layout_commit_mend` | the mended RTL has no final database or sign-off yet: run 18's global route has setup +1.0 ps, hold +11.0 ps and no overflow, and its detailed route no violation in the router, and on run 17 the flag revision's full sign-off run was not repeated after its shift constraints were mended |
+| `layout_commit_mend` | the mended RTL has no final database or sign-off yet: run 18's post-route ECO left setup +11.0 ps and hold +3.7 ps, but its repair route ended with 61 router markers in lane 4; the route restore stage has not yet ended on it; on run 17 the flag revision's full sign-off run was not repeated after its shift constraints were mended |
 
 Two weaknesses are not rows of the list. The Liberty views carry no on-chip variation, and through them
 the ports read up to 71 ps more setup slack at SS and 39 ps more hold slack at FF than the block's flat
@@ -137,7 +142,7 @@ an aim of 20 minutes that is not met (runs/ci_time.rst gives each step's time).
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make early`,
 `make function`, `make fourstate` and `make shift` (the project's gate-level checks) and `make gate-faults`
 (each of them failing on a planted netlist fault). After global placement the flow goes on with
-`make resize`, `make cts`, `make grt`, `make route`, `make final` (routed database and GDS) and
+`make resize`, `make cts`, `make grt`, `make route` (detailed route, post-route ECO and route restore), `make final` (routed database and GDS) and
 `make views` (GDS, LEF, netlist, Liberty and SPEF at SS and FF, and SDC for each mode), `make read-views`
 (the views read back under a small integrator's top in OpenROAD and OpenSTA) and `make keep-views` (the
 LEF and Liberty copied into `views/`, which sign-off compares with what it builds). `make signoff` builds
