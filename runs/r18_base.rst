@@ -252,8 +252,17 @@ keep-out and spacing markers on M2 at x 158 to 171 um, a short at (202.1, 122.3)
 that a counted marker names. Run with the checks of both databases at once, the stage lost a check to
 the machine's memory limit in round 2 (each check held 24 GB over 15,000 um2); run one check at a time
 beside a clean-clone CI run, round 4's check held 43.5 GB and was killed the same way. The checks now
-cover 40 um tiles that overlap by 2 um. That version was started at 07:01 and was still in its first
-round's checks when the session's results were committed, so the stage has not yet ended on this route
+cover 40 um tiles that overlap by 2 um. That version was started at 07:01 and its rounds went:
+
+.. code-block:: text
+
+   [INFO ECO] round 1: 157 nets given back, 6 checker tiles over 5866 um2, 1275 markers not in the full route, 1232 naming a net given back, 356 more changed nets named
+   [INFO ECO] round 2: 513 nets given back, 12 checker tiles over 16447 um2, 2863 markers not in the full route, 2833 naming a net given back, 517 more changed nets named
+   [INFO ECO] round 3: 1030 nets given back, 12 checker tiles over 16781 um2, 781 markers not in the full route, 780 naming a net given back, 198 more changed nets named
+   [INFO ECO] round 4: 1228 nets given back, 16 checker tiles over 19685 um2, 173 markers not in the full route, 170 naming a net given back, 62 more changed nets named
+
+Round 5 was running when the session's results were committed (a round takes 5 to 15 minutes, longer
+where the tiles change and the full route is checked again), so the stage has not ended on this route
 and ``5_route.odb`` is still the repair's result with its 61 markers.
 
 Not run yet
