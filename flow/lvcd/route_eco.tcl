@@ -13,6 +13,13 @@ set setup_margin 12
 set hold_target 4
 set hold_room_per_buffer 50
 set hold_gain_per_buffer 12
+# Before any buffer, an endpoint under the hold target slows cells of its worst fast-corner
+# path from LVT to the RVT variant of the same footprint, where the cell's output has this
+# much setup slack at SS. Such swaps keep every wire, so where they leave no endpoint under
+# the floor no new route is made, and the extracted slack is the final one.
+set hold_swap_room 30
+set hold_swap_floor 1
+set hold_swap_rounds 8
 
 proc eco_info {message} {
   puts "\[INFO LVCD-ECO\] $message"
@@ -196,12 +203,91 @@ proc hold_pins {target room_per_buffer gain_per_buffer} {
   return [list $pins $short]
 }
 
+# the RVT variant of an LVT cell with the same footprint, or nothing
+proc slower_variant {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_L$} $name -> stem]} {
+    return {}
+  }
+  set slower [[ord::get_db] findMaster ${stem}_ASAP7_75t_R]
+  if {$slower eq "NULL" || $slower eq ""} {
+    return {}
+  }
+  if {[$slower getWidth] != [$master getWidth] || [$slower getHeight] != [$master getHeight]} {
+    return {}
+  }
+  return [$slower getName]
+}
+
+# In each round every endpoint under the target slows one cell of its worst fast-corner
+# path, the one nearest the endpoint whose output keeps the setup room. The walk back from
+# the endpoint ends at the launching register, which may be slowed itself (its output's
+# setup slack covers all its paths), or at a port, a macro, a latch or a clock gate, so that
+# no cell of the clock path is touched.
+proc hold_swaps {target room rounds} {
+  set count 0
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -corner fast -slack_max $target \
+                 -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      break
+    }
+    # the paths are read first: a query of setup slack frees them
+    set ends {}
+    foreach path_end $paths {
+      lappend ends [list [get_full_name [get_property $path_end endpoint]] \
+                      [get_property $path_end slack] [[$path_end path] pins]]
+    }
+    set chosen {}
+    foreach end $ends {
+      lassign $end end_name end_slack pins
+      set pick {}
+      # the path lists its pins from the endpoint back to the clock source
+      foreach pin $pins {
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} break
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(DHL|DLL|ICG)} $master]} break
+        set launch [regexp {^(DFF|SDF)} $master]
+        set slower [slower_variant $inst]
+        if {$slower ne "" && [get_property $pin slack_max] >= $room} {
+          set pick [list [get_full_name [get_cells -of_objects $pin]] $slower]
+          break
+        }
+        if {$launch} break
+      }
+      if {$pick eq ""} {
+        eco_info [format "hold swap: %s at %.1f ps has no cell left to slow" $end_name $end_slack]
+        continue
+      }
+      dict set chosen [lindex $pick 0] [list [lindex $pick 1] $end_name $end_slack]
+    }
+    if {[dict size $chosen] == 0} {
+      break
+    }
+    dict for {inst_name change} $chosen {
+      lassign $change slower end_name slack
+      eco_info [format "hold swap: %s -> %s for %s at %.1f ps" $inst_name $slower $end_name $slack]
+      replace_cell $inst_name $slower
+      incr count
+    }
+  }
+  eco_info "$count cells take the slower threshold voltage for hold"
+  return $count
+}
+
 # threshold voltage swaps, which keep every footprint, pin and wire. The global router
 # must be in incremental mode during any cell swap, whose callback otherwise crashes
 # (SIGSEGV in GlobalRouter::addDirtyNet).
 global_route -start_incremental
 set ::split {}
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
+repair_slew_drivers
+hold_swaps $hold_target $hold_swap_room $hold_swap_rounds
 repair_slew_drivers
 lassign [timing_summary "after threshold voltage swaps"] setup hold electrical
 set capacitance [sta::max_capacitance_violation_count]
@@ -235,6 +321,11 @@ if {$setup >= 0 && $left == 0 && $capacitance == 0 && [llength $hold_short] == 0
       eco_info "$name takes $master of another width than [$old getName]"
       incr resized
     }
+  }
+  if {[llength $::split] == 0 && $resized == 0 && [llength $holds] > 0 && $hold >= $hold_swap_floor} {
+    eco_info [format "hold: %d endpoints under the target of %.1f ps keep their slack, at least %.1f ps, since no new route is made" \
+      [llength $holds] $hold_target $hold]
+    set holds {}
   }
   if {[llength $::split] > 0 || [llength $holds] > 0 || $resized > 0} {
     set out [open $::env(RESULTS_DIR)/5_4_changes.txt w]
