@@ -192,13 +192,23 @@ are not measured before routing.
    * - 18
      - r18_base.rst
      - RTL with the mended commit rule, run 17's flow without its last-fixes stage
-     - detailed route with fill cells, not yet timed
-     - +1.0 at the global route
+     - detailed route with fill cells; post-route ECO's repair route left 61 markers; build lost before the route restore ended
+     - +11.0 after the repair
      - 0
-     - +11.0 ps at FF, func, at the global route
+     - +3.7 ps at FF after the repair
      - 0
-     - 0 in the router
+     - 61 in the repair route
      - 33,247 (18,292 cells, 14,955 macros)
+   * - 19
+     - r19_base.rst
+     - run 18 again from an empty build; post-route ECO mends hold by threshold voltage first
+     - GDS, views and sign-off; post-route ECO of 17 setup and 2 hold threshold-voltage swaps, no repair route; SIGNOFF FAIL on one clock pin's slew at TT (78.5 of 60 ps)
+     - +12.5
+     - 0
+     - +9.2 ps at FF, both modes
+     - 0
+     - 0 in sign-off
+     - 33,044 (18,090 cells, 14,955 macros)
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst. The bench,
 clock-tree, hold and unit records of run 17's changes are r17_bench.rst, r17_clock.rst, r17_hold.rst and

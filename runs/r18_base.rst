@@ -265,10 +265,13 @@ Round 5 was running when the session's results were committed (a round takes 5 t
 where the tiles change and the full route is checked again), so the stage has not ended on this route
 and ``5_route.odb`` is still the repair's result with its 61 markers.
 
-Not run yet
------------
+End of run 18
+-------------
 
-The route restore has not ended on this route, so no marker-free ``5_route.odb`` of the mended RTL
-exists. The final database, the views, the sign-off run, the project's own checks and both late changes
-on this route have not run. The routed database with fill cells (``5_3_fillcell.odb``) was timed only by
-the post-route ECO. No congestion or routing picture was drawn for this run.
+Run 18's build folder was lost with its machine while the route restore's fifth round ran, so the stage
+never ended on this route, and no marker-free ``5_route.odb``, final database, views or sign-off of run
+18 exist. Run 19 (runs/r19_base.rst) repeats the same flow from an empty build folder; its figures
+equal run 18's up to the end of the detailed route, and its post-route ECO, which now mends hold by
+threshold voltage before it places a buffer, needs no repair route. The routed database with fill cells
+(``5_3_fillcell.odb``) of run 18 was timed only by the post-route ECO, and no congestion or routing
+picture was drawn for this run.

@@ -7,9 +7,9 @@ Batches of 256 rows are held in four 256x128 SRAMs, two batches ping-ponged, and
 another on a second 128-bit AXI4-Stream. The block is one flat ASAP7 design at 1.0 GHz with six lanes,
 each with its own 64x256 queue SRAM.
 
-![routed block, run 17](runs/r17_routing.png)
+![routed block, run 19](runs/r19_routing.png)
 
-The final route of run 17: queue macros in stacks of three at the west and east edges, the four column
+The final route of run 19 (the mended RTL): queue macros in stacks of three at the west and east edges, the four column
 macros as two facing pairs in the south centre, the ingest and register file in the south-west, and the
 clock trunk from the west edge.
 
@@ -19,24 +19,37 @@ Release 1.0 has not been made, and no revision is signed off on the current RTL.
 the base RTL was mended after run 17 (commit 3f43286, "Map commit: the core copies a commit whenever it
 first sees the request, ..."): a commit made while the core still held an earlier, unapplied copy was
 never acknowledged while the row stream was idle, so firmware that waited for COMMIT_PENDING could hang.
-Stepping B and the flag revision share the change. Run 18 lays out the mended RTL from synthesis and has
-reached its global route with no overflow, setup +1.0 ps at SS and hold +11.0 ps at FF, and its detailed
-route with no violation in the router (runs/r18_base.rst). Its post-route ECO (17 threshold-voltage
-swaps, 3 delay buffers) left setup +11.0 ps and hold +3.7 ps, but its repair route ended with 61 router
-markers in one place of lane 4. A new stage (`flow/lvcd/route_restore.py`) gives the nets that the repair
-routed again their wires of the full route back, in rounds checked by the router's checker, and
-that stage has not yet ended on run 18 (runs/r18_base.rst), so no marker-free route of the mended RTL
-exists yet. Run 18's final database, views and sign-off, and both late changes on its route, are still
-to run. The release needs one `make signoff` of a clean checkout, with
-`signoff run --release` of each configuration, after that.
+Stepping B and the flag revision share the change. Run 19 lays out the mended RTL from an empty build
+(runs/r19_base.rst; run 18, the same flow, lost its build folder before its route restore ended, and its
+figures equal run 19's up to the detailed route). Its post-route ECO mended setup and hold with 19
+threshold-voltage swaps and no new cell or repair route, and its final database, GDS and views are
+built. Its sign-off run (`build/signoff/lvcd.r19`) passed 28 checks and failed `clocks` on one pin:
+78.5 ps of clock slew at TT against 60 at the clock pin of a register of lane 0, and the project's clock
+report reads 65.3 ps of shift-mode skew at FF against 60 at the clock port registers. Both come from lane
+0's gated clock tree, whose level-4 buffers stand 50 to 80 um from their leaves (Open items,
+`clock_lane0_tree`). So no revision is signed off on the current RTL. Stepping B's patch has been applied
+to run 19's route (168 cells added, none moved) but not routed; the flag revision has not run on it. The
+release needs one `make signoff` of a clean checkout, with `signoff run --release` of each
+configuration, after that.
 
-The table gives run 17, the last complete layout, which is of the RTL before the mend (commit 451db99).
+Run 19's other figures (sign-off run `lvcd.r19`, commit "Run 19 record: ..."): setup +12.5 ps at SS,
+hold +9.2 ps at FF and +30.6 ps at SS in both modes, shift setup +4.47 ns, slew 0.311 of 0.32 ns and
+load 15.4 of 23.04 fF, static drop 1.20% on VDD (estimate), no router, DRC or LVS marker, 134,217 placed
+cells, bench 16 of 16 with 16 bytes and 4 values a cycle and a latency of 19 cycles, coverage 100% of
+lines and 314 of 317 branches, mutants 30 of 30 and 19 of 20 in control. Its own checks: floorplan, scan
+(8 chains of 1,975 or 1,976 flops), SLVT share (0%), four-state and shift simulation and the views'
+read-back pass; the clock report passes `func` (skew 22.8 ps at SS, 15.9 at FF; all ten macros inside
+their clock windows) and fails shift skew at FF as above. The timing figures rest on the macros'
+typical-only views and are estimates. The base's LEF and Liberty views in `views/lvcd` are run 19's;
+those of stepping B and the flag revision are still run 17's.
+
+The table gives run 17, the last layout of all three revisions, which is of the RTL before the mend (commit 451db99).
 On it the base and stepping B signed off (SIGNOFF PASS each). The flag revision was routed on stepping
 B's route, and its sign-off run failed only the hold check of three shift-mode D inputs that its clear
 handshake takes across the clocks, which the shift constraints now drop as they do for the base's
 crossings; a partial rerun passed slack, the full run was not repeated, and its four-state simulation
-reads OVERLONG as unknown through the gate model's pessimism (Open items). The LEF and Liberty views kept
-in `views/` are run 17's. Run 17's last-fixes stage (`flow/lvcd/route_fix.py` with the nets and points
+reads OVERLONG as unknown through the gate model's pessimism (Open items). The LEF and Liberty views of
+stepping B and the flag revision kept in `views/` are run 17's. Run 17's last-fixes stage (`flow/lvcd/route_fix.py` with the nets and points
 of `flow/lvcd/route_fix.txt`) is no longer part of the build, and runs at commit 451db99.
 
 The base RTL was frozen at commit 8371513 ("Register the ingest's room levels, add a skid after the rows
@@ -114,7 +127,8 @@ Each row of `signoff/pending` stands for a miss or a weakness that is still open
 | `bench_mutant_delta_first` | mutant 24 of the default draw survives in stepping B and the flag revision: it changes no output, and the command's proof ends undecided |
 | `bench_mutant_queue_holding` | control mutant 109 of the mended RTL's draw (lane 2's queue `holding` left out of its clock gate enable) survives and is argued equivalent, since a queue holds bytes only while a batch in flight has its lane enabled |
 | `fourstate_flag` | the flag revision's four-state simulation reads OVERLONG as unknown after reset; a SAT proof of lane 0's flag input gives 0, so it is the gate model's pessimism on unreset `search_more` bits, and the check stays failing |
-| `layout_commit_mend` | the mended RTL has no final database or sign-off yet: run 18's post-route ECO left setup +11.0 ps and hold +3.7 ps, but its repair route ended with 61 router markers in lane 4; the route restore stage has not yet ended on it; on run 17 the flag revision's full sign-off run was not repeated after its shift constraints were mended |
+| `layout_commit_mend` | no revision has a signed-off layout of the mended RTL: run 19's base failed sign-off on one clock pin (next row); stepping B's patch on run 19 is not routed and the flag revision has not run on it; on run 17 the flag revision's full sign-off run was not repeated after its shift constraints were mended |
+| `clock_lane0_tree` | run 19: clock slew 78.5 ps at TT against 60 at one register of lane 0 (sign-off `clocks`), and shift-mode skew 65.3 ps at FF against 60 at the clock port registers (own clock report); lane 0's level-4 clock buffers stand 50 to 80 um from their leaves, whose buffers then take about 80 ps at SS against 30 elsewhere |
 
 Two weaknesses are not rows of the list. The Liberty views carry no on-chip variation, and through them
 the ports read up to 71 ps more setup slack at SS and 39 ps more hold slack at FF than the block's flat
