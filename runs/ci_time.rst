@@ -203,3 +203,8 @@ passed in 1,937 s with nothing else running.
 
 A clean clone of commit "Route stage after the post-route ECO: ..." with an empty HOME passed in 1,855 s,
 beside the route restore stage of run 18 (8 threads).
+
+On a new machine of the same kind, a clean clone of commit "Run 18 record: the tiled route restore's
+first four rounds ..." with an empty HOME passed in 1,083 s at the lowest scheduling priority, beside
+run 19's placement, clock tree and global route (8 threads). A clean clone of commit "Run 19 record:
+run 18's flow again from an empty build ..." passed in 1,144 s with nothing else running.

@@ -136,7 +136,25 @@ the database): ``clkbuf_4_11_0`` sits at (215.7, 126.6) um and its eleven leaf b
 y = 45 um. Each leaf behind them takes about 80 ps at SS where others take 30, and the register that the
 tree builder hung on ``clknet_4_8_0`` itself sees that wire's slew. The fix belongs to lane 0's tree:
 buffers of those nets placed near their leaves, or the tree built again for that clock. It has not been
-made, and why the tree builder placed them so was not read.
+made.
+
+The longest reach from a clock tree buffer to its farthest sink, over all ``clknet_*`` nets, is the same
+in the clock tree stage's database (``4_cts.odb``) as in the final one, so the tree builder made these
+nets and no later stage lengthened them (an odb script over both databases, cell origins):
+
+.. code-block:: text
+
+   109.6 um  clknet_4_11_0_gen_lane\[0\].u_lane.gated_clk  11 sinks  driver at (215.7, 126.6)
+   105.9 um  clknet_4_10_0_gen_lane\[0\].u_lane.gated_clk  9 sinks  driver at (213.0, 123.9)
+    88.1 um  clknet_0_gen_lane\[2\].u_lane.gated_clk  3 sinks  driver at (150.1, 152.0)
+    79.7 um  clknet_5_8_0_clk_regs  7 sinks  driver at (106.7, 83.2)
+    76.4 um  clknet_4_8_0_gen_lane\[0\].u_lane.gated_clk  9 sinks  driver at (240.3, 98.0)
+    74.9 um  clknet_4_12_0_gen_lane\[0\].u_lane.gated_clk  10 sinks  driver at (147.8, 118.8)
+
+Lane 0's registers lie apart, from x = 100 um to 245 um (the pending row ``placement_lane_regions``
+reads the same spread in run 17), and the tree builder's branch buffers of that clock stand between the
+groups. The flow sets no distance between clock buffers (the ORFS setting ``CTS_BUF_DISTANCE`` is
+unset), which would have the tree builder buffer such long branches; that was not tried.
 
 A first remedy was tried and is not kept: a scripted stage on the routed database moved the register's
 clock pin to the leaf net of ``clkbuf_leaf_145`` (5.1 um away, worst sink slew 21.4 ps at SS) and routed

@@ -150,8 +150,8 @@ This runs the sign-off command on the sources (lock, design, bench, coverage, mu
 global placement, the floorplan and scan check (`scripts/check_floorplan.py`), `signoff run --early` on
 the placed database and the four-state simulation on the synthesized netlist. CI runs it as
 `make -j3 ci NUM_CORES=6`, the function checks beside the flow. A clean clone with an empty HOME passed in
-1,500 s (25 minutes) at commit "Specification: macro positions of run 17 in the fixed outline", against
-an aim of 20 minutes that is not met (runs/ci_time.rst gives each step's time).
+1,144 s (19 minutes) at commit "Run 19 record: ...", within the aim of 20 minutes, on a machine where run
+19's detailed route took 85 minutes (runs/ci_time.rst gives each step's time).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make early`,
 `make function`, `make fourstate` and `make shift` (the project's gate-level checks) and `make gate-faults`
