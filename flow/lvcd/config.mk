@@ -49,7 +49,14 @@ export MAX_ROUTING_LAYER = M7
 export PRE_DETAIL_PLACE_TCL = $(LVCD_FLOW)/lvcd/dpl_pre.tcl
 
 # clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# the stock arguments and BUFx12 only, with the tree builder's obstruction handling off. With it
+# on, branch buffers whose H-tree point fell on a column macro were set down up to 55 um
+# from it, and lane 0's level-4 nets reached 76 to 110 um to their sinks (run 19: 78.5 ps of
+# clock slew at TT). With it off the detailed placer moves those buffers at most 6.5 um, to
+# the macro's edge, and the same nets reach 46 to 56 um. CTS_ARGS replaces every other CTS_*
+# setting of the stock script.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+                  -no_obstruction_aware
 export PRE_CTS_TCL = $(LVCD_FLOW)/lvcd/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 11

@@ -1,0 +1,75 @@
+Run 20: the clock tree built without the tree builder's obstruction handling
+============================================================================
+
+Run 20 lays out the same RTL as run 19 (the mended map commit rule) with one change, to the clock tree
+stage's arguments (``CTS_ARGS`` in ``flow/lvcd/config.mk``, section clock tree): the stock arguments
+and the BUFx12 list as before, with ``-no_obstruction_aware`` added. Every stage before the clock tree is
+run 19's (the build folder copied, the digests unchanged), so the run started with
+``make cts grt NUM_CORES=8``, then ``make route NUM_CORES=8`` and ``make final views NUM_CORES=8``.
+
+Cause found at the clock tree stage
+-----------------------------------
+
+Run 19's clock misses came from lane 0's level-4 clock nets, whose buffers stood 76 to 110 um from their
+farthest sinks (runs/r19_base.rst). The clock tree stage was run alone on run 19's resized placement
+(``clock_tree_synthesis`` with the flow's arguments and one trial argument each, then
+``detailed_placement``, in a scratch session with the flow's libraries, SDC, wire setting and
+``cts_pre.tcl``; about two minutes at three threads each, five side by side). The longest reach from a
+tree buffer to its farthest sink (cell origins, an odb script over each result):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial argument
+     - ``clknet_4_11_0`` (lane 0)
+     - ``clknet_4_10_0``
+     - ``clknet_4_8_0``
+     - Detailed placement, largest move
+   * - none (the flow's tree; equal to run 19's ``4_cts.odb``)
+     - 109.6 um, buffer at (215.7, 126.6)
+     - 105.9 um
+     - 76.4 um
+     - 2.1 um
+   * - ``-distance_between_buffers 40``
+     - 109.6 um
+     - 105.9 um
+     - 76.4 um
+     - not read
+   * - ``-sink_clustering_levels 2``
+     - 109.6 um
+     - 105.9 um
+     - 76.4 um
+     - not read
+   * - ``-balance_levels``
+     - 109.6 um
+     - 105.9 um
+     - 76.4 um
+     - not read
+   * - ``-no_obstruction_aware``
+     - 55.5 um, buffer at (216.7, 73.4)
+     - 51.5 um
+     - 46.2 um
+     - 6.5 um
+
+The H-tree put the branch points of lane 0's east registers inside column bank 3 (x = 198.9 to
+215.6 um, y = 16.2 to 100.2 um). With its obstruction handling on, the tree builder set those buffers
+down above the macro, at y = 124 to 127 um, 50 to 80 um from the registers at y = 41 to 74 um. With it
+off, the buffers stay at their branch points and the detailed placer moves them at most 6.5 um, to the
+macro's east edge. Clock slew at TT on each result with placement parasitics (clock wires at M5's
+values, OpenSTA's ``slew_max`` at every sink pin of each tree net, before the macros' clocks are hung):
+lane 0's ``clknet_4_11_0``, ``4_10_0`` and ``4_8_0`` fell from 131.6, 115.4 and 102.2 ps to 55.1, 51.6
+and 49.0 ps, and the nets over 55 ps from 9 to 6 of 1,749 (placement estimates run higher than the
+routed figures: run 19's ``clknet_4_8_0`` read 102.2 ps here and 78.5 ps at sign-off). The project's
+clock report on the same estimates (shift mode, port registers, macros left out) read the skew at SS
+73.7 ps before and 60.3 ps after, and at FF 55.9 ps and 46.0 ps (run 19's routed figure at FF: 65.3 ps).
+
+The other trial arguments changed nothing for lane 0. The change kept is ``-no_obstruction_aware``.
+
+Clock tree stage
+----------------
+
+The flow's clock tree stage (9 min 39 s, 2.9 GB) placed 1,839 hold buffers (run 19: 1,782) and read
+setup -2.9 ps at SS and hold +10.6 ps at FF (placement parasitics, propagated clocks), with 133,971
+standard cells; run 19 read the same slacks with 133,915 cells. The longest reach of a clock net is now
+``clknet_0_gen_lane[2]`` at 88.1 um (three sinks, the same as in run 19, where it passed), then lane 0's
+``clknet_4_12_0`` at 74.9 um (also run 19's, under the limit there).
