@@ -73,3 +73,10 @@ setup -2.9 ps at SS and hold +10.6 ps at FF (placement parasitics, propagated cl
 standard cells; run 19 read the same slacks with 133,915 cells. The longest reach of a clock net is now
 ``clknet_0_gen_lane[2]`` at 88.1 um (three sinks, the same as in run 19, where it passed), then lane 0's
 ``clknet_4_12_0`` at 74.9 um (also run 19's, under the limit there).
+
+Global route
+------------
+
+The global route and its repair (15 min 24 s, 4.9 GB) ended with no overflow on any layer (usage 48.2%
+on M2, 38.5% on M3, 42.3% on M4) and read setup +0.1 ps at SS and hold +11.1 ps at FF with global-route
+parasitics, with 134,241 standard cells (run 19: +1.0 ps, +11.0 ps, 134,216 cells).
