@@ -1,4 +1,5 @@
 import os
+import re
 import resource
 import sys
 import time
@@ -184,7 +185,9 @@ for inst in held:
 
 # Held wires at any cell of a net to be routed are opened too, because the router cannot
 # move them away from a new buffer or a new pin access.
-rerouted = {iterm.getNet().getName() for inst in created + [inst for inst, _ in swaps]
+# A swap to a variant of the same footprint keeps every pin shape where it was, so its nets
+# keep their wires (run 19 wrote 19 such swaps with no new route and no marker at sign-off).
+rerouted = {iterm.getNet().getName() for inst in created + resized
             for iterm in inst.getITerms() if iterm.getNet() is not None and not iterm.getNet().isSpecial()}
 rerouted |= rule_nets(block)
 crossing = nets_over(block, cells_on(block, rerouted)) - rerouted
@@ -210,7 +213,33 @@ for net in block.getNets():
     net.clearGuides()
 info(f"{len(swaps)} threshold voltage swaps, {len(created)} new buffers ({sum(c for _, c in holds)} for hold), "
      f"{len(opened)} nets to route")
-tcl(f"detailed_route -output_drc {reports}/5_4_route_repair_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1")
+# The router can stop with DRT-1231 on a pin of a net that it was not asked to route, whose
+# held wire leaves the pin no access point (run 20: a scan enable pin in lane 3, ten minutes
+# in). That pin's net is then opened with its guides, and the route runs again, at most
+# three times.
+ACCESS = re.compile(r"\[ERROR DRT-1231\] Pin (\S+) does not have access point")
+for attempt in range(1, 4):
+    design.evalTclString("utl::teeStringBegin")
+    status = design.evalTclString(
+        f"catch {{detailed_route -output_drc {reports}/5_4_route_repair_drc.rpt -drc_report_iter_step 1 "
+        f"-droute_end_iter 64 -verbose 1}} repair_message")
+    output = design.evalTclString("utl::teeStringEnd")
+    if status == "0":
+        break
+    pins = ACCESS.findall(output)
+    if not pins or attempt == 3:
+        fail(f"detailed_route: {design.evalTclString('set repair_message')}")
+    for pin in pins:
+        inst_name, _, mterm = pin.rpartition("/")
+        inst = find_inst(inst_name)
+        iterm = inst.findITerm(mterm) if inst is not None else None
+        if iterm is None or iterm.getNet() is None or iterm.getNet().getName() not in guides:
+            fail(f"detailed_route stopped on pin {pin}, whose net cannot be opened")
+        net = iterm.getNet()
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        restore_guides(net, guides.pop(net.getName()))
+        info(f"route attempt {attempt} stopped with DRT-1231 at {pin}: net {net.getName()} is opened")
 for name, saved in guides.items():
     restore_guides(block.findNet(name), saved)
 
