@@ -80,3 +80,34 @@ Global route
 The global route and its repair (15 min 24 s, 4.9 GB) ended with no overflow on any layer (usage 48.2%
 on M2, 38.5% on M3, 42.3% on M4) and read setup +0.1 ps at SS and hold +11.1 ps at FF with global-route
 parasitics, with 134,241 standard cells (run 19: +1.0 ps, +11.0 ps, 134,216 cells).
+
+Detailed route
+--------------
+
+The detailed route and fill (``make route``'s first step, 1 h 37 min, 45.7 GB) left violations of 47,612,
+7,274, 5,772, 159, 1 and 0 after its passes (25.3, 32.9, 20.4, 10.9 and 1.0 minutes for the first five).
+
+Post-route ECO and repair route
+-------------------------------
+
+The ECO (3 min 39 s, 4.2 GB) timed the extracted route at setup +0.3 ps at SS and hold -10.6 ps at FF
+(flow SDC, scan enable free). Its 17 setup swaps and 4 hold swaps took setup to +12.7 ps; eleven hold
+endpoints under the floor of 1 ps had no cell left to slow, so 13 delay buffers were placed ahead of them
+(two each for ``u_ingest.u_search.entry_last[0]`` and ``[1]``, one each for nine more of
+``u_ingest.u_search`` and ``u_packer.slot_valid[0]``) and routed. The worst of them is a port path:
+OpenSTA on the routed database with the ECO's SPEF, at FF, reads ``s_axis_tlast`` to
+``entry_last[1]`` at -8.5 ps, the input's budget counted from its reference register in lane 2's gated
+tree (clock at 211.7 ps) and the capturing register clocked at 239.5 ps on the register tree.
+
+The first repair route opened the nets of every swapped cell as well as the new buffers' (3,567 nets to
+route). It left 14,922 violations after its first pass and 974 after its second, and stopped 2 minutes
+into its third with ``[ERROR DRT-1231] Pin gen_lane\[3\].u_lane.u_decode.fifo_data\[156\]$_DFFE_PP_/SE
+does not have access point``, a held net that no change had touched (45 minutes lost). The stage was
+changed (commit "Repair route: a swap to a variant of the same footprint no longer opens its nets, ..."):
+a swap that keeps the cell's footprint keeps its wires, as run 19's swaps did with no new route, and a
+stop with DRT-1231 opens the named pin's net with its guides and routes again, at most three times.
+
+Run again, the repair route (43 min 5 s, 46.8 GB) opened 802 nets (63 to route and 675 held nets over
+their cells), left 4,861, 194, 48, 2, 2 and 0 violations, and needed no second attempt. On its extracted
+route: setup +10.3 ps, hold +3.7 ps (flow SDC), no slew or capacitance violation. With no marker left,
+the route restore stage left the route as it was.
