@@ -209,6 +209,16 @@ are not measured before routing.
      - 0
      - 0 in sign-off
      - 33,044 (18,090 cells, 14,955 macros)
+   * - 20
+     - r20_base.rst
+     - run 19's placement; clock tree without the tree builder's obstruction handling
+     - GDS, views and sign-off; post-route ECO of 21 threshold-voltage swaps and 13 hold buffers, repair route with no marker; SIGNOFF PASS, clock slew 46.9 of 60 ps
+     - +10.3
+     - 0
+     - +7.9 ps at FF, both modes
+     - 0
+     - 0 in sign-off
+     - 33,047 (18,092 cells, 14,955 macros)
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst. The bench,
 clock-tree, hold and unit records of run 17's changes are r17_bench.rst, r17_clock.rst, r17_hold.rst and

@@ -111,3 +111,66 @@ Run again, the repair route (43 min 5 s, 46.8 GB) opened 802 nets (63 to route a
 their cells), left 4,861, 194, 48, 2, 2 and 0 violations, and needed no second attempt. On its extracted
 route: setup +10.3 ps, hold +3.7 ps (flow SDC), no slew or capacitance violation. With no marker left,
 the route restore stage left the route as it was.
+
+Final database and sign-off
+---------------------------
+
+``make final views NUM_CORES=8`` (16 min 37 s from the start of the final stage to the views): the final
+report (func, SPEF, propagated clocks) read setup +10.3 ps at SS and hold +7.9 ps at FF with 134,254
+standard cells. ``make keep-views`` kept the base's Liberty views in ``views/lvcd``; the LEF is unchanged.
+
+``signoff run signoff/lvcd.toml --record -j 11 --out build/signoff/lvcd.r20`` (31 min 57 s, 13.3 GB,
+beside the own checks and stepping B's patch):
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1218 s
+   slew/func/TT: 46.895 ps (at most 60), gen_lane[0].u_lane.u_decode.assembly[5]$_DFFE_PP_/CLK; 0 of 15807 pins over
+   port_skew/shift/FF/clk: 0.037685 ns (at most 0.5), gen_lane[0].u_lane.u_decode.assembly[54]$_DFFE_PP_/CLK at 0.2643, mean 0.2267
+   PASS  routing      5 of 5 items passed, 1904 s
+   SIGNOFF PASS lvcd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The register that ended run 19 at 78.5 ps of clock slew reads 46.9 ps, and no clock pin is over the
+limit. Other figures of the run: setup +10.3 ps at SS (lane 0's ``u_decode.column_word[0]`` to column
+bank 3's ``wd_in[66]``), hold +7.9 ps at FF (lane 5's ``column_word[5]`` to ``column_word[4]``'s scan
+input), +18.1 ps at TT and +32.1 ps at SS; shift setup +4.45 ns at SS; slew 0.309 of 0.32 ns and load
+16.75 of 23.04 fF; static drop 1.20% on VDD and 1.13% on VSS; no router, DRC or LVS marker; 18,092 um2 of
+cells; bench 16 of 16 with 16 bytes and 4 values a cycle and a latency of 19 cycles; coverage 100% of lines
+and 314 of 317 branches; mutants 30 of 30 and 19 of 20 in control; power 120.3 mW at TT. Timing, drop and
+power rest on the macros' typical-only views and are estimates.
+
+The project's own checks
+------------------------
+
+``make own-checks NUM_CORES=2`` on the same database passed every check: floorplan and scan (8 chains of
+1,975 or 1,976 flops, 0.00% SLVT), four-state and shift simulation, the views' read-back, and the clock
+report:
+
+.. code-block:: text
+
+   mode func, 943 port registers, skew limits slow 30.0 fast 30.0 ps, insertion limit 450.0 ps at slow
+   clk    slow        731      379.4      370.8      393.6      22.9  u_packer.occupancy[1]$_SDFF_PP0_
+   clk    fast        731      224.5      219.8      234.1      14.3  u_packer.occupancy[1]$_SDFF_PP0_
+   mode shift, 2879 port registers, skew limits slow 90.0 fast 60.0 ps, insertion limit 450.0 ps at slow
+   clk    slow       2565      382.7      357.7      428.0      70.3  gen_lane[0].u_lane.u_decode.column_word[4]$_SDFFE_PP0P_
+   clk    fast       2565      225.2      208.2      264.3      56.2  gen_lane[0].u_lane.u_decode.assembly[54]$_DFFE_PP_
+
+Shift skew at FF fell from 65.3 ps (run 19) to 56.2 ps against the limit of 60, and at SS from 80.0 to
+70.3 ps. All ten macros lie inside their clock windows in ``func`` (leads 13.2 to 73.1 ps at SS; column
+bank 3 has the least room, a lead of 0.0 ps at FF).
+
+.. figure:: r20_routing.png
+
+   Run 20's final route (the final report's routing picture, shrunk by ``scripts/shrink_picture.py``).
+
+.. figure:: r20_congestion.png
+
+   Run 20's final routing density (the final report's congestion picture).
+
+Stepping B and the flag revision
+--------------------------------
+
+Stepping B's patch on this route's final database (3 min 10 s, 3.9 GB): 168 cells added, 101 swept, none
+moved; its new paths miss setup by 24.3 ps before their route (run 19's patch: 3.6 ps), hold +16.6 ps.
+Its detailed route, post-route ECO and sign-off started after the base's sign-off run; the flag
+revision has not run on run 20.
