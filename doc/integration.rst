@@ -11,7 +11,7 @@ They share the outline, the pins, the macro placement and the clock tree, so any
 The figures of the base in these notes come from run 17, the routed base of the RTL before the map commit mend, which the sign-off command passes (SIGNOFF PASS, after one M3 wire was moved off a corner-spacing marker and two cells on column bank 2's input path took LVT variants).
 Stepping B's figures come from its ECO on run 17's signed-off route, which the sign-off command also passes (SIGNOFF PASS, 134 cells added and none moved).
 The flag revision's figures come from its ECO on stepping B's final route, which the sign-off command does not pass yet: its run failed only the shift-mode hold of three D inputs of the new clear handshake, which the shift constraints now drop like the base's crossings, and the full run has not been repeated since.
-The base's LEF and Liberty views in ``views/lvcd`` are of run 19, the first final database of the mended RTL; its LEF equals run 17's, pin for pin, and its sign-off run fails one clock check (a clock slew of 78.5 ps at TT against 60 at one register of lane 0), so it is not signed off.
+The base's LEF and Liberty views in ``views/lvcd`` are of run 20, the signed-off final database of the mended RTL (SIGNOFF PASS, with the project's own checks passing); its LEF equals run 17's, pin for pin.
 The other figures here are not yet of the mended RTL.
 Each measured figure is listed once, in section Measured figures, with the command that gives it, so that the final runs of the three revisions can fill the same table.
 

@@ -208,3 +208,6 @@ On a new machine of the same kind, a clean clone of commit "Run 18 record: the t
 first four rounds ..." with an empty HOME passed in 1,083 s at the lowest scheduling priority, beside
 run 19's placement, clock tree and global route (8 threads). A clean clone of commit "Run 19 record:
 run 18's flow again from an empty build ..." passed in 1,144 s with nothing else running.
+
+A clean clone of commit "Run 20 record: detailed route clean after five passes; ..." with an empty HOME
+passed in 1,060 s at the lowest scheduling priority, beside run 20's final stage and its sign-off run.

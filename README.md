@@ -7,41 +7,41 @@ Batches of 256 rows are held in four 256x128 SRAMs, two batches ping-ponged, and
 another on a second 128-bit AXI4-Stream. The block is one flat ASAP7 design at 1.0 GHz with six lanes,
 each with its own 64x256 queue SRAM.
 
-![routed block, run 19](runs/r19_routing.png)
+![routed block, run 20](runs/r20_routing.png)
 
-The final route of run 19 (the mended RTL): queue macros in stacks of three at the west and east edges, the four column
+The final route of run 20 (the mended RTL): queue macros in stacks of three at the west and east edges, the four column
 macros as two facing pairs in the south centre, the ingest and register file in the south-west, and the
 clock trunk from the west edge.
 
 ## Status
 
-Release 1.0 has not been made, and no revision is signed off on the current RTL. The map commit rule of
-the base RTL was mended after run 17 (commit 3f43286, "Map commit: the core copies a commit whenever it
-first sees the request, ..."): a commit made while the core still held an earlier, unapplied copy was
-never acknowledged while the row stream was idle, so firmware that waited for COMMIT_PENDING could hang.
-Stepping B and the flag revision share the change. Run 19 lays out the mended RTL from an empty build
-(runs/r19_base.rst; run 18, the same flow, lost its build folder before its route restore ended, and its
-figures equal run 19's up to the detailed route). Its post-route ECO mended setup and hold with 19
-threshold-voltage swaps and no new cell or repair route, and its final database, GDS and views are
-built. Its sign-off run (`build/signoff/lvcd.r19`) passed 28 checks and failed `clocks` on one pin:
-78.5 ps of clock slew at TT against 60 at the clock pin of a register of lane 0, and the project's clock
-report reads 65.3 ps of shift-mode skew at FF against 60 at the clock port registers. Both come from lane
-0's gated clock tree, whose level-4 buffers stand 50 to 80 um from their leaves (Open items,
-`clock_lane0_tree`). So no revision is signed off on the current RTL. Stepping B's patch has been applied
-to run 19's route (168 cells added, none moved) but not routed; the flag revision has not run on it. The
-release needs one `make signoff` of a clean checkout, with `signoff run --release` of each
-configuration, after that.
+Release 1.0 has not been made. The base is signed off on the current RTL; stepping B and the flag
+revision are not yet. The map commit rule of the base RTL was mended after run 17 (commit 3f43286, "Map
+commit: the core copies a commit whenever it first sees the request, ..."): a commit made while the core
+still held an earlier, unapplied copy was never acknowledged while the row stream was idle, so firmware
+that waited for COMMIT_PENDING could hang. Stepping B and the flag revision share the change.
 
-Run 19's other figures (sign-off run `lvcd.r19`, commit "Run 19 record: ..."): setup +12.5 ps at SS,
-hold +9.2 ps at FF and +30.6 ps at SS in both modes, shift setup +4.47 ns, slew 0.311 of 0.32 ns and
-load 15.4 of 23.04 fF, static drop 1.20% on VDD (estimate), no router, DRC or LVS marker, 134,217 placed
-cells, bench 16 of 16 with 16 bytes and 4 values a cycle and a latency of 19 cycles, coverage 100% of
-lines and 314 of 317 branches, mutants 30 of 30 and 19 of 20 in control. Its own checks: floorplan, scan
-(8 chains of 1,975 or 1,976 flops), SLVT share (0%), four-state and shift simulation and the views'
-read-back pass; the clock report passes `func` (skew 22.8 ps at SS, 15.9 at FF; all ten macros inside
-their clock windows) and fails shift skew at FF as above. The timing figures rest on the macros'
-typical-only views and are estimates. The base's LEF and Liberty views in `views/lvcd` are run 19's;
-those of stepping B and the flag revision are still run 17's.
+Run 20 (runs/r20_base.rst) lays out the mended RTL with the clock tree built without the tree builder's
+obstruction handling, which in run 19 had set lane 0's branch buffers down 50 to 84 um from their
+registers and failed sign-off on one clock pin (78.5 ps of clock slew at TT against 60). Its post-route
+ECO made 21 threshold-voltage swaps and placed 13 hold buffers, whose repair route ended with no marker.
+Its sign-off run (`signoff run signoff/lvcd.toml --record`, `build/signoff/lvcd.r20`, commit "Run 20
+record: sign-off ...") gives SIGNOFF PASS with 29 checks passed, and `make own-checks` on the same
+database passes every check. Stepping B's patch has been applied to run 20's final database (168 cells
+added, none moved); its route and sign-off had not ended at the commit of these figures, and the flag
+revision has not run on run 20. The release needs one `make signoff` of a clean checkout, with
+`signoff run --release` of each configuration, after that.
+
+Run 20's figures (sign-off run `lvcd.r20`): setup +10.3 ps at SS, hold +7.9 ps at FF, +18.1 ps at TT and
++32.1 ps at SS in both modes, shift setup +4.45 ns, clock slew 46.9 of 60 ps at TT, slew 0.309 of 0.32 ns
+and load 16.75 of 23.04 fF, static drop 1.20% on VDD (estimate), no router, DRC or LVS marker, 134,254
+standard cells, bench 16 of 16 with 16 bytes and 4 values a cycle and a latency of 19 cycles, coverage
+100% of lines and 314 of 317 branches, mutants 30 of 30 and 19 of 20 in control. Its own checks:
+floorplan, scan (8 chains of 1,975 or 1,976 flops), SLVT share (0%), four-state and shift simulation,
+the views' read-back, and the clock report (func skew 22.9 ps at SS and 14.3 at FF; shift skew 70.3 of 90
+ps at SS and 56.2 of 60 at FF; all ten macros inside their clock windows). The timing figures rest on
+the macros' typical-only views and are estimates. The base's LEF and Liberty views in `views/lvcd` are
+run 20's; those of stepping B and the flag revision are still run 17's.
 
 The table gives run 17, the last layout of all three revisions, which is of the RTL before the mend (commit 451db99).
 On it the base and stepping B signed off (SIGNOFF PASS each). The flag revision was routed on stepping
@@ -127,8 +127,7 @@ Each row of `signoff/pending` stands for a miss or a weakness that is still open
 | `bench_mutant_delta_first` | mutant 24 of the default draw survives in stepping B and the flag revision: it changes no output, and the command's proof ends undecided |
 | `bench_mutant_queue_holding` | control mutant 109 of the mended RTL's draw (lane 2's queue `holding` left out of its clock gate enable) survives and is argued equivalent, since a queue holds bytes only while a batch in flight has its lane enabled |
 | `fourstate_flag` | the flag revision's four-state simulation reads OVERLONG as unknown after reset; a SAT proof of lane 0's flag input gives 0, so it is the gate model's pessimism on unreset `search_more` bits, and the check stays failing |
-| `layout_commit_mend` | no revision has a signed-off layout of the mended RTL: run 19's base failed sign-off on one clock pin (next row); stepping B's patch on run 19 is not routed and the flag revision has not run on it; on run 17 the flag revision's full sign-off run was not repeated after its shift constraints were mended |
-| `clock_lane0_tree` | run 19: clock slew 78.5 ps at TT against 60 at one register of lane 0 (sign-off `clocks`), and shift-mode skew 65.3 ps at FF against 60 at the clock port registers (own clock report); lane 0's level-4 clock buffers stand 50 to 80 um from their leaves, whose buffers then take about 80 ps at SS against 30 elsewhere |
+| `layout_commit_mend` | stepping B and the flag revision have no signed-off layout of the mended RTL yet: stepping B's patch on run 20 (168 cells added, none moved) had not finished its route at the commit of these figures and the flag revision has not run on it; on run 17 (RTL before the mend) the base and stepping B signed off, and the flag revision's full sign-off run was not repeated after its shift constraints were mended |
 
 Two weaknesses are not rows of the list. The Liberty views carry no on-chip variation, and through them
 the ports read up to 71 ps more setup slack at SS and 39 ps more hold slack at FF than the block's flat
@@ -150,8 +149,8 @@ This runs the sign-off command on the sources (lock, design, bench, coverage, mu
 global placement, the floorplan and scan check (`scripts/check_floorplan.py`), `signoff run --early` on
 the placed database and the four-state simulation on the synthesized netlist. CI runs it as
 `make -j3 ci NUM_CORES=6`, the function checks beside the flow. A clean clone with an empty HOME passed in
-1,144 s (19 minutes) at commit "Run 19 record: ...", within the aim of 20 minutes, on a machine where run
-19's detailed route took 85 minutes (runs/ci_time.rst gives each step's time).
+1,060 s (18 minutes) at commit "Run 20 record: detailed route clean after five passes; ...", within the aim
+of 20 minutes, on a machine where run 20's detailed route took 97 minutes (runs/ci_time.rst gives each step's time).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make early`,
 `make function`, `make fourstate` and `make shift` (the project's gate-level checks) and `make gate-faults`
