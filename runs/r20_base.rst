@@ -108,7 +108,7 @@ a swap that keeps the cell's footprint keeps its wires, as run 19's swaps did wi
 stop with DRT-1231 opens the named pin's net with its guides and routes again, at most three times.
 
 Run again, the repair route (43 min 5 s, 46.8 GB) opened 802 nets (63 to route and 675 held nets over
-their cells), left 4,861, 194, 48, 2, 2 and 0 violations, and needed no second attempt. On its extracted
+their cells), left 4,861, 194, 48, 2, 2 and 0 violations, and needed no second attempt, so the retry on DRT-1231 has not run yet. On its extracted
 route: setup +10.3 ps, hold +3.7 ps (flow SDC), no slew or capacitance violation. With no marker left,
 the route restore stage left the route as it was.
 
@@ -172,5 +172,25 @@ Stepping B and the flag revision
 
 Stepping B's patch on this route's final database (3 min 10 s, 3.9 GB): 168 cells added, 101 swept, none
 moved; its new paths miss setup by 24.3 ps before their route (run 19's patch: 3.6 ps), hold +16.6 ps.
-Its detailed route, post-route ECO and sign-off started after the base's sign-off run; the flag
+``make eco-b NUM_CORES=8`` then ran its detailed route, held to the nets that the patch opened, and
+its post-route ECO (1 h 11 min in all), and stopped; nothing of stepping B was signed off, and the flag
 revision has not run on run 20.
+
+- The detailed route did not converge: 9,684 violations after its first pass, 399 after its second, and
+  420 from then to its 64th and last iteration. All 420 markers lie in one box of about 15 by 17 um
+  (x = 83 to 98 um, y = 141 to 158 um; 280 end-of-line keep-out, 53 shorts, 48 end-of-line spacing, 26
+  metal spacing, 13 cut spacing or cut shorts), among 1,105 cells of lane 1 and the crossbar at 54% of
+  the box's area, none of them a patch cell. Why the router could not clear that box with the other
+  wires held was not found.
+- The post-route ECO read setup -90.3 ps at SS over 70 endpoints, hold +3.6 ps at FF, 18 slew
+  violations and the 420 markers. The slew violations are on the loads of three patch cells,
+  ``eco_b_42``, ``eco_b_45`` and ``eco_b_48`` (NOR2x1, six ``u_crossbar`` loads each, spread over 70 to
+  100 um). The stage gave them their LVT variants and marked their loads to be split, then stopped with
+  its error: "the threshold voltage swaps leave setup -1197.9 ps, hold 3.9 ps (3.6 ps before), 0 hold
+  pins without room and 18 slew or capacitance violations". It counts setup before the split is made,
+  with the unsplit nets' slews, and it writes a repair only where setup is already met, so it cannot
+  reach the split that would mend those paths.
+
+Both are open for stepping B on run 20: the patch's long nets need buffering before the route (or the
+ECO's setup gate needs to count the planned splits), and the marker box needs its cause read from the
+router's report.

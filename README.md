@@ -28,7 +28,9 @@ ECO made 21 threshold-voltage swaps and placed 13 hold buffers, whose repair rou
 Its sign-off run (`signoff run signoff/lvcd.toml --record`, `build/signoff/lvcd.r20`, commit "Run 20
 record: sign-off ...") gives SIGNOFF PASS with 29 checks passed, and `make own-checks` on the same
 database passes every check. Stepping B's patch has been applied to run 20's final database (168 cells
-added, none moved); its route and sign-off had not ended at the commit of these figures, and the flag
+added, none moved), but its route stopped in the post-route ECO: the detailed route ended with 420
+markers in one box of about 15 by 17 um, and three patch cells that drive long nets left 18 slew
+violations and setup -90.3 ps (runs/r20_base.rst, section Stepping B and the flag revision). The flag
 revision has not run on run 20. The release needs one `make signoff` of a clean checkout, with
 `signoff run --release` of each configuration, after that.
 
@@ -127,7 +129,7 @@ Each row of `signoff/pending` stands for a miss or a weakness that is still open
 | `bench_mutant_delta_first` | mutant 24 of the default draw survives in stepping B and the flag revision: it changes no output, and the command's proof ends undecided |
 | `bench_mutant_queue_holding` | control mutant 109 of the mended RTL's draw (lane 2's queue `holding` left out of its clock gate enable) survives and is argued equivalent, since a queue holds bytes only while a batch in flight has its lane enabled |
 | `fourstate_flag` | the flag revision's four-state simulation reads OVERLONG as unknown after reset; a SAT proof of lane 0's flag input gives 0, so it is the gate model's pessimism on unreset `search_more` bits, and the check stays failing |
-| `layout_commit_mend` | stepping B and the flag revision have no signed-off layout of the mended RTL yet: stepping B's patch on run 20 (168 cells added, none moved) had not finished its route at the commit of these figures and the flag revision has not run on it; on run 17 (RTL before the mend) the base and stepping B signed off, and the flag revision's full sign-off run was not repeated after its shift constraints were mended |
+| `layout_commit_mend` | stepping B and the flag revision have no signed-off layout of the mended RTL yet: stepping B's patch on run 20 (168 cells added, none moved) stopped in its post-route ECO with 420 router markers in one box, 18 slew violations and setup -90.3 ps from three patch cells driving long nets, and the flag revision has not run on it; on run 17 (RTL before the mend) the base and stepping B signed off, and the flag revision's full sign-off run was not repeated after its shift constraints were mended |
 
 Two weaknesses are not rows of the list. The Liberty views carry no on-chip variation, and through them
 the ports read up to 71 ps more setup slack at SS and 39 ps more hold slack at FF than the block's flat
