@@ -211,3 +211,5 @@ run 18's flow again from an empty build ..." passed in 1,144 s with nothing else
 
 A clean clone of commit "Run 20 record: detailed route clean after five passes; ..." with an empty HOME
 passed in 1,060 s at the lowest scheduling priority, beside run 20's final stage and its sign-off run.
+A clean clone of commit "Run 20 record: stepping B's route on run 20 stopped in its post-route ECO ..."
+passed in 1,096 s with nothing else running.
