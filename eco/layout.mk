@@ -4,7 +4,7 @@ ECO = build/eco
 ECO_MAX_ADDED = 200
 ECO_MAX_MOVED = 400
 
-.PHONY: eco-b eco-b_flag own-checks-b own-checks-b_flag keep-views-b keep-views-b_flag
+.PHONY: eco-b eco-b_flag own-checks-b own-checks-b_flag keep-views-b keep-views-b_flag route-rounds-test
 
 # the stages from synthesis to the patched global route belong to the revision. Route,
 # fill, final report, GDS and views are the base recipes, with the detailed route held to
@@ -63,6 +63,28 @@ keep-views-$(1):
 	$$(MAKE) --no-print-directory ECO_REVISION=$(1) BUILD=$(ECO)/$(1) KEPT_VIEWS=views/lvcd_$(1) keep-views
 
 endef
+
+# The revision route's rounds (flow/eco/route.py) on a planted case of the stock flow's small
+# design (tests/cases/route_rounds.py): the first round must end with markers at a held net's
+# stray wire, and a later round must open that net and end with none. About 30 minutes at two
+# threads; not part of the build or CI.
+ROUNDS_TEST = build/route_rounds
+ROUNDS_DESIGN = $(FLOW_HOME)/designs/asap7/gcd/config.mk
+
+route-rounds-test:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROUNDS_DESIGN) \
+	  WORK_HOME=$(abspath $(ROUNDS_TEST)) NUM_CORES=$(NUM_CORES) route
+	rm -rf $(ROUNDS_TEST)/case && mkdir -p $(ROUNDS_TEST)/case/reports $(ROUNDS_TEST)/case/objects
+	openroad -no_splash -exit -python tests/cases/route_rounds.py \
+	  $(ROUNDS_TEST)/results/asap7/gcd/base/5_2_route.odb $(abspath $(ROUNDS_TEST)/case)
+	cd $(ROUNDS_TEST)/case && RESULTS_DIR=$$PWD/results REPORTS_DIR=$$PWD/reports OBJECTS_DIR=$$PWD/objects \
+	  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$$(command -v openroad) \
+	  openroad -no_splash -exit -no_init -threads $(NUM_CORES) -python $(abspath flow/eco/route.py) > route.log 2>&1
+	grep -Eq '^\[INFO ECO\] round 0: [1-9][0-9]* markers' $(ROUNDS_TEST)/case/route.log || \
+	  { echo "FAIL the planted case left no marker after the first round"; exit 1; }
+	grep -Eq '^\[INFO ECO\] .* opened at markers, 0 markers left$$' $(ROUNDS_TEST)/case/route.log || \
+	  { echo "FAIL the planted case ends with markers"; exit 1; }
+	@echo "PASS route rounds: $$(grep -E '^\[INFO ECO\] (round|[0-9]+ of)' $(ROUNDS_TEST)/case/route.log | tr '\n' ' ')"
 
 $(eval $(call eco_revision,b,$(BUILD),$(RESULTS)/1_2_yosys.v))
 $(eval $(call eco_revision,b_flag,$(ECO)/b,$(ECO)/b/synth/results/1_2_yosys.v))

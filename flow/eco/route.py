@@ -1,8 +1,11 @@
 import os
+import pickle
+import re
 import resource
 import sys
 import time
 
+import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -11,41 +14,171 @@ from wires import restore_guides, saved_guides
 
 started = time.time()
 
+# Where the router ends a round with markers, every held net with a wire or via within this
+# margin of a marker is opened too, and the router runs again on those nets alone, with the
+# nets routed before held. Stepping B's route on run 20 kept 420 markers in one box of 15 by
+# 17 um from its second iteration to its 64th, with the wires around them held. Each round
+# runs in a process of its own, since the router keeps the design that it read first.
+ROUNDS = 3
+ITERATIONS = 24
+MARGIN_UM = 1.0
+BBOX = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
+
 tech = Tech()
 design = Design(tech)
 results = os.environ["RESULTS_DIR"]
 reports = os.environ["REPORTS_DIR"]
-design.evalTclString(f"read_db {results}/5_1_grt.odb")
+objects = os.environ["OBJECTS_DIR"]
+round_number = int(os.environ.get("ECO_ROUTE_ROUND", "0"))
+round_db = f"{results}/5_2_route_round.odb"
+round_state = f"{objects}/5_2_route_round.pickle"
+design.evalTclString(f"read_db {results}/5_1_grt.odb" if round_number == 0 else f"read_db {round_db}")
 block = design.getBlock()
+micron = block.getDbUnitsPerMicron()
+
+
+# saved guides with their layers by name, so that they outlive the process
+def portable(saved):
+    return [(layer.getName(), via_layer.getName() if via_layer else None, *rest)
+            for layer, via_layer, *rest in saved]
+
+
+def from_portable(saved):
+    layers = design.getDb().getTech()
+    return [(layers.findLayer(layer), layers.findLayer(via_layer) if via_layer else None, *rest)
+            for layer, via_layer, *rest in saved]
+
+
+# markers of a report of the router: (type, sources, box in database units)
+def read_markers(path):
+    if not os.path.exists(path):
+        fail(f"the router wrote no {path}")
+    found = []
+    kind = sources = None
+    with open(path) as report:
+        for line in report:
+            text = line.strip()
+            if text.startswith("violation type:"):
+                kind = text.split(":", 1)[1].strip()
+            elif text.startswith("srcs:"):
+                sources = [word.split(":", 1)[1] for word in text.split()[1:] if ":" in word]
+            elif text.startswith("bbox"):
+                numbers = BBOX.fullmatch(text)
+                if numbers is None or kind is None or sources is None:
+                    fail(f"unparsed line in {path}: {text}")
+                found.append((kind, sources,
+                              tuple(int(round(float(numbers.group(i)) * micron)) for i in range(1, 5))))
+                kind = sources = None
+            elif text:
+                fail(f"unparsed line in {path}: {text}")
+    if kind is not None or sources is not None:
+        fail(f"{path} ends inside a marker")
+    return found
+
+
+# names of the nets, among those given, with a wire or via that meets one of the boxes
+def nets_at(names, boxes):
+    bin_size = 5 * micron
+    bins = {}
+    for box in boxes:
+        for column in range(box[0] // bin_size, box[2] // bin_size + 1):
+            for row in range(box[1] // bin_size, box[3] // bin_size + 1):
+                bins.setdefault((column, row), []).append(box)
+    found = set()
+    for name in names:
+        wire = block.findNet(name).getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        while paths.getNextPath(path) and name not in found:
+            piece = odb.dbWirePathShape()
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                near = [box for column in range(shape.xMin() // bin_size, shape.xMax() // bin_size + 1)
+                        for row in range(shape.yMin() // bin_size, shape.yMax() // bin_size + 1)
+                        for box in bins.get((column, row), ())]
+                if any(shape.xMin() <= x1 and shape.xMax() >= x0 and shape.yMin() <= y1 and shape.yMax() >= y0
+                       for x0, y0, x1, y1 in near):
+                    found.add(name)
+                    break
+    return found
+
 
 # The router routes every net that has a guide, and would rip up and route the whole block
 # again. Only the nets whose wires the patch removed keep their guides for it, so every
 # other wire stays as it is. The guides of the held nets are put back afterwards, since the
 # next revision's incremental global route starts from them.
-held = {}
-lengths = {}
-open_nets = 0
-for net in block.getNets():
-    if net.isSpecial():
-        continue
-    guides = list(net.getGuides())
-    if net.getWire() is None:
-        open_nets += bool(guides)
-        continue
-    wire = net.getWire()
-    lengths[net.getName()] = (wire.getLength(), wire.length())
-    held[net.getName()] = saved_guides(net)
-    net.clearGuides()
-info(f"{open_nets} nets to route, {len(held)} routed nets held")
-if open_nets == 0:
-    fail("no net to route: the patch left no net without its wires")
+if round_number == 0:
+    held = {}
+    lengths = {}
+    routing = set()
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        guides = list(net.getGuides())
+        if net.getWire() is None:
+            if guides:
+                routing.add(net.getName())
+            continue
+        wire = net.getWire()
+        lengths[net.getName()] = (wire.getLength(), wire.length())
+        held[net.getName()] = saved_guides(net)
+        net.clearGuides()
+    opened = set()
+    info(f"{len(routing)} nets to route, {len(held)} routed nets held")
+    if not routing:
+        fail("no net to route: the patch left no net without its wires")
+else:
+    with open(round_state, "rb") as state:
+        saved = pickle.load(state)
+    held = {name: from_portable(guides) for name, guides in saved["held"].items()}
+    lengths, routing, opened = saved["lengths"], saved["routing"], saved["opened"]
+    info(f"round {round_number}: {len(routing)} nets to route, {len(held)} routed nets held")
 
 design.evalTclString(f"set_thread_count {os.environ['NUM_CORES']}")
+report = f"{reports}/5_route_drc.rpt"
 status = design.evalTclString(
-    f"catch {{detailed_route -output_drc {reports}/5_route_drc.rpt -output_maze {results}/maze.log "
-    f"-drc_report_iter_step 1 -droute_end_iter 64 -verbose 1}} route_message")
+    f"catch {{detailed_route -output_drc {report} -output_maze {results}/maze.log "
+    f"-drc_report_iter_step 1 -droute_end_iter {ITERATIONS} -verbose 1}} route_message")
 if status != "0":
     fail(f"detailed_route: {design.evalTclString('set route_message')}")
+markers = read_markers(report)
+info(f"round {round_number}: {len(markers)} markers after routing {len(routing)} nets")
+
+if markers and round_number < ROUNDS - 1:
+    # the nets just routed are held from now on, unless they are at a marker
+    for name in routing:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            held[name] = saved_guides(net)
+            net.clearGuides()
+    margin = int(MARGIN_UM * micron)
+    boxes = [(x0 - margin, y0 - margin, x1 + margin, y1 + margin) for _, _, (x0, y0, x1, y1) in markers]
+    named = {source for _, sources, _ in markers for source in sources if block.findNet(source) is not None}
+    routing = (nets_at(list(held), boxes) | named) & set(held)
+    if not routing:
+        fail(f"{len(markers)} markers and no net at them to route again")
+    for name in routing:
+        net = block.findNet(name)
+        restore_guides(net, held.pop(name))
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    opened |= routing & set(lengths)
+    info(f"{len(routing)} nets at the markers are opened for round {round_number + 1}, "
+         f"{len(routing & set(lengths))} of them held until now")
+    design.evalTclString(f"write_db {round_db}")
+    with open(round_state, "wb") as state:
+        pickle.dump({"held": {name: portable(guides) for name, guides in held.items()},
+                     "lengths": lengths, "routing": routing, "opened": opened}, state)
+    info(f"round {round_number}: {time.time() - started:.0f} s, "
+         f"{resource.getrusage(resource.RUSAGE_SELF).ru_maxrss // 1024} MB")
+    sys.stdout.flush()
+    os.environ["ECO_ROUTE_ROUND"] = str(round_number + 1)
+    executable = os.environ["OPENROAD_EXE"]
+    os.execv(executable, [executable, "-exit", "-no_init", "-threads", os.environ["NUM_CORES"], "-no_splash",
+                          "-python", os.path.abspath(__file__)])
 
 # every net routed, and the held nets counted where the router changed their wires
 unrouted = [net.getName() for net in block.getNets()
@@ -56,10 +189,12 @@ changed = 0
 for name, guides in held.items():
     net = block.findNet(name)
     wire = net.getWire()
-    changed += (wire.getLength(), wire.length()) != lengths[name]
+    if name in lengths and name not in opened:
+        changed += (wire.getLength(), wire.length()) != lengths[name]
     restore_guides(net, guides)
 
-info(f"{changed} of {len(held)} held nets rerouted by the router")
+info(f"{changed} of {len(lengths) - len(opened)} held nets rerouted by the router, "
+     f"{len(opened)} opened at markers, {len(markers)} markers left")
 
 design.evalTclString(f"check_antennas -report_file {reports}/drt_antennas.log")
 design.evalTclString(f"write_db {results}/5_2_route.odb")
