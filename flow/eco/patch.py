@@ -19,6 +19,8 @@ MAX_ADDED = int(os.environ["ECO_MAX_ADDED"])
 MAX_MOVED = int(os.environ["ECO_MAX_MOVED"])
 CHAIN_SPREAD = 0.05
 HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
+# as the post-route repair's load splits (flow/lvcd/route_repair.py)
+SLEW_BUFFER = "BUFx4_ASAP7_75t_L"
 
 # scan_out is driven by the chains, which the synthesized netlist does not have
 SCAN_OUTPUT = re.compile(r"^scan_out\[\d+\]$")
@@ -709,6 +711,73 @@ for index in (0, 1):
         info(f"{('setup', 'hold')[index]} {times[index] * 1e12:.1f} ps at {name}")
 repaired = []
 
+
+# Slew and capacitance: the synthesized netlist has no buffers, so a new cell can drive a
+# long net (stepping B on run 20: three NOR2x1 with six crossbar loads each, spread over 70
+# to 100 um, left 18 slew violations after the route and setup -90.3 ps). Each net that a
+# new cell drives and that is over a limit at global-route parasitics takes a buffer between
+# its driver and the centre of its loads, which then drives all of them, in up to three
+# rounds. The resizer's repair_design can't be held to these nets: its buffers reconnect
+# held cells (ODB-0370).
+def over_limits():
+    tcl("with_output_to_variable eco_checks {report_check_types -max_slew -max_capacitance -violators}")
+    nets = {}
+    others = 0
+    for line in design.evalTclString("set eco_checks").splitlines():
+        if "VIOLATED" not in line:
+            continue
+        match = re.match(r"^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)", line)
+        if match is None:
+            fail(f"unparsed line of report_check_types: {line}")
+        if "/" not in match.group(1):
+            info(f"port {match.group(1)} is over a slew or capacitance limit")
+            continue
+        inst_name, pin = match.group(1).rsplit("/", 1)
+        inst = block.findInst(escaped(inst_name)) or block.findInst(inst_name)
+        iterm = inst.findITerm(pin) if inst is not None else None
+        if iterm is None or iterm.getNet() is None:
+            fail(f"no pin {match.group(1)} in the database")
+        net = iterm.getNet()
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if drivers and drivers[0].getInst().getName() in new_names:
+            nets[net.getName()] = net
+        else:
+            others += 1
+    if others:
+        info(f"{others} pins over a slew or capacitance limit at global-route parasitics on nets that no new cell drives")
+    return nets
+
+
+slow_nets = over_limits()
+for attempt in range(3):
+    if not slow_nets:
+        break
+    info(f"slew round {attempt}: {len(slow_nets)} nets of new cells over a slew or capacitance limit: "
+         f"{', '.join(sorted(slow_nets)[:6])}")
+    if len(added) + len(slow_nets) > MAX_ADDED:
+        fail(f"{len(slow_nets)} slew buffers would take the patch past {MAX_ADDED} cells added")
+
+    def insert_slew_buffers():
+        micron = block.getDbUnitsPerMicron()
+        for net in slow_nets.values():
+            loads = [i for i in net.getITerms() if i.isInputSignal()]
+            driver = [i for i in net.getITerms() if i.isOutputSignal()][0]
+            middle = mean([center(i.getInst()) for i in loads])
+            x, y = mean([middle, center(driver.getInst())])
+            name = f"eco_{REVISION}_slew_{net_count[0]}"
+            net_count[0] += 1
+            pins = " ".join(f"[sta::find_pin {{{pin_name(i)}}}]" for i in loads)
+            touched.add(net.getName())
+            tcl(f"insert_buffer -buffer_cell {SLEW_BUFFER} -load_pins [list {pins}] "
+                f"-location {{{x / micron:.3f} {y / micron:.3f}}} -buffer_name {name} -net_name {name}_net")
+    repaired += reroute(insert_slew_buffers)
+    slacks, setup, hold = measure()
+    slow_nets = over_limits()
+    info(f"after slew round {attempt}: {len(repaired)} repair cells, setup {setup * 1e12:.1f} ps, "
+         f"hold {hold * 1e12:.1f} ps, {len(slow_nets)} nets of new cells over a limit")
+if slow_nets:
+    fail(f"{len(slow_nets)} nets of new cells are still over a slew or capacitance limit")
+
 # setup: the resizer may only size and swap the cells of the patch, because its buffering
 # moves stop on a held cell among the loads (ODB-0370)
 if setup < 0:
@@ -738,8 +807,11 @@ for attempt in range(6):
             iterm = block.findInst(escaped(inst_name)).findITerm(pin)
             touched.add(iterm.getNet().getName())
             x, y = center(iterm.getInst())
+            buffer_name = f"eco_{REVISION}_hold_{net_count[0]}"
+            net_count[0] += 1
             tcl(f"insert_buffer -buffer_cell {HOLD_BUFFER} -load_pins [sta::find_pin {{{name}}}] "
-                f"-location {{{x / micron:.3f} {y / micron:.3f}}} -buffer_name eco_{REVISION}_hold")
+                f"-location {{{x / micron:.3f} {y / micron:.3f}}} -buffer_name {buffer_name} "
+                f"-net_name {buffer_name}_net")
     repaired += reroute(insert_hold_buffers)
     slacks, setup, hold = measure()
     info(f"hold round {attempt}: {len(repaired)} repair cells, setup {setup * 1e12:.1f} ps, "
