@@ -65,9 +65,9 @@ keep-views-$(1):
 endef
 
 # The revision route's rounds (flow/eco/route.py) on a planted case of the stock flow's small
-# design (tests/cases/route_rounds.py): the first round must end with markers at a held net's
-# stray wire, and a later round must open that net and end with none. About 30 minutes at two
-# threads; not part of the build or CI.
+# design (tests/cases/route_rounds.py): the first round must end with markers, and a later
+# round must open the nets at them and end with none. About 30 minutes at two threads; not part
+# of the build or CI.
 ROUNDS_TEST = build/route_rounds
 ROUNDS_DESIGN = $(FLOW_HOME)/designs/asap7/gcd/config.mk
 

@@ -4,7 +4,10 @@ Run as `openroad -python tests/cases/route_rounds.py ROUTED_ODB CASE_DIR`. From 
 route it writes CASE_DIR/results/5_1_grt.odb in which one net has lost its wires and keeps its
 guides, so that it is the only net to route, and one held net has a stray M2 wire laid across
 the first net's pins. The router cannot clear the stray wire while that net is held, so the
-first round must end with markers, and a later round must open the held net and clear them.
+first round must end with markers, and a later round must open the nets at them and clear them.
+On the stock flow's small design the first round also ends with markers between held nets
+away from the stray wire (18 with no stray wire, 33 with it, at two threads), as stepping B's
+route on run 20 did among cells that its patch had not touched.
 """
 import os
 import sys
