@@ -147,7 +147,7 @@ ifeq ($(ECO_REVISION),)
 ROUTE_INPUTS = $(STAMPS)/grt.sha
 ROUTE_STEP = do-5_2_route
 else
-ROUTE_INPUTS = $(STAMPS)/grt.sha flow/eco/route.py flow/eco/messages.py
+ROUTE_INPUTS = $(STAMPS)/grt.sha flow/eco/route.py flow/eco/markers.py flow/eco/messages.py
 ROUTE_STEP = RUN_SCRIPT=$(abspath flow/eco/route.py) RUN_LOG_NAME_STEM=5_2_route run
 endif
 
@@ -186,7 +186,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route_eco.sha
 # their pins unchanged take back their wires of the full route (flow/lvcd/route_restore.py),
 # checked by the router's checker. The stage writes 5_route.odb in place from the repair's
 # result, kept as 5_5_route_restore_in.odb, and leaves it as it is where no marker is left.
-ROUTE_RESTORE_INPUTS = $(STAMPS)/route_eco.sha flow/lvcd/route_restore.py flow/eco/messages.py
+ROUTE_RESTORE_INPUTS = $(STAMPS)/route_eco.sha flow/lvcd/route_restore.py flow/eco/markers.py flow/eco/messages.py
 
 $(STAMPS)/route_restore.sha: $(RESULTS)/5_route.odb FORCE
 	$(call digest,$(ROUTE_RESTORE_INPUTS),)

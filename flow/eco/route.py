@@ -1,6 +1,5 @@
 import os
 import pickle
-import re
 import resource
 import sys
 import time
@@ -9,6 +8,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from markers import read_markers
 from messages import fail, info
 from wires import restore_guides, saved_guides
 
@@ -22,7 +22,6 @@ started = time.time()
 ROUNDS = 3
 ITERATIONS = 24
 MARGIN_UM = 1.0
-BBOX = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
 
 tech = Tech()
 design = Design(tech)
@@ -50,30 +49,11 @@ def from_portable(saved):
 
 
 # markers of a report of the router: (type, sources, box in database units)
-def read_markers(path):
+def markers_in(path):
     if not os.path.exists(path):
         fail(f"the router wrote no {path}")
-    found = []
-    kind = sources = None
-    with open(path) as report:
-        for line in report:
-            text = line.strip()
-            if text.startswith("violation type:"):
-                kind = text.split(":", 1)[1].strip()
-            elif text.startswith("srcs:"):
-                sources = [word.split(":", 1)[1] for word in text.split()[1:] if ":" in word]
-            elif text.startswith("bbox"):
-                numbers = BBOX.fullmatch(text)
-                if numbers is None or kind is None or sources is None:
-                    fail(f"unparsed line in {path}: {text}")
-                found.append((kind, sources,
-                              tuple(int(round(float(numbers.group(i)) * micron)) for i in range(1, 5))))
-                kind = sources = None
-            elif text:
-                fail(f"unparsed line in {path}: {text}")
-    if kind is not None or sources is not None:
-        fail(f"{path} ends inside a marker")
-    return found
+    return [(kind, sources, tuple(int(round(value * micron)) for value in box))
+            for kind, sources, _, *box in read_markers(path)]
 
 
 # names of the nets, among those given, with a wire or via that meets one of the boxes
@@ -144,7 +124,7 @@ status = design.evalTclString(
     f"-drc_report_iter_step 1 -droute_end_iter {ITERATIONS} -verbose 1}} route_message")
 if status != "0":
     fail(f"detailed_route: {design.evalTclString('set route_message')}")
-markers = read_markers(report)
+markers = markers_in(report)
 info(f"round {round_number}: {len(markers)} markers after routing {len(routing)} nets")
 
 if markers and round_number < ROUNDS - 1:

@@ -12,7 +12,6 @@
 # 5_5_route_restore_in.odb, so it can run again. With no marker left by the repair, or no
 # repair, the database stays as it is.
 import os
-import re
 import resource
 import shutil
 import subprocess
@@ -24,6 +23,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
+from markers import read_markers
 from messages import fail, info
 
 started = time.time()
@@ -48,33 +48,6 @@ def tcl(command):
     if status != "0":
         fail(f"{command.split()[0]}: {design.evalTclString('set restore_message')}")
     return design.evalTclString("set restore_message")
-
-
-BBOX = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
-
-
-# markers of a report of the router or its checker: (type, sources, layer, x0, y0, x1, y1)
-def read_markers(path):
-    found = []
-    kind = sources = None
-    with open(path) as report:
-        for line in report:
-            text = line.strip()
-            if text.startswith("violation type:"):
-                kind = text.split(":", 1)[1].strip()
-            elif text.startswith("srcs:"):
-                sources = tuple(sorted(word.split(":", 1)[1] for word in text.split()[1:] if ":" in word))
-            elif text.startswith("bbox"):
-                numbers = BBOX.fullmatch(text)
-                if numbers is None or kind is None or sources is None:
-                    fail(f"unparsed line in {path}: {text}")
-                found.append((kind, sources, numbers.group(5), *(float(numbers.group(i)) for i in range(1, 5))))
-                kind = sources = None
-            elif text:
-                fail(f"unparsed line in {path}: {text}")
-    if kind is not None or sources is not None:
-        fail(f"{path} ends inside a marker")
-    return found
 
 
 # --- the check, in a process of its own: the router's checker keeps the design it read first
