@@ -219,6 +219,16 @@ are not measured before routing.
      - 0
      - 0 in sign-off
      - 33,047 (18,092 cells, 14,955 macros)
+   * - 21
+     - r21_rebuild.rst
+     - run 20's sources and settings, built from an empty folder on a new machine
+     - repair route (first pass); every figure read equal to run 20's
+     - +0.1 at global route
+     - 0
+     - +11.1 ps at FF, global route
+     - 0
+     - 4,861 after the repair route's first pass
+     - not read
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst. The bench,
 clock-tree, hold and unit records of run 17's changes are r17_bench.rst, r17_clock.rst, r17_hold.rst and

@@ -147,3 +147,25 @@ m_axis_tvalid unknown"), ``view_missing`` and ``liberty_truncated`` (read-views,
 at the clk port registers") and ``chain_link_cut`` (shift-final, exit 2 with "SHIFT FAIL"), which took
 1,185 s together. The first tries of the last two were killed by the kernel while a detailed route held
 the machine's memory.
+
+``make route-rounds-test`` (the revision route's rounds on a planted case of the stock flow's small
+design, run 21) has two gates. Both were seen failing when their grep commands were run by hand on the
+logs of two bad cases. A case with every net opened and none held ended its first round with no marker:
+
+.. code-block:: text
+
+   [INFO ECO] 431 nets to route, 0 routed nets held
+   [INFO ECO] round 0: 0 markers after routing 431 nets
+   FAIL the planted case left no marker after the first round
+
+The planted case routed by a copy of ``flow/eco/route.py`` held to one round of three iterations ended
+with markers:
+
+.. code-block:: text
+
+   [INFO ECO] 2 of 430 held nets rerouted by the router, 0 opened at markers, 6 markers left
+   FAIL the planted case ends with markers
+
+The marker parser that the revision route and the route restore share (``flow/eco/markers.py``) read the
+18 markers of a report of that test, and failed with ``unparsed line`` on the same report with one
+foreign line added.
