@@ -222,7 +222,7 @@ are not measured before routing.
    * - 21
      - r21_rebuild.rst
      - run 20's sources and settings, built from an empty folder on a new machine
-     - repair route (first pass); every figure read equal to run 20's
+     - repair route (first pass; killed for memory in its second with CI beside it); every figure read equal to run 20's
      - +0.1 at global route
      - 0
      - +11.1 ps at FF, global route

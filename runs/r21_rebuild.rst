@@ -41,11 +41,15 @@ The flow's own reports read the same figures as run 20 at each stage (func, SS s
      - not reached when this record was written
      - +10.3 ps, +7.9 ps, 134,254 cells
 
-Every figure read so far equals run 20's, and the router's violation counts agree pass for pass, so the
-committed files rebuild run 20's base, at eight threads, up to the repair route's first pass. The repair
-route was still running when this record was written; its later passes, the route restore, the final
-report and the views, and the comparison of the views with those kept in ``views/lvcd``
-(``make keep-views`` with no change), are not recorded here.
+Every figure read equals run 20's, and the router's violation counts agree pass for pass, so the
+committed files rebuild run 20's base, at eight threads, up to the repair route's first pass.
+
+The repair route did not finish: 12 minutes into its second pass the kernel's out-of-memory killer
+ended it at 46.4 GB resident (exit 137), while a rehearsal of CI (``.ci/run`` on a clean clone, with
+``make -j2 ci NUM_CORES=3``) ran beside it. Run 20's repair route peaked at 46.8 GB alone, on a
+machine of 47 GB, so this stage leaves no room for anything beside it, and little even alone. The
+route restore, the final report and the views were not reached, and the views were not compared with
+those kept in ``views/lvcd``.
 
 Stepping B's patch: long nets of new cells buffered before the route
 --------------------------------------------------------------------
@@ -92,13 +96,16 @@ Stepping B and the flag revision
 
 Neither ran on this build. The base took about five hours from synthesis to the repair route's second
 pass on this machine, so stepping B's patch, route and post-route ECO on the base's final database, and
-the flag revision's on stepping B's, were not started.
+the flag revision's on stepping B's, were not started before the repair route was killed.
 
 What is open
 ------------
 
 - Stepping B and the flag revision have no layout of the current RTL: their patch and route changes have
   run only on the base's global route (the patch) and on the small design (the route).
-- The base rebuild is not recorded past the repair route's first pass.
+- The base rebuild is not recorded past the repair route's first pass; the repair route was killed for
+  memory with CI beside it, and must run again alone (``make route`` runs the post-route ECO and the
+  repair route again).
+- The repair route's peak (46.4 to 46.8 GB at eight threads) is within 1 GB of the machine's memory.
 - Why the router leaves markers between held nets whose wires nothing changed (18 on the small design,
   420 on run 20's stepping B) was not found; the rounds work around it by opening those nets.

@@ -20,7 +20,7 @@ revision are not.
 
 | Revision | Last finished layout | Of the tree at | Sign-off | Views in `views/` |
 |---|---|---|---|---|
-| Base | run 20 (runs/r20_base.rst); its rebuild from an empty build folder, run 21 (runs/r21_rebuild.rst), read the same figures up to the repair route | commit e0e147d (run 20), commit 3c8764b (run 21) | SIGNOFF PASS, 29 checks (`build/signoff/lvcd.r20`), and `make own-checks` passes | run 20's |
+| Base | run 20 (runs/r20_base.rst); its rebuild from an empty build folder, run 21 (runs/r21_rebuild.rst), read the same figures up to the repair route's first pass, where it stopped | commit e0e147d (run 20), commit 3c8764b (run 21) | SIGNOFF PASS, 29 checks (`build/signoff/lvcd.r20`), and `make own-checks` passes | run 20's |
 | Stepping B | run 17 (runs/r17_base.rst, runs/r17_eco_patches.rst) | commit 451db99, RTL before the map commit mend | SIGNOFF PASS, 30 checks (`build/signoff/lvcd_b.r17`) | run 17's |
 | B with flag | run 17 | commit 451db99, RTL before the map commit mend | SIGNOFF FAIL, 29 passed (`build/signoff/lvcd_b_flag.r17`): hold at 3 shift-mode endpoints, which the shift constraints now drop; slack, sdc, exceptions and constrained pass with them (`lvcd_b_flag.r17_shift`), and the full run has not been repeated | run 17's |
 
