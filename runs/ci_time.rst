@@ -213,3 +213,9 @@ A clean clone of commit "Run 20 record: detailed route clean after five passes; 
 passed in 1,060 s at the lowest scheduling priority, beside run 20's final stage and its sign-off run.
 A clean clone of commit "Run 20 record: stepping B's route on run 20 stopped in its post-route ECO ..."
 passed in 1,096 s with nothing else running.
+
+On a new, slower machine of the same kind, a clean clone of commit "Run 21 record: run 20's base rebuilt
+from an empty build folder ..." with an empty HOME passed in 1,812 s with ``.ci/run``'s make line
+lowered to ``make -j2 ci NUM_CORES=3`` (to leave memory for run 21's repair route, which was killed for
+memory all the same 10 minutes in); the CI line itself, ``make -j3 ci NUM_CORES=6``, was not timed on
+this machine.
