@@ -85,8 +85,8 @@ was used. Steps marked beside run in parallel with the chain and add nothing to 
      - 2,384
      - about 1,880 expected at six threads
 
-The lock check was not applicable in either clone, because a bare clone has no ``../shared/lock``
-beside it.
+The lock check was not applicable in either clone, because a bare clone has no locked limits beside it
+to compare.
 
 Cause
 -----
