@@ -220,10 +220,23 @@ VIEW_FILES = lvcd.gds lvcd.lef lvcd.v lvcd_func.sdc lvcd_shift.sdc \
 	lvcd_slow.lib lvcd_fast.lib lvcd_slow.spef lvcd_fast.spef
 VIEW_INPUTS = $(STAMPS)/final.sha flow/write_views.tcl constraints/lvcd_func.sdc constraints/lvcd_shift.sdc
 
-views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(CLOCK_REPORT)
 
 $(STAMPS)/views.sha: $(RESULTS)/6_final.odb FORCE
 	$(call digest,$(VIEW_INPUTS),$(DONT_USE))
+
+# the views' read-back clocks the chip's registers from the clock report, so make views writes
+# it too. A figure over its limit fails make clock-report, which runs again in the own checks,
+# and not this step. A report that stops short is removed.
+CLOCK_REPORT = $(BUILD)/reports/clock_report.txt
+CLOCK_MODES ?= func shift
+CLOCK_INPUTS = $(STAMPS)/final.sha scripts/clock_report.tcl constraints/lvcd_func.sdc constraints/lvcd_shift.sdc
+
+$(STAMPS)/clock_report.sha: $(RESULTS)/6_final.odb FORCE
+	$(call digest,$(CLOCK_INPUTS),$(CLOCK_MODES))
+
+$(CLOCK_REPORT): $(STAMPS)/clock_report.sha
+	$(MAKE) --no-print-directory clock-report || grep '^FAIL' $@ || { rm -f $@; exit 1; }
 
 # the LEF and Liberty are kept in the repository, so they name the step that wrote them
 written = written by make views (flow/write_views.tcl) from $(RESULTS)/6_final.odb
@@ -262,8 +275,6 @@ keep-views:
 # A revision keeps the base's outline, so its floorplan is held to the base's netlist.
 OWN_CHECKS = clock-report check-final fourstate-final shift-final read-views
 SYNTH_ODB ?= $(RESULTS)/1_synth.odb
-CLOCK_MODES ?= func shift
-CLOCK_REPORT = $(BUILD)/reports/clock_report.txt
 
 own-checks:
 	status=0; \

@@ -141,7 +141,7 @@ Measured figures
 ================
 
 ``make signoff`` gives every figure below for each revision.
-The insertion and skew come from the project's clock report (``make clock-report``, which writes ``reports/clock_report.txt`` in the revision's build folder).
+The insertion and skew come from the project's clock report, ``reports/clock_report.txt`` in the revision's build folder, which ``make views`` writes and ``make clock-report`` writes again and holds to its limits.
 The others are figures of the sign-off command's run of the revision (``report.json`` in ``build/signoff/lvcd.full``, ``lvcd_b.full`` or ``lvcd_b_flag.full``), under the names in the last column.
 
 .. list-table::

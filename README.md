@@ -122,7 +122,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorpl
 `make function`, `make fourstate` and `make shift` (the project's gate-level checks) and `make gate-faults`
 (each of them failing on a planted netlist fault). After global placement the flow goes on with
 `make resize`, `make cts`, `make grt`, `make route` (detailed route, post-route ECO and route restore), `make final` (routed database and GDS) and
-`make views` (GDS, LEF, netlist, Liberty and SPEF at SS and FF, and SDC for each mode), `make read-views`
+`make views` (GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC for each mode, and the clock report,
+whose insertion at the port registers the read-back gives the chip's registers), `make read-views`
 (the views read back under a small integrator's top in OpenROAD and OpenSTA) and `make keep-views` (the
 LEF and Liberty copied into `views/`, which sign-off compares with what it builds). `make signoff` builds
 all of these from a clean checkout, runs `signoff run signoff/lvcd.toml` in full and then the project's
