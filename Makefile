@@ -220,11 +220,6 @@ VIEW_FILES = lvcd.gds lvcd.lef lvcd.v lvcd_func.sdc lvcd_shift.sdc \
 	lvcd_slow.lib lvcd_fast.lib lvcd_slow.spef lvcd_fast.spef
 VIEW_INPUTS = $(STAMPS)/final.sha flow/write_views.tcl constraints/lvcd_func.sdc constraints/lvcd_shift.sdc
 
-views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(CLOCK_REPORT)
-
-$(STAMPS)/views.sha: $(RESULTS)/6_final.odb FORCE
-	$(call digest,$(VIEW_INPUTS),$(DONT_USE))
-
 # the views' read-back clocks the chip's registers from the clock report, so make views writes
 # it too. A figure over its limit fails make clock-report, which runs again in the own checks,
 # and not this step. A report that stops short is removed.
@@ -237,6 +232,11 @@ $(STAMPS)/clock_report.sha: $(RESULTS)/6_final.odb FORCE
 
 $(CLOCK_REPORT): $(STAMPS)/clock_report.sha
 	$(MAKE) --no-print-directory clock-report || grep '^FAIL' $@ || { rm -f $@; exit 1; }
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(CLOCK_REPORT)
+
+$(STAMPS)/views.sha: $(RESULTS)/6_final.odb FORCE
+	$(call digest,$(VIEW_INPUTS),$(DONT_USE))
 
 # the LEF and Liberty are kept in the repository, so they name the step that wrote them
 written = written by make views (flow/write_views.tcl) from $(RESULTS)/6_final.odb
