@@ -33,7 +33,10 @@ revision route opens the held nets at its markers in later rounds (runs/r21_rebu
 run yet on a final base layout. Run 17's last-fixes stage (`flow/lvcd/route_fix.py` with the nets and
 points of `flow/lvcd/route_fix.txt`) is not part of the build and runs at commit 451db99; the current
 layouts do not need it. The release needs one `make signoff` of a clean checkout, with `signoff run
---release` of each configuration, after all three revisions sign off.
+--release` of each configuration, after all three revisions sign off. In that run the sign-off
+command's read-back faults (`view_missing` and `liberty_truncated`) take the clock report that `make
+views` writes; `make views` has not yet been run to the end with that step, so the two faults' commands have not
+yet been seen to pass without their faults on a clean build.
 
 | Target | Specification | Base (run 20) | Stepping B (run 17) | B with flag (run 17) |
 |---|---|---|---|---|
