@@ -229,6 +229,16 @@ are not measured before routing.
      - 0
      - 4,861 after the repair route's first pass
      - not read
+   * - 22
+     - own_checks.rst
+     - run 21 again from an empty build folder; make views also writes the clock report
+     - GDS and views, equal to run 20's; the sign-off command's read-back faults passed
+     - +10.3
+     - 0
+     - +7.9 ps at FF
+     - 0
+     - 0 after the repair route
+     - not read
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst. The bench,
 clock-tree, hold and unit records of run 17's changes are r17_bench.rst, r17_clock.rst, r17_hold.rst and

@@ -148,6 +148,18 @@ at the clk port registers") and ``chain_link_cut`` (shift-final, exit 2 with "SH
 1,185 s together. The first tries of the last two were killed by the kernel while a detailed route held
 the machine's memory.
 
+The two read-back faults read the clock report, which ``make views`` writes. Run 22 built the base from an
+empty build folder with ``make views NUM_CORES=8`` (the final report read setup +10.3 ps, hold +7.9 ps and
+134,254 cells, as run 20, and the LEF and both Liberty views equal those in ``views/lvcd``). The
+``faults`` check, run on a copy of the configuration with these two entries only and without the release
+flag (``build/signoff/lvcd.r22_faults``, 405 s), passed both:
+
+.. code-block:: text
+
+   PASS  faults       2 of 2 items passed, 405 s
+           pass view_missing: the command exited with 2 and printed 'missing view'
+           pass liberty_truncated: the command exited with 2 and printed 'lvcd_slow.lib line'
+
 ``make route-rounds-test`` (the revision route's rounds on a planted case of the stock flow's small
 design, run 21) has two gates. Both were seen failing when their grep commands were run by hand on the
 logs of two bad cases. A case with every net opened and none held ended its first round with no marker:

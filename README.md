@@ -35,8 +35,9 @@ points of `flow/lvcd/route_fix.txt`) is not part of the build and runs at commit
 layouts do not need it. The release needs one `make signoff` of a clean checkout, with `signoff run
 --release` of each configuration, after all three revisions sign off. In that run the sign-off
 command's read-back faults (`view_missing` and `liberty_truncated`) take the clock report that `make
-views` writes; `make views` has not yet been run to the end with that step, so the two faults' commands have not
-yet been seen to pass without their faults on a clean build.
+views` writes. On run 22, the base built again from an empty build folder at commit 3d57699 with the
+figures of run 20, both faults passed the command's `faults` check (runs/own_checks.rst); the whole
+`make signoff` has not been run since.
 
 | Target | Specification | Base (run 20) | Stepping B (run 17) | B with flag (run 17) |
 |---|---|---|---|---|
