@@ -1,3 +1,4 @@
+import fnmatch
 import json
 import math
 import os
@@ -748,18 +749,72 @@ def over_limits():
     return nets
 
 
+# Where a buffer for each such net would take the patch past the bound, every driver that has
+# a stronger size of its own kind and threshold voltage takes the first one of at least twice
+# its drive (or the strongest) instead, which adds no cell, and a later round can step it up
+# again. The flag revision's patch on run 23's stepping B had 197 cells and 8 nets over a
+# limit.
+DRIVE = re.compile(r"^([A-Za-z0-9]+?)x(p?\d+(?:p\d+)?)(f?)_(ASAP7_75t_\w+)$")
+DONT_USE = os.environ.get("DONT_USE_CELLS", "").split()
+
+
+def drive_strength(text):
+    return float(text.replace("p", "."))
+
+
+def stronger_master(inst):
+    master = inst.getMaster()
+    match = DRIVE.match(master.getName())
+    if match is None:
+        return None
+    kind, strength, _, flavour = match.groups()
+    pins = sorted(term.getName() for term in master.getMTerms())
+    candidates = []
+    for library in design.getDb().getLibs():
+        for other in library.getMasters():
+            found = DRIVE.match(other.getName())
+            if found is None or found.group(1) != kind or found.group(4) != flavour:
+                continue
+            if any(fnmatch.fnmatchcase(other.getName(), pattern) for pattern in DONT_USE) and \
+                    not any(fnmatch.fnmatchcase(master.getName(), pattern) for pattern in DONT_USE):
+                continue
+            if sorted(term.getName() for term in other.getMTerms()) != pins:
+                continue
+            if drive_strength(found.group(2)) > drive_strength(strength):
+                candidates.append((drive_strength(found.group(2)), other.getName(), other))
+    if not candidates:
+        return None
+    candidates.sort()
+    doubled = [master for drive, _, master in candidates if drive >= 2 * drive_strength(strength)]
+    return doubled[0] if doubled else candidates[-1][2]
+
+
 slow_nets = over_limits()
 for attempt in range(3):
     if not slow_nets:
         break
     info(f"slew round {attempt}: {len(slow_nets)} nets of new cells over a slew or capacitance limit: "
          f"{', '.join(sorted(slow_nets)[:6])}")
+    sizes = {}
     if len(added) + len(slow_nets) > MAX_ADDED:
-        fail(f"{len(slow_nets)} slew buffers would take the patch past {MAX_ADDED} cells added")
+        for name, net in slow_nets.items():
+            driver = [i for i in net.getITerms() if i.isOutputSignal()][0].getInst()
+            master = stronger_master(driver)
+            if master is not None:
+                sizes[name] = (driver, master)
+    to_buffer = {name: net for name, net in slow_nets.items() if name not in sizes}
+    if len(added) + len(to_buffer) > MAX_ADDED:
+        fail(f"{len(to_buffer)} slew buffers would take the patch past {MAX_ADDED} cells added")
 
     def insert_slew_buffers():
         micron = block.getDbUnitsPerMicron()
-        for net in slow_nets.values():
+        for driver, master in sizes.values():
+            info(f"{driver.getName()}: {driver.getMaster().getName()} -> {master.getName()}")
+            tcl(f"replace_cell [get_cells {{{driver.getName()}}}] [lindex [get_lib_cells {master.getName()}] 0]")
+            for iterm in driver.getITerms():
+                if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"):
+                    touched.add(iterm.getNet().getName())
+        for net in to_buffer.values():
             loads = [i for i in net.getITerms() if i.isInputSignal()]
             driver = [i for i in net.getITerms() if i.isOutputSignal()][0]
             middle = mean([center(i.getInst()) for i in loads])
@@ -773,7 +828,7 @@ for attempt in range(3):
     repaired += reroute(insert_slew_buffers)
     slacks, setup, hold = measure()
     slow_nets = over_limits()
-    info(f"after slew round {attempt}: {len(repaired)} repair cells, setup {setup * 1e12:.1f} ps, "
+    info(f"after slew round {attempt}: {len(sizes)} drivers sized up, {len(repaired)} repair cells, setup {setup * 1e12:.1f} ps, "
          f"hold {hold * 1e12:.1f} ps, {len(slow_nets)} nets of new cells over a limit")
 if slow_nets:
     fail(f"{len(slow_nets)} nets of new cells are still over a slew or capacitance limit")
