@@ -8,11 +8,10 @@ The APB port, the clocks, the resets and the scan ports are on the west edge.
 The block is delivered in three revisions: the base, stepping B and B with the overlong flag.
 They share the outline, the pins, the macro placement and the clock tree, so any revision can replace another in the chip without a floorplan change.
 
-The figures of the base in these notes come from run 17, the routed base of the RTL before the map commit mend, which the sign-off command passes (SIGNOFF PASS, after one M3 wire was moved off a corner-spacing marker and two cells on column bank 2's input path took LVT variants).
-Stepping B's figures come from its ECO on run 17's signed-off route, which the sign-off command also passes (SIGNOFF PASS, 134 cells added and none moved).
-The flag revision's figures come from its ECO on stepping B's final route, which the sign-off command does not pass yet: its run failed only the shift-mode hold of three D inputs of the new clear handshake, which the shift constraints now drop like the base's crossings, and the full run has not been repeated since.
-The base's LEF and Liberty views in ``views/lvcd`` are of run 20, the signed-off final database of the mended RTL (SIGNOFF PASS, with the project's own checks passing); its LEF equals run 17's, pin for pin.
-The other figures here are not yet of the mended RTL.
+The base's figures in section Measured figures come from run 20, the signed-off layout of the current RTL, and from run 22, which built it again from an empty build folder with the same figures.
+Stepping B's come from run 23, its ECO on run 22's final database, which the sign-off command passes (SIGNOFF PASS, 172 cells added and none moved).
+The flag revision's figures come from run 17, its ECO on stepping B's final route of the RTL before the map commit mend, which the sign-off command does not pass: its run failed only the shift-mode hold of three D inputs of the new clear handshake, which the shift constraints now drop like the base's crossings, and the full run has not been repeated since.
+The pin positions and the other sections' figures are run 17's, and the LEF of every later run equals run 17's, pin for pin.
 Each measured figure is listed once, in section Measured figures, with the command that gives it, so that the final runs of the three revisions can fill the same table.
 
 
@@ -154,63 +153,61 @@ The others are figures of the sign-off command's run of the revision (``report.j
      - B with flag
      - Source
    * - Die
-     - 324.324 x 216.216 um, run 17
-     - 324.324 x 216.216 um, run 17
+     - 324.324 x 216.216 um, run 20
+     - 324.324 x 216.216 um, run 23
      - 324.324 x 216.216 um, run 17
      - ``die_width_um``, ``die_height_um``
    * - ``clk`` insertion at the port registers, ``func``, SS and FF
-     - 402.5 and 238.7 ps, run 17
-     - 402.6 and 238.6 ps, run 17
+     - 379.4 and 224.5 ps, run 22
+     - 379.2 and 224.4 ps, run 23
      - 402.6 and 238.6 ps, run 17
      - clock report, mean
    * - ``clk`` skew at the port registers, ``func``, SS and FF
-     - 17.3 and 15.7 ps, run 17
-     - 16.3 and 15.0 ps, run 17
+     - 22.9 and 14.3 ps, run 22
+     - 23.5 and 14.7 ps, run 23
      - 16.0 and 14.9 ps, run 17
      - clock report, skew
    * - ``pclk`` insertion at the port registers, ``func``, SS and FF
-     - 125.3 and 70.6 ps, run 17
-     - 125.4 and 70.7 ps, run 17
+     - 129.8 and 73.1 ps, run 22
+     - 129.8 and 73.1 ps, run 23
      - 125.5 and 70.9 ps, run 17
      - clock report, mean
    * - ``pclk`` skew at the port registers, ``func``, SS and FF
-     - 7.1 and 5.6 ps, run 17
-     - 7.1 and 5.6 ps, run 17
+     - 8.6 and 6.0 ps, run 22
+     - 8.6 and 6.1 ps, run 23
      - 17.4 and 14.3 ps, run 17
      - clock report, skew
    * - ``clk`` skew at the port registers, ``shift``, SS and FF
-     - 54.7 and 43.0 ps, run 17
-     - 55.4 and 43.5 ps, run 17
+     - 70.3 and 56.2 ps, run 22
+     - 69.5 and 56.3 ps, run 23
      - 54.5 and 42.9 ps, run 17
      - clock report, skew
    * - Setup slack, ``func``, SS
-     - 7.5 ps, run 17 (estimate)
-     - 12.5 ps, run 17 (estimate)
+     - 10.3 ps, run 20 (estimate)
+     - 12.1 ps, run 23 (estimate)
      - 10.8 ps, run 17 (estimate)
      - ``setup_slack_func_SS_ns``
    * - Hold slack, ``func``, FF
-     - 6.0 ps, run 17
-     - 7.5 ps, run 17
+     - 7.9 ps, run 20
+     - 8.5 ps, run 23
      - 7.9 ps, run 17
      - ``hold_slack_func_FF_ns``
    * - Power, sustained workload, TT
-     - 120.1 mW, run 17 (estimate)
-     - 119.8 mW, run 17 (estimate)
+     - 120.3 mW, run 20 (estimate)
+     - 120.0 mW, run 23 (estimate)
      - 119.8 mW, run 17 (estimate)
      - ``power_mw``
    * - Static IR drop, ``VDD`` and ``VSS``
-     - 1.20% (8.39 mV) and 1.13% (7.93 mV), run 17 (estimate)
-     - 1.20% (8.39 mV) and 1.13% (7.92 mV), run 17 (estimate)
+     - 1.20% and 1.13%, run 20 (estimate)
+     - 1.20% (8.39 mV) and 1.13% (7.92 mV), run 23 (estimate)
      - 1.20% (8.39 mV) and 1.13% (7.92 mV), run 17 (estimate)
      - ``ir`` items ``drop/VDD``, ``drop/VSS``
 
 The clock skew in ``shift`` is held to the specification's figures for that mode, 90 ps at SS and 60 ps at FF.
-Sign-off of run 17 found the same 6.0 ps of hold slack at FF in ``shift`` as in ``func``, at column bank 3's write data.
-The worst setup path of run 17 runs from the crossbar's spine to lane 1's staging registers; the figure is marked as an estimate because sign-off marks every path that touches a macro so, and the macros' views are typical only.
-The base's figures come from ``signoff run signoff/lvcd.toml --record`` with ``--out build/signoff/lvcd.r17c``, and its clock figures from ``make own-checks`` on the same database.
-Stepping B's come from ``signoff run signoff/lvcd_b.toml --record`` with ``--out build/signoff/lvcd_b.r17``, and its clock figures from ``make own-checks-b`` on the same database.
+The base's figures come from ``signoff run signoff/lvcd.toml --record`` with ``--out build/signoff/lvcd.r20`` and its clock figures from the clock report of run 22, which equals run 20's.
+Stepping B's come from ``signoff run signoff/lvcd_b.toml --record`` with ``--out build/signoff/lvcd_b.r22``, and its clock figures from ``make own-checks-b`` on the same database.
 The flag revision's come from ``signoff run signoff/lvcd_b_flag.toml --record`` with ``--out build/signoff/lvcd_b_flag.r17``, its hold figures from the rerun of the timing checks with the mended shift constraints (``--out build/signoff/lvcd_b_flag.r17_shift``), and its clock figures from ``make own-checks-b_flag``.
-Stepping B's worst setup path runs, as in the base, from the crossbar's spine to a lane's staging registers, and its worst hold at FF is at column bank 3's write data (7.5 ps, the same in ``shift``).
+The worst setup path of the base runs from lane 0's column word to column bank 3's write data, and stepping B's from lane 1's staging registers to its queue macro's write data; both are marked as estimates because sign-off marks every path that touches a macro so, and the macros' views are typical only.
 
 
 Hand-off views
@@ -249,7 +246,7 @@ Each Liberty view is written in an OpenROAD session of its own, with one corner 
 The LEF and both Liberty views of each revision are kept in the repository, in ``views/lvcd/``, ``views/lvcd_b/`` and ``views/lvcd_b_flag/``, and each names the step that wrote it in its first line or its ``comment`` attribute.
 ``make keep-views``, ``make keep-views-b`` and ``make keep-views-b_flag`` copy them there from the build, and sign-off compares the kept views with the ones it has just built.
 The GDS, netlist and SPEF are built, never kept.
-The views of all three revisions are kept from run 17.
+The views are kept from run 20 for the base, run 23 for stepping B and run 17 for the flag revision.
 
 The views are timing and layout abstracts.
 The Liberty views model the ports only, and timing that reaches a queue or column macro rests on the macros' typical-only views.

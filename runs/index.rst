@@ -239,6 +239,16 @@ are not measured before routing.
      - 0
      - 0 after the repair route
      - not read
+   * - 23
+     - r23_stepping_b.rst
+     - stepping B's patch on run 22's final base; the revision route opens held nets beside new cells
+     - GDS, views and sign-off of stepping B; 172 cells added, none moved; SIGNOFF PASS
+     - +12.1
+     - 0
+     - +8.5 ps at FF, both modes
+     - 0
+     - 0 in sign-off
+     - 33,055 (18,101 cells, 14,955 macros)
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst. The bench,
 clock-tree, hold and unit records of run 17's changes are r17_bench.rst, r17_clock.rst, r17_hold.rst and

@@ -19,16 +19,16 @@ lvcd_b,bench_batch_latency_cycles,19
 lvcd_b,bench_input_bytes_per_cycle,16
 lvcd_b,bench_output_values_per_cycle,4
 lvcd_b,bench_single_tag_fields_per_cycle,2
-lvcd_b,cell_area_um2,18053.4
+lvcd_b,cell_area_um2,18100.7
 lvcd_b,core_area_um2,67738.4
 lvcd_b,die_area_um2,70124
 lvcd_b,excepted_endpoints,866
 lvcd_b,exceptions,16
-lvcd_b,hold_slack_ns,0.00753
+lvcd_b,hold_slack_ns,0.008533
 lvcd_b,max_delays_ns,11
 lvcd_b,period_ns,1
-lvcd_b,power_mw,119.781
-lvcd_b,setup_slack_ns,0.012454
-lvcd_b,synth_cells,135749
+lvcd_b,power_mw,119.986
+lvcd_b,setup_slack_ns,0.012125
+lvcd_b,synth_cells,134866
 lvcd_b,timed_endpoints,67892
-lvcd_b,wire_length_um,1.14975e+06
+lvcd_b,wire_length_um,1.16039e+06

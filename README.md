@@ -15,51 +15,49 @@ clock trunk from the west edge.
 
 ## Status
 
-Release 1.0 has not been made. The base is signed off on the current RTL; stepping B and the flag
-revision are not.
+Release 1.0 has not been made. The base and stepping B are signed off on the current RTL; the flag
+revision is not.
 
 | Revision | Last finished layout | Of the tree at | Sign-off | Views in `views/` |
 |---|---|---|---|---|
-| Base | run 20 (runs/r20_base.rst); its rebuild from an empty build folder, run 21 (runs/r21_rebuild.rst), read the same figures up to the repair route's first pass, where it stopped | commit e0e147d (run 20), commit 3c8764b (run 21) | SIGNOFF PASS, 29 checks (`build/signoff/lvcd.r20`), and `make own-checks` passes | run 20's |
-| Stepping B | run 17 (runs/r17_base.rst, runs/r17_eco_patches.rst) | commit 451db99, RTL before the map commit mend | SIGNOFF PASS, 30 checks (`build/signoff/lvcd_b.r17`) | run 17's |
-| B with flag | run 17 | commit 451db99, RTL before the map commit mend | SIGNOFF FAIL, 29 passed (`build/signoff/lvcd_b_flag.r17`): hold at 3 shift-mode endpoints, which the shift constraints now drop; slack, sdc, exceptions and constrained pass with them (`lvcd_b_flag.r17_shift`), and the full run has not been repeated | run 17's |
+| Base | run 20 (runs/r20_base.rst), built again from an empty build folder as run 22 with the same figures (runs/own_checks.rst) | commit e0e147d (run 20), commit 3d57699 (run 22) | SIGNOFF PASS, 29 checks (`build/signoff/lvcd.r20`), and `make own-checks` passes | run 20's, equal to run 22's |
+| Stepping B | run 23 (runs/r23_stepping_b.rst), on run 22's final base | commit de0720b | SIGNOFF PASS, 30 checks (`build/signoff/lvcd_b.r22`), and `make own-checks-b` passes | run 23's |
+| B with flag | run 17 (runs/r17_base.rst, runs/r17_eco_patches.rst) | commit 451db99, RTL before the map commit mend | SIGNOFF FAIL, 29 passed (`build/signoff/lvcd_b_flag.r17`): hold at 3 shift-mode endpoints, which the shift constraints now drop; slack, sdc, exceptions and constrained pass with them (`lvcd_b_flag.r17_shift`), and the full run has not been repeated | run 17's |
 
-The map commit mend (commit 3f43286) is in the base's signed-off layout only. The layouts of stepping
-B and the flag revision, and their views, are of the RTL before it, in which a commit made while the
-core holds an unapplied copied map is never acknowledged while the row stream is idle, so firmware that
-waits for COMMIT_PENDING hangs (pending row `layout_commit_mend`). Stepping B's patch on run 20's final
-database stopped in its route; the patch now buffers long nets of new cells before the route and the
-revision route opens the held nets at its markers in later rounds (runs/r21_rebuild.rst). Neither has
-run yet on a final base layout. Run 17's last-fixes stage (`flow/lvcd/route_fix.py` with the nets and
-points of `flow/lvcd/route_fix.txt`) is not part of the build and runs at commit 451db99; the current
-layouts do not need it. The release needs one `make signoff` of a clean checkout, with `signoff run
---release` of each configuration, after all three revisions sign off. In that run the sign-off
-command's read-back faults (`view_missing` and `liberty_truncated`) take the clock report that `make
-views` writes. On run 22, the base built again from an empty build folder at commit 3d57699 with the
-figures of run 20, both faults passed the command's `faults` check (runs/own_checks.rst); the whole
-`make signoff` has not been run since.
+The map commit mend (commit 3f43286) is in the signed-off layouts of the base and stepping B. The flag
+revision's layout and views are of the RTL before it, in which a commit made while the core holds an
+unapplied copied map is never acknowledged while the row stream is idle, so firmware that waits for
+COMMIT_PENDING hangs (pending row `layout_commit_mend`). The flag revision's patch on run 23's stepping
+B adds 197 cells and moves none, and its route had not finished when these figures were written
+(runs/r24_flag.rst). Run 17's last-fixes stage (`flow/lvcd/route_fix.py` with the nets and points of
+`flow/lvcd/route_fix.txt`) is not part of the build and runs at commit 451db99; the current layouts do
+not need it. The release needs one `make signoff` of a clean checkout, with `signoff run --release` of
+each configuration, after all three revisions sign off. In that run the sign-off command's read-back
+faults (`view_missing` and `liberty_truncated`) take the clock report that `make views` writes. On run
+22 both faults passed the command's `faults` check (runs/own_checks.rst); the whole `make signoff` has
+not been run since.
 
-| Target | Specification | Base (run 20) | Stepping B (run 17) | B with flag (run 17) |
+| Target | Specification | Base (run 20) | Stepping B (run 23) | B with flag (run 17) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lvcd.r20`) | SIGNOFF PASS, 30 checks (`lvcd_b.r17`) | SIGNOFF FAIL, 29 passed, slack failed at 3 shift hold endpoints (`lvcd_b_flag.r17`); slack, sdc, exceptions and constrained pass with the mended shift constraints (`lvcd_b_flag.r17_shift`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lvcd.r20`) | SIGNOFF PASS, 30 checks (`lvcd_b.r22`) | SIGNOFF FAIL, 29 passed, slack failed at 3 shift hold endpoints (`lvcd_b_flag.r17`); slack, sdc, exceptions and constrained pass with the mended shift constraints (`lvcd_b_flag.r17_shift`) |
 | Input rate, sustained workload | 16 bytes a cycle | 16.000 | 16.000 | passes |
 | Output rate, sustained workload | 4 values a cycle | 4.000 | 4.000 | passes |
 | Batch-to-output latency | at most 20 cycles | 19 (nine-item case with 15 bytes kept) | 19 | passes |
 | Single-tag rate, fields of 3 and 2 bytes | at least 1.95 fields a cycle in stepping B | not a target of the base | 2.000 | passes |
-| Mutants | 85%, 70% in control | 30 of 30, 19 of 20 | 28 of 30, 20 of 20 in its sign-off run, 29 of 30 with the new bench | 29 of 30, 20 of 20 |
+| Mutants | 85%, 70% in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 100% of lines, 314 of 317 branches | 100% of lines, 314 of 317 branches | 100% of lines, 327 of 330 branches |
-| Setup at SS with OCV, func | 1.0 GHz, no violation | +10.3 ps (estimate) | +12.5 ps (estimate) | +10.8 ps (estimate) |
-| Hold at SS and FF | no violation | +7.9 ps at FF, +32.1 ps at SS | +7.5 ps at FF, +32.5 ps at SS | +7.9 ps at FF, +32.5 ps at SS, both modes with the mended shift constraints |
-| Shift mode setup at SS | no violation | +4.45 ns | +4.30 ns | +4.31 ns |
-| Slew and load | Liberty's limits | 0.309 of 0.32 ns, 16.75 of 23.04 fF | 0.305 of 0.32 ns, 15.7 of 23.04 fF | 0.295 of 0.32 ns, 15.7 of 23.04 fF |
-| Clock slew at TT | 60 ps | 46.9 ps | passes | passes |
-| Cells added and moved by the change | at most 200 and 400 | not applicable | 134 (132 and 2 delay buffers), 0 | 177 (174 and 3 buffers), 1 moved |
-| Cells placed | about 135,000 at six lanes (specification, section Size) | 134,254 | 134,243 | 134,414 |
+| Setup at SS with OCV, func | 1.0 GHz, no violation | +10.3 ps (estimate) | +12.1 ps (estimate) | +10.8 ps (estimate) |
+| Hold at SS and FF | no violation | +7.9 ps at FF, +32.1 ps at SS | +8.5 ps at FF, +32.0 ps at SS | +7.9 ps at FF, +32.5 ps at SS, both modes with the mended shift constraints |
+| Shift mode setup at SS | no violation | +4.45 ns | +4.45 ns | +4.31 ns |
+| Slew and load | Liberty's limits | 0.309 of 0.32 ns, 16.75 of 23.04 fF | 0.311 of 0.32 ns, 16.75 of 23.04 fF | 0.295 of 0.32 ns, 15.7 of 23.04 fF |
+| Clock slew at TT | 60 ps | 46.9 ps | 47.5 ps | passes |
+| Cells added and moved by the change | at most 200 and 400 | not applicable | 172 (168 and 4 slew buffers), 0 | 177 (174 and 3 buffers), 1 moved |
+| Cells placed | about 135,000 at six lanes (specification, section Size) | 134,254 | 134,325 | 134,414 |
 | Outline | 1.5:1, long edge south, at most 70,125 um2 | 324.324 x 216.216 um, 70,124.0 um2 | same (frozen) | same (frozen) |
 | Pin edges and order | streams south in the DMA hub's order, the rest west | 294 south, 103 west, in order | same (frozen) | same (frozen) |
 | Scan | 8 chains, balanced within 5% | 8 of 1,975 or 1,976 flops | 8 of 1,975 to 1,977 flops | 8 of 1,975 to 1,992 flops |
-| Clock skew at port registers | func 30 ps; shift 90 ps at SS, 60 at FF | 22.9 ps; 70.3 and 56.2 ps | 16.3 ps; 55.4 and 43.5 ps | 16.0 ps, pclk 17.4 ps; 54.5 and 42.9 ps |
-| Clock insertion at port registers | at most 450 ps at SS | 428.0 ps (shift), 393.6 ps (func) | 402.6 ps | 402.6 ps |
+| Clock skew at port registers | func 30 ps; shift 90 ps at SS, 60 at FF | 22.9 ps; 70.3 and 56.2 ps | 23.5 ps; 69.5 and 56.3 ps | 16.0 ps, pclk 17.4 ps; 54.5 and 42.9 ps |
+| Clock insertion at port registers | at most 450 ps at SS | 428.0 ps (shift), 393.6 ps (func) | 427.7 ps (shift), 394.1 ps (func) | 402.6 ps |
 | SRAM clock lead | inside each macro's window | 10 of 10 inside | 10 of 10 inside | 10 of 10 inside |
 | SLVT share | at most 25% of cells | 0% | 0% | 0% |
 | Static IR drop | within 3% per rail | 1.20% on VDD (estimate) | 1.20% on VDD (estimate) | 1.20% on VDD (estimate) |
@@ -69,14 +67,13 @@ figures of run 20, both faults passed the command's `faults` check (runs/own_che
 
 The base's figures are those of `signoff run signoff/lvcd.toml --record` in `build/signoff/lvcd.r20`
 (commit "Run 20 record: sign-off of the base passes ...") and of `make own-checks` on the same database
-(clock, scan, SLVT and floorplan: `scripts/clock_report.tcl`, `scripts/check_floorplan.py`). The
-revisions' figures are run 17's: `build/signoff/lvcd_b.r17` (commit "Stepping B record: the project's
-own checks pass on its final database, ...") and `build/signoff/lvcd_b_flag.r17` with
+(clock, scan, SLVT and floorplan: `scripts/clock_report.tcl`, `scripts/check_floorplan.py`). Stepping
+B's figures are those of `signoff run signoff/lvcd_b.toml --record` in `build/signoff/lvcd_b.r22` on run
+23's final database (commit "Run 23 record: ...") and of `make own-checks-b` on the same database. The
+flag revision's figures are run 17's: `build/signoff/lvcd_b_flag.r17` with
 `build/signoff/lvcd_b_flag.r17_shift` (commits "Views of the flag revision's final database ..." and
-"Shift constraints: the flag revision's clear handshake ..."), with `make own-checks-b` and `make
-own-checks-b_flag` on their final databases. Stepping B's mutant figures are those of its sign-off run,
-before its bench took the round-robin passes at both parities (29 of 30 since then, runs/r17_bench.rst).
-On the current RTL the revisions' benches pass (runs/r18_base.rst).
+"Shift constraints: the flag revision's clear handshake ..."), with `make own-checks-b_flag` on its
+final database. On the current RTL the flag revision's bench passes (runs/r18_base.rst).
 
 The macro timing views are typical only and are derated by 10%, so every timing figure that rests on
 them is an estimate, and so are power and IR drop.
@@ -94,14 +91,16 @@ Each row of `signoff/pending` stands for a miss or a weakness that is still open
 | `bench_mutant_delta_first` | mutant 24 of the default draw survives in stepping B and the flag revision: it changes no output, and the command's proof ends undecided |
 | `bench_mutant_queue_holding` | control mutant 109 of the mended RTL's draw (lane 2's queue `holding` left out of its clock gate enable) survives and is argued equivalent, since a queue holds bytes only while a batch in flight has its lane enabled |
 | `fourstate_flag` | the flag revision's four-state simulation reads OVERLONG as unknown after reset; a SAT proof of lane 0's flag input gives 0, so it is the gate model's pessimism on unreset `search_more` bits, and the check stays failing |
-| `layout_commit_mend` | stepping B and the flag revision have no signed-off layout of the mended RTL: their last finished layouts and views are run 17's (commit 451db99, RTL before the mend). Stepping B's patch on run 20 stopped in its route (420 router markers in one box; 18 slew violations and setup -90.3 ps from three patch cells driving long nets); the patch now buffers such nets and the revision route opens the held nets at its markers in later rounds, and neither has run on a final base layout yet |
+| `layout_commit_mend` | the flag revision has no signed-off layout of the mended RTL: its last finished layout and views are run 17's (commit 451db99, RTL before the mend). Its patch on run 23's stepping B adds 197 cells, moves none and leaves the new paths 37.2 ps short of setup at global-route parasitics, and its route had not finished when this was written; the base and stepping B are signed off with the mend |
 
 Two weaknesses are not rows of the list. The Liberty views carry no on-chip variation, and through them
 the ports read up to 71 ps more setup slack at SS and 39 ps more hold slack at FF than the block's flat
 timing on run 17 (integration notes, section Reading the views back). The detailed router, given a
 route with most nets held, leaves markers between held nets that no change touched (18 on the stock
-flow's small design in `make route-rounds-test`, 420 on run 20's stepping B); the revision route opens
-those nets in later rounds, and the cause is not known (runs/r21_rebuild.rst).
+flow's small design in `make route-rounds-test`, 420 on run 20's stepping B), and can stop with DRT-1231
+on a held pin beside a new cell; the revision route opens the held nets beside new cells before its
+first round and those at markers in later rounds, and the cause of the markers is not known
+(runs/r21_rebuild.rst, runs/r23_stepping_b.rst).
 
 ## Tools
 
