@@ -249,6 +249,16 @@ are not measured before routing.
      - 0
      - 0 in sign-off
      - 33,055 (18,101 cells, 14,955 macros)
+   * - 24
+     - r24_flag.rst
+     - the flag revision's patch on run 23's stepping B; slow new nets' drivers sized up within the bound
+     - post-route ECO (setup -168.8 ps before, +12.0 ps by its estimate after 39 swaps and 5 sizes); repair route stopped by hand
+     - -168.8 on the extracted route, before the post-route ECO
+     - -0.66
+     - +4.1 ps at FF, before the post-route ECO
+     - 0
+     - 0 after the revision route
+     - not read
 
 The patch runs of the late changes on run 10's global route are recorded in r11_eco_patches.rst. The bench,
 clock-tree, hold and unit records of run 17's changes are r17_bench.rst, r17_clock.rst, r17_hold.rst and

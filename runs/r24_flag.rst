@@ -57,3 +57,47 @@ held:
 
    [INFO ECO] 7454 nets to route, 127898 routed nets held
    [INFO ECO] 692 held nets with a pin on a cell within 0.3 um of the 166 new cells are opened
+   [INFO DRT-0199]   Number of violations = 17807.
+   [INFO DRT-0199]   Number of violations = 1173.
+   [INFO DRT-0199]   Number of violations = 688.
+   [INFO DRT-0199]   Number of violations = 41.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ECO] round 0: 0 markers after routing 8146 nets
+   [INFO ECO] 13 of 127206 held nets rerouted by the router, 692 opened at markers, 0 markers left
+
+It converged in one round, with no DRT-1231 stop (1 h 25 min, 44.4 GB peak at eight threads; the first
+iteration alone took about 55 minutes).
+
+Post-route ECO
+--------------
+
+On the extracted route the post-route stage read setup -168.8 ps at SS over 15 endpoints (TNS
+-658.5 ps) and hold +4.1 ps at FF, with no slew or capacitance violation and no router marker. 39
+threshold-voltage swaps and 5 sizes of another width (lane 3's ``u_decode.search_more[0]`` to ``[2]``
+to SDFHx2, ``eco_b_flag_137`` to AO221x2 and ``eco_b_flag_71`` to NOR2x1p5) give setup +12.0 ps by the
+stage's own estimate:
+
+.. code-block:: text
+
+   [INFO LVCD-ECO] after threshold voltage swaps: setup 12.0 ps (TNS 0.0 ps, 0 endpoints), hold 4.1 ps, 0 slew and 0 capacitance violations
+   [INFO LVCD-ECO] the loads of 0 drivers are to be split and 0 pins take delay buffers, with a new route
+
+The five cells of another width need the repair route (``flow/lvcd/route_repair.py``), which legalized
+them and opened 1,104 nets (57 to route and 983 held nets over their cells). It was stopped a few
+minutes in, by hand, at the end of the working session, since it takes 75 to 90 minutes at about 45 GB
+and the final stage, views, sign-off and own checks would not have fitted after it. The patched global
+route, the revision route and its fill (``5_1_grt.odb``, ``5_2_route.odb``, ``5_3_fillcell.odb``) are
+kept in the build folder; ``make -o build/lvcd/results/6_final.odb -o build/eco/b/results/6_final.odb
+-o build/eco/b_flag/results/5_1_grt.odb eco-b_flag NUM_CORES=8`` goes on from the post-route stage.
+
+What is open
+------------
+
+- The flag revision's repair route, final database, views, sign-off and own checks on the mended RTL
+  have not run, so its last finished layout is still run 17's.
+- The patch's setup repair stops with EST-0104 after sizing, for a cause not found.
+- The patch ran with ``flow/eco/patch.py`` as at commit "Patch: size up the drivers of slow new nets
+  ...", apart from one comment that was corrected after the run, so the digest of the patch's inputs
+  no longer matches the kept result and make holds it with ``-o``.

@@ -28,8 +28,8 @@ The map commit mend (commit 3f43286) is in the signed-off layouts of the base an
 revision's layout and views are of the RTL before it, in which a commit made while the core holds an
 unapplied copied map is never acknowledged while the row stream is idle, so firmware that waits for
 COMMIT_PENDING hangs (pending row `layout_commit_mend`). The flag revision's patch on run 23's stepping
-B adds 197 cells and moves none, and its route had not finished when these figures were written
-(runs/r24_flag.rst). Run 17's last-fixes stage (`flow/lvcd/route_fix.py` with the nets and points of
+B adds 197 cells and moves none, and its revision route ended with no marker, but its repair route,
+final database, views and sign-off have not run (runs/r24_flag.rst). Run 17's last-fixes stage (`flow/lvcd/route_fix.py` with the nets and points of
 `flow/lvcd/route_fix.txt`) is not part of the build and runs at commit 451db99; the current layouts do
 not need it. The release needs one `make signoff` of a clean checkout, with `signoff run --release` of
 each configuration, after all three revisions sign off. In that run the sign-off command's read-back
@@ -91,7 +91,7 @@ Each row of `signoff/pending` stands for a miss or a weakness that is still open
 | `bench_mutant_delta_first` | mutant 24 of the default draw survives in stepping B and the flag revision: it changes no output, and the command's proof ends undecided |
 | `bench_mutant_queue_holding` | control mutant 109 of the mended RTL's draw (lane 2's queue `holding` left out of its clock gate enable) survives and is argued equivalent, since a queue holds bytes only while a batch in flight has its lane enabled |
 | `fourstate_flag` | the flag revision's four-state simulation reads OVERLONG as unknown after reset; a SAT proof of lane 0's flag input gives 0, so it is the gate model's pessimism on unreset `search_more` bits, and the check stays failing |
-| `layout_commit_mend` | the flag revision has no signed-off layout of the mended RTL: its last finished layout and views are run 17's (commit 451db99, RTL before the mend). Its patch on run 23's stepping B adds 197 cells, moves none and leaves the new paths 37.2 ps short of setup at global-route parasitics, and its route had not finished when this was written; the base and stepping B are signed off with the mend |
+| `layout_commit_mend` | the flag revision has no signed-off layout of the mended RTL: its last finished layout and views are run 17's (commit 451db99, RTL before the mend). Its patch on run 23's stepping B adds 197 cells, moves none and leaves the new paths 37.2 ps short of setup at global-route parasitics. Its revision route ended with no marker and the post-route swaps read setup +12.0 ps, but its repair route, final database, views and sign-off have not run. The base and stepping B are signed off with the mend |
 
 Two weaknesses are not rows of the list. The Liberty views carry no on-chip variation, and through them
 the ports read up to 71 ps more setup slack at SS and 39 ps more hold slack at FF than the block's flat
