@@ -252,7 +252,7 @@ are not measured before routing.
    * - 24
      - r24_flag.rst
      - the flag revision's patch on run 23's stepping B; slow new nets' drivers sized up within the bound
-     - post-route ECO (setup -168.8 ps before, +12.0 ps by its estimate after 39 swaps and 5 sizes); repair route stopped by hand
+     - post-route ECO (setup -168.8 ps before, +12.0 ps by its estimate after 39 swaps and 5 sizes); repair route stopped a few minutes in
      - -168.8 on the extracted route, before the post-route ECO
      - -0.66
      - +4.1 ps at FF, before the post-route ECO

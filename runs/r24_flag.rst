@@ -86,8 +86,8 @@ stage's own estimate:
 
 The five cells of another width need the repair route (``flow/lvcd/route_repair.py``), which legalized
 them and opened 1,104 nets (57 to route and 983 held nets over their cells). It was stopped a few
-minutes in, by hand, at the end of the working session, since it takes 75 to 90 minutes at about 45 GB
-and the final stage, views, sign-off and own checks would not have fitted after it. The patched global
+minutes in, since it takes 75 to 90 minutes at about 45 GB, and the final stage, views, sign-off and own
+checks did not fit after it in the time set for this run. The patched global
 route, the revision route and its fill (``5_1_grt.odb``, ``5_2_route.odb``, ``5_3_fillcell.odb``) are
 kept in the build folder; ``make -o build/lvcd/results/6_final.odb -o build/eco/b/results/6_final.odb
 -o build/eco/b_flag/results/5_1_grt.odb eco-b_flag NUM_CORES=8`` goes on from the post-route stage.
